@@ -1,0 +1,145 @@
+Design review
+=============
+
+Each row is a fault in the plan shown by a concrete failing case, with its fix
+and the run that covers it. R1 to R14 come from the review of the plan before
+design work, and R15 to R19 were found later and settled in
+``interface.rst``. No requirement was relaxed for any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - A CCE taken as 144 LLRs instead of 72. A UE L1 candidate at CCE 5
+       starts at beat 22 lane 8, and the engine would capture CCE 10.
+     - high
+     - Beat map of 4.5 beats a CCE, odd CCEs at lane 8, lane masks in the
+       engines, input budget recomputed.
+     - ``+test=basic`` (odd CCEs at every L), ``+test=workload``
+   * - R2
+     - Common L8 at K = 80 and K = 72 placed in halves 0A and 0B unload
+       through one write port, and both arrays read buffer 0.
+     - high
+     - One writer and one reader a macro. Decodes spread over buffers.
+     - buffer wrapper assertion, ``+test=workload``
+   * - R3
+     - ``rst_n`` falls at beat 200, a registered ``tready`` takes beat 201,
+       and beat 202 is then framed as a first beat.
+     - high
+     - ``tready`` and ``dci_valid`` gated by the synchronized reset. Unserved
+       decodes cancelled, completion with error flag and ``irq``.
+     - ``+test=resets``, ``+test=malformed``
+   * - R4
+     - N_CCE = 3 gives floor(3/4) = 0 and a modulo by zero. N_CCE = 8
+       repeats common L4 at CCEs 0, 4, 0, 4.
+     - high
+     - Level not monitored when floor(N_CCE/L) = 0, repeats decoded once,
+       N_CCE of 0 or above 88 refused.
+     - ``+test=nedge``
+   * - R5
+     - A completion record overtakes its carrier's last DCI, which waits
+       behind ``dci_ready`` low while its half is already free.
+     - medium
+     - Every decode retires through the result queue. Completion follows the
+       last retirement.
+     - ``+test=stalls``
+   * - R6
+     - ``trst_n`` low with ``tck`` stopped leaves a start bit set, and MBIST
+       takes the macros in mission mode.
+     - high
+     - ``trst_n`` resets the TAP and the ``tck`` side asynchronously. The
+       ``clk`` side acts only while an MBIST instruction is loaded.
+     - ``+test=resets``, ``+test=mbist`` (abort on ``trst_n``)
+   * - R7
+     - Eight 130-bit result buses alone exceed the 850 wires of a 40 um
+       spine.
+     - high
+     - One collection chain, one shared descriptor bus, narrow RNTI writes.
+       About 700 wires and a 50 um spine (``spec.rst``).
+     - global route congestion map
+   * - R8
+     - 2,060 um2 of macros and 1,800 um2 of flops leave 0.049 um2 a cell in
+       125 x 83 um at 48%.
+     - high
+     - First estimate 140 x 93 um, die 610 x 256 um, outline set from the
+       first placed run.
+     - partition floorplan check (``scripts/check_floorplan``)
+   * - R9
+     - 10-bit metrics, L8 at K = 80 with saturated inputs. A merge differs by
+       945, and (-945) mod 1024 = 79 selects the wrong path.
+     - high
+     - 12-bit metrics with modulo compare. Compare operands differ by at most
+       1890 (``spec.rst``).
+     - ``+test=highsnr``
+   * - R10
+     - At about 2 W/mm2 with 50 um bumps the top alone reads 1.6 to 3.7%,
+       beyond its share.
+     - medium
+     - 1.9% top and 0.5% partition, several source points a bump, VDD and
+       VSS alternating.
+     - signoff ir at both levels
+   * - R11
+     - The wrap length T taken as at most 48. K = 43 needs T = 85, and a
+       counter sized for 48 truncates it.
+     - medium
+     - T = 128 - K, at least 48, may pass step 0 more than once.
+     - ``+test=basic`` (K = 31, 43, 80)
+   * - R12
+     - ``tready`` high after ``tlast`` lets beat 0 of the next carrier pass
+       before its CCE-0 decodes have engines.
+     - medium
+     - ``tready`` low after each ``tlast`` until beat 0 is held and its CCE-0
+       decodes have engines. Hashing done at table write.
+     - ``+test=stalls`` (back-to-back carriers)
+   * - R13
+     - Free flags returned through the spine pipeline are stale. Two
+       descriptors in consecutive cycles both see engine 0 free.
+     - medium
+     - The dispatcher owns the busy bits. Partitions return release pulses.
+     - bench assertion on busy engines and halves, ``+test=workload``
+   * - R14
+     - Y mod 8 = 1 puts UE L8 at CCE 8 with common L8, same size, reported
+       twice.
+     - low
+     - Decoded once and reported as common.
+     - ``+test=nedge`` (forced overlap)
+   * - R15
+     - Two engines unload at once into the two halves of one buffer, through
+       its one write port.
+     - high
+     - One writer per macro from descriptor issue to that engine's release.
+     - buffer wrapper assertion, ``+test=workload``
+   * - R16
+     - An early ``tlast`` leaves decodes partly fed, which never finish, so
+       the carrier's completion never comes.
+     - high
+     - ``sb_abort`` cancels every decode not fully fed, release pulses free
+       its engine and half, and cancel records count as retired.
+     - ``+test=malformed``
+   * - R17
+     - MBIST put a read and a write of one address in one cycle, relying on
+       a read-during-write rule that the macro does not state.
+     - medium
+     - Reads and writes in separate cycles, 8,960 cycles plus overhead,
+       within 15,000.
+     - ``+test=mbist`` (cycle count), final-netlist MBIST run
+   * - R18
+     - Discarding up to the next ``tlast`` after a reset or an early
+       ``tlast`` throws away the next good carrier.
+     - medium
+     - Start-of-carrier bit ``s_axis_tuser[5]``. Beats are discarded only
+       until it is seen.
+     - ``+test=resets``, ``+test=malformed``
+   * - R19
+     - After a short ``rst_n`` pulse, old results from the far partitions
+       reach the restarted top.
+     - high
+     - Internal reset stretched to 32 cycles, with ``tready`` and
+       ``dci_valid`` held low.
+     - ``+test=resets`` (short pulses)

@@ -1,0 +1,410 @@
+Sunbittern-PDCCH specification
+==============================
+
+Sunbittern-PDCCH is the LTE PDCCH blind decoder of a 5G handset modem. It
+takes the control-region soft bits of up to 32 EN-DC anchor carriers, hashes
+each carrier's search spaces, decodes every candidate (tail-biting
+convolutional code, rate 1/3, constraint length 7) and reports each DCI whose
+CRC matches one of eight RNTIs. The kit is ASAP7 and the clock 1.0 GHz, signed
+off at SS 0.63 V 100 C with 5% OCV, and hold also at FF.
+
+The design has two levels:
+
+- ``pdcch_part``, a hardened partition placed eight times (``u_part0`` to
+  ``u_part7``). It contains the de-matching engines, four candidate buffers,
+  the ACS arrays with their survivor memories, traceback and CRC check, and
+  one stop of the result collection chain.
+- ``pdcch_top``, the spine between the two rows of partitions. It contains the
+  APB slave and its crossing, the carrier table and hashing, the dispatcher,
+  the spine pipeline, the DCI result queue, the MBIST controller and the TAP.
+
+What is seen at the ports and registers is specified in ``interface.rst``, the
+bit-exact decoding in ``algorithm.rst`` and the module contracts in
+``microarchitecture.rst``. This document gives the plan behind them and
+derives its sizes and margins.
+
+Main sizes
+----------
+
+==================  ====================================================
+Item                Value
+==================  ====================================================
+Partitions          8, each with two engines and ``ARRAYS`` = 2 ACS arrays
+Macros              64, each partition 4 fakeregfile_64x64 and
+                    4 fakeregfile_128x64
+Cells (plan)        top 16,000, partition 27,000 (arrays 16,000, engines
+                    7,000, collars 2,000, the rest 2,000)
+Partition outline   about 140 x 93 um, set from the first placed run
+Die                 about 610 x 256 um
+Path metrics        12 bits, compared modulo 4096
+Decode goal         1,408 decodes in at most 23,000 ``clk`` cycles
+MBIST               8,960 cycles plus fewer than 100 of start and drain
+==================  ====================================================
+
+``ARRAYS`` (``rtl/pdcch_pkg.sv``) may be set from 1 to 3. Throughput scales
+with it, and every array brings two survivor memories.
+
+Decode flow
+-----------
+
+1. A carrier arrives on the AXI4-Stream input as one packet in CCE order,
+   16 LLRs a beat, with ``s_axis_tuser[5]`` on its first beat. The beat map is
+   in ``interface.rst`` (Soft-bit stream).
+2. At the first beat the dispatcher reads the carrier's table entry, whose
+   hashing was done when software wrote it, and expands the 22 locations at
+   two sizes each into at most 44 decodes. Unmonitored levels and repeated
+   locations are dropped as ``algorithm.rst`` (Search spaces) states.
+3. Before the first soft bit of a decode passes, the dispatcher issues its
+   descriptor to a partition with a free engine and a free candidate-buffer
+   half, and sets its own busy bits for both. It holds ``s_axis_tready`` low
+   while the next beat is needed by a decode that has neither. Every beat is
+   broadcast once along the spine to all eight partitions.
+4. The engine takes its candidate's lanes, combines the repetitions into its
+   3K-entry array, and unloads it sub-block de-interleaved into the half, 32
+   words in 32 cycles. It then pulses its engine release.
+5. A context hands a full half to a free ACS array, oldest first. An array runs
+   K + 128 ACS steps and writes the decisions of the last 128 into one
+   survivor memory. Traceback of that candidate then reads the memory while
+   the array starts the next candidate on its other survivor memory.
+6. The CRC check compares the de-masked parity with the eight enabled RNTIs.
+   Every decode retires through the partition's result queue as a hit record,
+   a no-hit marker or a cancel record, and the collection chain carries the
+   eight queues to the top.
+7. The DCI queue forwards the hit records, drops the others, counts each
+   carrier's retirements, and sends the completion record after the last.
+
+A buffer macro has one writer and one reader at a time. The dispatcher gives
+no engine a half of buffer *b* while another engine holds a half of *b*, from
+descriptor issue to that engine's release pulse, and the context scheduler
+never starts an array on a buffer that the other array reads. Busy state lives
+only in the dispatcher, because a free level sent back through the spine
+pipeline would be stale by the time it arrived.
+
+Errors, resets and aborts are specified in ``interface.rst``. An early
+``tlast`` sends ``sb_abort``, which cancels every decode not yet fully fed,
+and cancelled decodes retire as cancel records so that the completion record
+still comes.
+
+Decode schedule
+---------------
+
+Per candidate an array runs N = K + 128 steps (``algorithm.rst``, Schedule).
+Lap one is K steps from equal metrics, which only acquire the state. The next
+128 steps are stored: K steps of lap two and then T = 128 - K steps that wrap
+round the codeword again. K runs from 24 to 80, so T runs from 48 to 104, and
+for K < 64 the wrap passes step 0 more than once (K = 31 gives T = 97, K = 43
+gives T = 85). A wrap counter must therefore hold 104.
+
+Traceback takes 128 steps, one a cycle, and outputs the bits of addresses
+K - 1 down to 0. It overlaps the next candidate's ACS, which takes at least
+24 + 128 = 152 cycles, so traceback and the CRC check are hidden and a
+survivor memory is always free before the array comes back to it.
+
+At K = 80 the ACS takes 208 cycles. The read of the first buffer word comes
+4 cycles before the first branch metric, and start, last decision write and
+hand-over take about 3 more, so an array needs about 215 cycles a candidate
+against the 256 allowed.
+
+Path-metric width
+-----------------
+
+Combined soft values are limited to -63 to 63, so a branch metric of three of
+them lies in -189 to 189 and two branches of one step differ by at most
+2 x 63 = 126 for every code bit in which they differ, or 378 in all.
+
+The textbook bound uses only the memory. Every state is reached from every
+other in m = 6 steps, so the spread of the metrics is at most 6 x 378 = 2268.
+That would not fit a 12-bit modulo compare, so we count the code bits that
+really differ. Let D[a][c] bound pm[a] - pm[c] over every reachable metric
+vector. At the start D = 0, and one step gives
+
+  D'[a][c] = max over predecessors p of a, min over predecessors q of c, of
+  D[p][q] + 126 h,
+
+where h is the number of code bits in which branch p to a and branch q to c
+differ. This holds for every sequence of soft values, because for any values
+the two branch metrics differ by at most 126 h. Iterated from zero, D reaches
+a fixed point after 17 steps (the script counts the one that confirms it), with a largest entry of 1512 (8 x 189). All
+three generators have their oldest tap set, so the two branches into one state
+differ in all three bits, and the operands of one compare differ by at most
+1512 + 378 = 1890.
+
+``model/metric_spread.py`` computes both figures. Both are below
+2^11 = 2048, so 12-bit metrics compared modulo 4096
+always order the operands correctly, and the final search for the best state
+is also correct. A 10-bit metric fails (design review case R9).
+
+Throughput
+----------
+
+Sixteen arrays share the 1,408 decodes of 32 carriers, 88 each. At the
+256-cycle limit that is 88 x 256 = 22,528 cycles. The workload run uses
+K = 80 and K = 72 in equal numbers, about 215 and 207 cycles, so the arrays
+need about 88 x 211 = 18,568 cycles. On top of this come:
+
+- the start, until the first decodes are full (a common L8 candidate is
+  36 beats, then 32 cycles of unload and 4 of read latency, about 75 cycles),
+- the drain after the last ACS step (traceback 128, CRC, collection chain and
+  DCI queue, about 160 cycles),
+- uneven sharing of the last decodes between arrays, up to one decode time.
+
+This gives about 19,000 cycles against the goal of 23,000, which the workload
+run measures as ``FIGURE decode_cycles N`` from the first accepted beat to the
+last completion record.
+
+The input is not the bottleneck. A 64-CCE carrier is 288 beats, 9,216 beats
+for 32 carriers, about half the decode time. The input therefore runs ahead
+until the 64 buffer halves are full, about one and a half carriers of
+decodes, and is then held by free halves to the decode rate. This back-pressure
+is expected and costs nothing.
+
+Engines can also stall the input. An engine holds a decode for 4.5L beats and
+32 cycles of unload, 68 cycles at L8. Where the UE-specific space overlaps the
+common one near CCE 0, up to 12 decodes take lanes from one beat and about 6
+more are still unloading, about 18 against 16 engines. The input then stalls
+for up to a few tens of cycles a carrier, which the filled halves hide from
+the arrays.
+
+Memories and derates
+--------------------
+
+================  ==================  ===========  ========  ==========================
+Memory            Macro (1R1W)        Size (um)    Count     Use
+================  ==================  ===========  ========  ==========================
+Candidate buffer  fakeregfile_64x64   8.36 x 28.0  4         two halves of 32 words,
+                                                             three steps a word
+Survivor memory   fakeregfile_128x64  8.36 x 33.6  4         one step of 64 decisions
+                                                             a word, two per array
+================  ==================  ===========  ========  ==========================
+
+Each macro sits behind its wrapper (``cand_buf_ram``, ``surv_ram``), which
+contains the MBIST collar. The kit ships typical Liberty only for these
+macros, so we apply a 10% derate to their arcs at every corner. Every figure
+that rests on them (macro setup, access and hold, the hold buffers at their
+inputs, and the power taken for the IR budget) is an estimate.
+
+The shipped Verilog models have other ports than the LEF, so
+``rtl/models`` holds our own, with the LEF's pins. The kit states no rule for
+a read and a write of one address in one cycle. No function relies on one.
+In mission mode a half is written only while filling and read only when full,
+and the array writes one survivor memory while traceback reads the other. The
+MBIST puts reads and writes in separate cycles (``mbist.rst``).
+
+Clocks, resets and modes
+------------------------
+
+=========  ======  ==================================================
+Clock      Period  Domain
+=========  ======  ==================================================
+``clk``    1.0 ns  all decode logic on both levels, MBIST controller
+                   and collars
+``pclk``   10 ns   APB slave and its side of the register crossing
+``tck``    20 ns   TAP controller and its data registers
+=========  ======  ==================================================
+
+The three clocks are asynchronous to each other. APB accesses to *clk*
+registers and the TAP's MBIST commands and status cross by request and
+acknowledge, with the data held stable while the request is outstanding. The
+partition has ``clk`` only. Setup uncertainty is 30 ps and hold 10 ps in
+every mode.
+
+===========  =======  ==============  ==================================  =================
+Mode         clk      pclk, tck       Case analysis                       Use
+===========  =======  ==============  ==================================  =================
+``func``     1.0 ns   10, 20 ns       ``test_mode`` 0, ``scan_en`` 0      decoding
+``shift``    10 ns    10, 10 ns       ``test_mode`` 1, ``scan_en`` 1      scan shift
+``capture``  1.0 ns   10, 20 ns       ``test_mode`` 1, ``scan_en`` 0      at-speed capture
+``mbist``    1.0 ns   10, 20 ns       ``test_mode`` 0, ``scan_en`` 0      March run
+===========  =======  ==============  ==================================  =================
+
+Each level has one SDC per mode. Port budgets are 450 ps for the soft bits,
+500 ps for DCI, 4.5 ns for APB and ``irq``, 9 ns for the TAP and 4 ns for scan.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, and the logic behind it resets synchronously,
+because the ASAP7 scan flops have no reset pin. The TAP is the exception.
+``trst_n`` resets it with no ``tck`` edge. The internal ``clk`` reset is held
+32 cycles after ``rst_n`` rises, with ``s_axis_tready`` and ``dci_valid`` low
+throughout, so that records from the far partitions drain before the top
+restarts (review case R19). The partition gets its reset from the top as a
+registered synchronous signal. What a reset of one domain alone does is
+specified in ``interface.rst`` (Resets).
+
+Partition floorplan
+-------------------
+
+The partition is a 1.5:1 rectangle at 48% utilization (cells, taps and macros
+over the core), routed on M1 to M6, with every port on the long edge that
+faces the spine. A 14 x 14 um keep-out (placement and M1 to M4 routing
+blockage) at the west corner of that edge holds the thermal sensor and
+process monitor.
+
+The outline comes from the area to be placed:
+
+=============================  ============================================  ===========
+Item                           Estimate                                      Area (um2)
+=============================  ============================================  ===========
+Macros                         4 x 8.36 x 28.0 + 4 x 8.36 x 33.6             2,060
+Combining arrays               2 engines x 240 values x 7 bits, 3,360 flops  1,220
+Path metrics                   2 arrays x 64 x 12 bits, 1,536 flops          560
+Port registers                 about 480 flops                               175
+Other logic                    about 21,600 cells at 0.09 um2                1,950
+Hold buffers at macro inputs   8 macros x about 80 inputs x 5                235
+Total                                                                        6,200
+=============================  ============================================  ===========
+
+Flops are counted as SDFHx1 (1.35 x 0.27 um, 0.3645 um2). At 48% the core
+needs 6,200 / 0.48 = 12,900 um2, and at 1.5:1 that is
+sqrt(1.5 x 12,900) = 139 by 93 um. We start from 140 x 93 um and set the
+outline from the first placed run. The keep-out takes 1.5% of that area.
+
+Placement, with the port edge drawn at the bottom:
+
+- The four survivor memories stand along the north edge, two over each array,
+  with their pins facing the array that owns them (R0 or MY only, so that the
+  M4 pins stay horizontal).
+- ACS array 0 fills the west half and array 1 the east half.
+- The candidate buffers stand in the centre column, with the crossbar and
+  branch-metric registers between them. The four-cycle path from buffer read
+  to branch metric thus stays clear of the keep-out corner.
+- The engines, port registers and result queue lie along the port edge, and
+  the low-traffic pins (scan, MBIST status, reset) lie next to the keep-out.
+- Each macro's pin edge keeps a channel of free rows for its hold buffers.
+
+Top floorplan
+-------------
+
+The partitions stand in two rows of four about a spine that runs west to
+east. The lower row is mirrored (MX), so that every port edge faces the spine.
+Soft bits, TAP and scan enter on the west edge, DCI and APB leave on the east.
+Channels between partitions and to the die edge are 10 um.
+
+The spine width follows from its wire count, taken from the partition ports
+in ``interface.rst`` as if every bus crossed one cut:
+
+==================================================  =====
+Bus                                                 Wires
+==================================================  =====
+Soft-bit broadcast (valid, first, abort, 128 data)    131
+Descriptors (29 data, a valid per partition)           37
+Release pulses (8 x 10)                                80
+Collection chain link (valid, ready, 128 data)        130
+RNTI writes                                            21
+MBIST broadcast (15) and status (8 x 11)              103
+Partition scan (8 x 24)                               192
+Total                                                 694
+==================================================  =====
+
+The busiest real cut, between the first and second columns, carries about
+610. Only M2, M4 and M6 run west to east. Their tracks are 6 per 0.27 um row
+on M2 and pitches of 48 and 64 nm on M4 and M6, about 22 + 21 + 16 = 59 tracks
+a micron. We give the long buses a quarter of them, about 15 a micron, and
+leave the rest to the spine's own cells, pin access and power straps. Then
+694 / 15 = 46 um, and the spine is 50 um high. Its 16,000 cells fill only a
+small part of 50 x 590 um, so the spine is set by wires, not cells.
+
+The die is then 4 x 140 + 5 x 10 = 610 um wide and 2 x 93 + 50 + 2 x 10 =
+256 um high. The broadcast, descriptor and collection buses are pipelined
+with a register stage about every 150 um, which is one cycle from flop to flop
+across each hop. M7 carries signals at the top, and M8 and M9 carry power from
+bumps at 50 um pitch.
+
+Power grid and IR drop
+----------------------
+
+The limit is 3% static drop per rail at 1.25 times the higher of sustained
+decode and all-macro MBIST power, taking 1.5 mW for each 64x64 macro and
+2.0 mW for each 128x64 (112 mW for all 64 macros at once). Static drop is
+linear in current, so at 1.0 times that power the limit is 3 / 1.25 = 2.4%.
+
+The drops of the two levels add, so we share out the 2.4%:
+
+- 0.5% inside the partition, from its M6 supply pins to the M1 and M2
+  followpins. A partition carries only its own current over at most 93 um, and
+  its grid needs about 0.3% (review case R10).
+- 1.9% at the top, from the bumps through the M8 and M9 mesh and the M7
+  straps to the partition pins. This mesh carries the whole die's current.
+
+The partition grid has M1 and M2 followpins and M5 and M6 straps, with M5
+straps over each macro down to its M4 supply pins, and its M6 straps are its
+supply pins. The top has M7 straps down to those pins and an M8 and M9 mesh
+fed at about 12 x 5 bump sites, VDD and VSS alternating. Sign-off is given
+several source points under each bump pad.
+
+Test
+----
+
+Scan is full scan with mux-D flops (SDFHx1, whose QN output inverts along the
+chain). The partition has 12 chains and the top 8, each within 2% of its
+level's mean length and ordered by placement. A lockup latch (DLLx1) sits
+where a chain moves from one clock tree to another and at every chain's exit
+from a partition. In test mode the reset synchronizers pass the reset port
+through and the clock gates are enabled by ``scan_en``. The TAP's state and
+instruction registers stay off the chains so that test mode is stable during
+shift. Each partition's chains come out to their own top ports
+(``scan_in[12p+19:12p+8]``).
+
+MBIST has one controller at the top and a collar on each of the 64 macros.
+The default algorithm is March C- over seven data backgrounds, one operation a
+cycle on one port of every macro at once: 10 x 128 x 7 = 8,960 cycles, plus
+fewer than 100 of start and drain, against 15,000 allowed. Its derivation and
+the TAP programming notes are in ``mbist.rst``.
+
+The TAP follows IEEE 1149.1, with IDCODE, BYPASS and three MBIST instructions
+(``interface.rst``, TAP). The block has no boundary-scan cells.
+
+Verification plan
+-----------------
+
+The reference model in ``model/`` follows ``algorithm.rst`` bit for bit and
+writes the test cases in ``tests/cases``. The top-level testbench is
+self-checking, written from ``interface.rst`` by someone other than the RTL's
+author, and runs under Verilator on the RTL and on the netlists. Its runs:
+
+=====================  ========================================================
+Run                    What it checks
+=====================  ========================================================
+``+test=workload``     32 carriers of 64 CCEs, K = 80 and 72 in both spaces,
+                       distinct locations, prints ``FIGURE decode_cycles N``
+                       (goal 23,000) and gives the activity for power
+``+test=basic``        hits at every L and at odd CCEs, K = 31, 43 and 80,
+                       record fields
+``+test=nedge``        N_CCE edge values, unmonitored levels, repeated and
+                       overlapping locations
+``+test=highsnr``      saturated L8 candidates at K = 80, largest metric spread
+``+test=malformed``    early and late ``tlast``, unwritten entries,
+                       ``s_axis_tuser[5]`` within a carrier, error flag, ``irq``
+``+test=stalls``       long ``dci_ready`` and ``tvalid`` gaps, back-to-back
+                       carriers, record order
+``+test=resets``       each reset alone in mid-traffic, short ``rst_n`` pulses,
+                       ``trst_n`` without ``tck``, an access in the first cycle
+                       after each reset
+``+test=apb``          register map, refused writes, PSLVERR cases, hashing busy
+``+test=mbist``        default and loaded programs on all 64 macros, injected
+                       faults, abort, cycle count
+=====================  ========================================================
+
+Assertions in the bench and wrappers check one writer and one reader per
+buffer macro and that no descriptor goes to a busy engine or half. Short
+project scripts cover the targets that the sign-off command does not measure:
+a scan shift simulation through every chain, a four-state simulation in which
+no control output is unknown after reset, flat timing across the hierarchy,
+the SLVT share, chain balance, and the MBIST run on the final netlist. Every
+design review case has a covering run in ``design_review.rst``.
+
+Open points
+-----------
+
+- The partition outline (140 x 93 um) and the die (610 x 256 um) are
+  estimates, to be set from the first placed run.
+- The spine count uses 80 release wires, which can be encoded per partition
+  if the spine is tight.
+- A project script must still show which of decode and MBIST sets the IR
+  power, from the workload's activity.
+- Macro timing and power rest on typical-only views with a 10% derate.
+- The number of hold buffers at the macro inputs is an estimate until the
+  first routed run.
+- A loaded MBIST program of more than 16 operations runs past 15,000 cycles.
+  This is allowed for diagnosis, and the target applies to the default.
+- The design is at the trial netlist stage. Nothing is routed yet, and no
+  sign-off figure exists.
