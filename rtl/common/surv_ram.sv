@@ -1,0 +1,76 @@
+// Survivor memory: one 128x64 register file behind its MBIST collar.
+module surv_ram (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+
+  input  logic        bist_en,
+  input  logic        bist_valid,
+  input  logic        bist_write,
+  input  logic        bist_down,
+  input  logic        bist_inv,
+  input  logic [6:0]  bist_index,
+  input  logic [2:0]  bist_bg,
+  input  logic        bist_clear,
+  output logic        bist_fail,
+  output logic [6:0]  bist_fail_addr,
+  output logic        bist_fail_new
+);
+
+  logic        mem_wen;
+  logic [6:0]  mem_waddr;
+  logic [63:0] mem_wdata;
+  logic        mem_ren;
+  logic [6:0]  mem_raddr;
+
+  mbist_collar #(
+    .DEPTH  (128),
+    .ADDR_W (7)
+  ) u_collar (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .wr_en          (wr_en),
+    .wr_addr        (wr_addr),
+    .wr_data        (wr_data),
+    .rd_en          (rd_en),
+    .rd_addr        (rd_addr),
+    .mem_wen        (mem_wen),
+    .mem_waddr      (mem_waddr),
+    .mem_wdata      (mem_wdata),
+    .mem_ren        (mem_ren),
+    .mem_raddr      (mem_raddr),
+    .mem_rdata      (rd_data),
+    .bist_en        (bist_en),
+    .bist_valid     (bist_valid),
+    .bist_write     (bist_write),
+    .bist_down      (bist_down),
+    .bist_inv       (bist_inv),
+    .bist_index     (bist_index),
+    .bist_bg        (bist_bg),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail),
+    .bist_fail_addr (bist_fail_addr),
+    .bist_fail_new  (bist_fail_new)
+  );
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (mem_ren),
+    .raddr_in  (mem_raddr),
+    .rdata_out (rd_data),
+    .wclk      (clk),
+    .wen_in    (mem_wen),
+    .waddr_in  (mem_waddr),
+    .wdata_in  (mem_wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
