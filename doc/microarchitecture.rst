@@ -68,11 +68,11 @@ counter of the current carrier, and instantiates the units below.
   full. ``sb_abort`` while it still takes lanes drops the decode: engine
   release at once, half freed, and a cancel record.
 
-``decode_context`` (four)
-  One per candidate buffer: descriptor metadata and state (empty, filling,
-  full, reading) of both halves, and the one-writer and one-reader rules. The
-  context scheduler gives a full half to a free ``viterbi_unit``, oldest
-  first, never a buffer that the other array is reading.
+``context_scheduler``
+  Descriptor metadata and state (empty, filling, full, reading) of all eight
+  halves, and the one-reader rule. It gives a full half to a free
+  ``viterbi_unit``, oldest first, never a buffer that the other array is
+  reading, and pulses ``ds_half_release`` on the unit's ``read_done``.
 
 ``crossbar``
   Registers each array's read address (buffer, half, word) onto the chosen
@@ -83,12 +83,14 @@ counter of the current carrier, and instantiates the units below.
 
 ``viterbi_unit`` (``ARRAYS``)
   ``start``, ``start_buffer[1:0]``, ``start_half``, ``start_k[6:0]``,
-  ``start_meta`` (slot, carrier, first CCE, level, space: 19 bits),
+  ``start_meta`` ({slot, carrier, first CCE, level, space} in bits [17:0];
+  bit 18 is unused),
   ``ready`` (can take a start). ``rd_en``, ``rd_buffer[1:0]``,
   ``rd_addr[5:0]`` (half and word), ``rd_data[62:0]`` three edges later.
   ``read_done`` pulses with the buffer and half when the last read of the
   candidate is issued. ``res_valid``, ``res_data[127:0]``, ``res_ready``.
-  ``rnti[127:0]``, ``rnti_en[7:0]``. Holds ``branch_metric``,
+  ``rnti[127:0]`` (RNTI *i* in bits [16i+15:16i]), ``rnti_en[7:0]``, and
+  the MBIST ports of its two survivor collars. Holds ``branch_metric``,
   ``acs_array``, two ``surv_ram`` and ``traceback``, and ``crc_check``.
   The ACS of the next candidate overlaps the traceback of the last one, on
   the other survivor memory.
