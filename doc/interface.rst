@@ -104,7 +104,8 @@ has ``s_axis_tlast`` set.
 - Within a carrier it is low while the next beat is needed by a decode that has
   not been given an engine and a buffer half.
 - It is low while MBIST runs, and from an accepted MBIST start until the
-  decoder is idle.
+  decoder is idle, except that a carrier already streaming at the start is
+  taken to its ``tlast``.
 
 Errors
 ~~~~~~
@@ -356,7 +357,10 @@ array *a*.
 
 While MBIST runs, the decoder takes no soft bits. A start that arrives during
 traffic waits until the decoder is idle (no carrier streaming and no decode
-outstanding), with ``s_axis_tready`` low from the start command. An abort stops
+outstanding). The carrier that is streaming when the start arrives is taken
+to its ``tlast``, and from then on no first beat is taken until MBIST has
+ended, so ``s_axis_tready`` stays low after that ``tlast`` (or from the start
+command, between carriers). An abort stops
 the March at the next operation and reports ``aborted``. Candidate buffer and
 survivor contents are lost.
 

@@ -1,0 +1,368 @@
+// Soft-bit input, carrier framing and decode dispatch to the partitions.
+module dispatcher (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // soft-bit stream
+  input  logic [127:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  input  logic         s_axis_tlast,
+  input  logic [5:0]   s_axis_tuser,
+  output logic         tready,
+
+  // carrier table
+  output logic         table_rd_req,
+  output logic [4:0]   table_rd_entry,
+  input  logic         table_entry_valid,
+  input  logic         table_busy,
+  input  logic [6:0]   table_ncce,
+  input  logic [27:0]  table_sizes,
+  input  logic [6:0]   table_ymod1,
+  input  logic [5:0]   table_ymod2,
+  input  logic [4:0]   table_ymod4,
+  input  logic [3:0]   table_ymod8,
+
+  // partition buses
+  output logic         sb_valid,
+  output logic         sb_first,
+  output logic         sb_abort,
+  output logic [127:0] sb_data,
+  output logic [7:0]   ds_valid,
+  output logic [28:0]  ds_data,
+  input  logic [15:0]  engine_release,
+  input  logic [63:0]  half_release,
+
+  // completion bookkeeping
+  output logic         close_valid,
+  output logic [2:0]   close_slot,
+  output logic [4:0]   close_carrier,
+  output logic         close_error,
+  output logic [5:0]   close_total,
+  output logic [5:0]   close_issued,
+  input  logic         slot_free_valid,
+  input  logic [2:0]   slot_free_index,
+  output logic         err_valid,
+  output logic [4:0]   err_carrier,
+
+  // MBIST
+  input  logic         mbist_hold,
+  output logic         idle
+);
+
+  typedef enum logic [2:0] {
+    HUNT,
+    READ,
+    CHECK,
+    EXPAND,
+    STREAM
+  } state_t;
+
+  state_t state;
+
+  // INPUT FIFO
+  // Two entries let tready come from a flop at full rate.
+  logic [127:0] head_data;
+  logic         head_last;
+  logic [5:0]   head_user;
+  logic [127:0] tail_data;
+  logic         tail_last;
+  logic [5:0]   tail_user;
+  logic [1:0]   fifo_count;
+  logic         push;
+  logic         pop;
+  logic         head_valid;
+
+  assign push       = s_axis_tvalid & tready;
+  assign head_valid = (fifo_count != 2'd0);
+
+  logic [1:0] count_next;
+  logic       first_held_next;
+
+  always_comb begin
+    count_next = fifo_count + 2'(push) - 2'(pop);
+    case (fifo_count)
+      2'd0:    first_held_next = push & s_axis_tuser[5];
+      2'd1:    first_held_next = (!pop & head_user[5]) | (push & s_axis_tuser[5]);
+      default: first_held_next = (!pop & head_user[5]) | tail_user[5];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+      tready     <= 1'b0;
+    end else begin
+      fifo_count <= count_next;
+      tready     <= (count_next != 2'd2)
+                  & !(push & s_axis_tlast)
+                  & !first_held_next
+                  & !(mbist_hold & (state != STREAM));
+    end
+  end
+
+  // The wide entries load through clock gates instead of hold muxes.
+  logic load_head;
+  logic load_tail;
+  logic head_clk;
+  logic tail_clk;
+
+  assign load_head = (pop & (fifo_count == 2'd2))
+                   | (push & ((fifo_count == 2'd0) | (pop & (fifo_count == 2'd1))));
+  assign load_tail = push & (((fifo_count == 2'd1) & !pop) | (fifo_count == 2'd2));
+
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (load_head),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  clock_gate u_tail_gate (
+    .clk        (clk),
+    .enable     (load_tail),
+    .test_enable(scan_en),
+    .gated_clk  (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (fifo_count == 2'd2) begin
+      head_data <= tail_data;
+      head_last <= tail_last;
+      head_user <= tail_user;
+    end else begin
+      head_data <= s_axis_tdata;
+      head_last <= s_axis_tlast;
+      head_user <= s_axis_tuser;
+    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    tail_data <= s_axis_tdata;
+    tail_last <= s_axis_tlast;
+    tail_user <= s_axis_tuser;
+  end
+
+  // CARRIER STATE
+  logic [4:0] carrier;
+  logic [2:0] slot;
+  logic [2:0] alloc_slot;
+  logic [7:0] slot_busy;
+  logic [8:0] beat_index;
+  logic [8:0] last_beat;
+  logic [5:0] issued;
+  logic       close_pending;
+  logic       close_error_q;
+  logic       close_empty;
+  logic       abort_pending;
+
+  // EXPANSION AND ISSUE
+  logic        expand_start;
+  logic        expand_flush;
+  logic        expand_ready;
+  logic [5:0]  expand_total;
+  logic [9:0]  beat_limit;
+  logic        dec_valid;
+  logic [6:0]  dec_cce;
+  logic [1:0]  dec_level;
+  logic        dec_space;
+  logic [6:0]  dec_k;
+  logic        dec_take;
+  logic        issue_idle;
+
+  cand_expand u_expand (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (expand_start),
+    .ncce      (table_ncce),
+    .sizes     (table_sizes),
+    .ymod1     (table_ymod1),
+    .ymod2     (table_ymod2),
+    .ymod4     (table_ymod4),
+    .ymod8     (table_ymod8),
+    .flush     (expand_flush),
+    .ready     (expand_ready),
+    .total     (expand_total),
+    .beat_limit(beat_limit),
+    .dec_valid (dec_valid),
+    .dec_cce   (dec_cce),
+    .dec_level (dec_level),
+    .dec_space (dec_space),
+    .dec_k     (dec_k),
+    .dec_take  (dec_take)
+  );
+
+  issue_ctrl u_issue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (state == STREAM),
+    .dec_valid     (dec_valid),
+    .dec_cce       (dec_cce),
+    .dec_level     (dec_level),
+    .dec_space     (dec_space),
+    .dec_k         (dec_k),
+    .slot          (slot),
+    .carrier       (carrier),
+    .dec_take      (dec_take),
+    .ds_valid      (ds_valid),
+    .ds_data       (ds_data),
+    .engine_release(engine_release),
+    .half_release  (half_release),
+    .idle          (issue_idle)
+  );
+
+  // FRAMING
+  logic start_bit_inside;
+  logic beat_go;
+  logic at_last;
+  logic ends_normal;
+  logic ends_early;
+  logic ends_late;
+
+  assign start_bit_inside = head_user[5] & (beat_index != 9'd0);
+  assign beat_go          = (state == STREAM) & head_valid & !start_bit_inside
+                          & ({1'b0, beat_index} < beat_limit);
+  assign at_last          = (beat_index == last_beat);
+  assign ends_normal      = beat_go & head_last & at_last;
+  assign ends_early       = (beat_go & head_last & !at_last)
+                          | ((state == STREAM) & head_valid & start_bit_inside);
+  assign ends_late        = beat_go & !head_last & at_last;
+
+  assign expand_start = (state == CHECK) & !table_busy & table_entry_valid;
+  assign expand_flush = ends_normal | ends_early | ends_late;
+
+  always_comb begin
+    pop = 1'b0;
+    case (state)
+      HUNT:    pop = head_valid & !head_user[5] & !mbist_hold;
+      CHECK:   pop = !table_busy & !table_entry_valid;
+      STREAM:  pop = beat_go;
+      default: pop = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= HUNT;
+      table_rd_req  <= 1'b0;
+      carrier       <= '0;
+      slot          <= '0;
+      alloc_slot    <= '0;
+      slot_busy     <= '0;
+      beat_index    <= '0;
+      last_beat     <= '0;
+      issued        <= '0;
+      close_pending <= 1'b0;
+      close_error_q <= 1'b0;
+      close_empty   <= 1'b0;
+      abort_pending <= 1'b0;
+      sb_abort      <= 1'b0;
+      err_valid     <= 1'b0;
+    end else begin
+      table_rd_req  <= 1'b0;
+      close_pending <= 1'b0;
+      err_valid     <= 1'b0;
+      abort_pending <= 1'b0;
+      sb_abort      <= abort_pending;
+
+      if (dec_take) begin
+        issued <= issued + 6'd1;
+      end
+      if (slot_free_valid) begin
+        slot_busy[slot_free_index] <= 1'b0;
+      end
+
+      case (state)
+        HUNT: begin
+          if (head_valid & head_user[5] & !mbist_hold & !slot_busy[alloc_slot]) begin
+            carrier        <= head_user[4:0];
+            table_rd_req   <= 1'b1;
+            state          <= READ;
+          end
+        end
+        READ: begin
+          state <= CHECK;
+        end
+        CHECK: begin
+          if (table_busy) begin
+            table_rd_req <= 1'b1;
+            state        <= READ;
+          end else begin
+            slot                  <= alloc_slot;
+            slot_busy[alloc_slot] <= 1'b1;
+            alloc_slot            <= alloc_slot + 3'd1;
+            issued                <= '0;
+            beat_index            <= '0;
+            last_beat             <= 9'(((10'(table_ncce) * 10'd9 + 10'd1) >> 1) - 10'd1);
+            if (table_entry_valid) begin
+              state <= EXPAND;
+            end else begin
+              // An unwritten entry closes at once with no decodes.
+              close_pending <= 1'b1;
+              close_error_q <= 1'b1;
+              close_empty   <= 1'b1;
+              err_valid     <= 1'b1;
+              state         <= HUNT;
+            end
+          end
+        end
+        EXPAND: begin
+          close_empty <= 1'b0;
+          if (expand_ready) begin
+            state <= STREAM;
+          end
+        end
+        default: begin
+          if (beat_go) begin
+            beat_index <= beat_index + 9'd1;
+          end
+          if (ends_normal | ends_early | ends_late) begin
+            close_pending <= 1'b1;
+            close_error_q <= !ends_normal;
+            err_valid     <= !ends_normal;
+            abort_pending <= ends_early;
+            state         <= HUNT;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign table_rd_entry = carrier;
+  assign err_carrier    = carrier;
+
+  // The close goes out one cycle after the end, so it counts an issue made in the last cycle.
+  assign close_valid   = close_pending;
+  assign close_slot    = slot;
+  assign close_carrier = carrier;
+  assign close_error   = close_error_q;
+  assign close_total   = close_empty ? 6'd0 : expand_total;
+  assign close_issued  = issued;
+
+  // BROADCAST REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sb_valid <= 1'b0;
+      sb_first <= 1'b0;
+    end else begin
+      sb_valid <= beat_go;
+      sb_first <= beat_go & (beat_index == 9'd0);
+    end
+  end
+
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (beat_go),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    sb_data <= head_data;
+  end
+
+  assign idle = (state == HUNT) & (slot_busy == '0) & issue_idle;
+
+endmodule

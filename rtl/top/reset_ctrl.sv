@@ -1,0 +1,38 @@
+// Decode-clock reset, synchronized and then held for 32 cycles after rst_n rises.
+module reset_ctrl (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_int_n
+);
+
+  logic rst_sync_n;
+
+  logic [4:0] count;
+  logic       held_n;
+
+  reset_sync u_sync (
+    .clk        (clk),
+    .rst_async_n(rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_sync_n)
+  );
+
+  // STRETCH
+  // The synchronizer takes two edges, so 30 more make 32 after rst_n rises.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      count  <= '0;
+      held_n <= 1'b0;
+    end else begin
+      if (count != 5'd29) begin
+        count <= count + 5'd1;
+      end
+      held_n <= (count == 5'd29);
+    end
+  end
+
+  // Scan capture takes the reset straight from the port.
+  assign rst_int_n = test_mode ? rst_sync_n : held_n;
+
+endmodule

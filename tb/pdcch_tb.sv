@@ -1,0 +1,1272 @@
+module pdcch_tb;
+  import pdcch_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SIZES
+  localparam int BEATS_MAX  = 65536;
+  localparam int EXPECT_MAX = 16384;
+  localparam int APB_MAX    = 4096;
+  localparam int GROUPS_MAX = 4096;
+  localparam int PRINT_MAX  = 40;
+
+  // REGISTER MAP
+  localparam logic [11:0] A_ID          = 12'h000;
+  localparam logic [11:0] A_CTRL        = 12'h004;
+  localparam logic [11:0] A_STATUS      = 12'h008;
+  localparam logic [11:0] A_ERR_CARRIER = 12'h00C;
+  localparam logic [11:0] A_RNTI_EN     = 12'h010;
+  localparam logic [11:0] A_RNTI0       = 12'h020;
+  localparam logic [11:0] A_CARRIER     = 12'h100;
+  localparam logic [31:0] ID_VALUE      = 32'h5044_4301;
+  localparam logic [31:0] IDCODE_VALUE  = 32'h0D0C_C0C1;
+
+  // TAP INSTRUCTIONS
+  localparam logic [3:0] IR_IDCODE       = 4'h1;
+  localparam logic [3:0] IR_MBIST_CTRL   = 4'h8;
+  localparam logic [3:0] IR_MBIST_PROG   = 4'h9;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'hA;
+  localparam logic [3:0] IR_BYPASS       = 4'hF;
+
+  localparam int MARCH_CYCLES   = 10 * 128 * 7;
+  localparam int PROGRAM_CYCLES = 4 * 128 * 7;
+  localparam int MBIST_LIMIT    = 15000;
+
+  // DUT PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         tck;
+  logic         trst_n;
+  logic [127:0] s_axis_tdata;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic         s_axis_tlast;
+  logic [5:0]   s_axis_tuser;
+  logic [127:0] dci_data;
+  logic         dci_valid;
+  logic         dci_ready;
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         scan_en;
+  logic         test_mode;
+  logic [SCAN_PORTS-1:0] scan_in;
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  pdcch_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .dci_data      (dci_data),
+    .dci_valid     (dci_valid),
+    .dci_ready     (dci_ready),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN OPTIONS
+  string  test_name  = "workload";
+  string  case_name  = "";
+  string  cases_root = "tests/cases";
+  real    period_ns  = 1.0;
+  real    clk_half   = 0.5;
+  int     seed       = 1;
+  int     gap_pct    = 0;
+  real    watchdog_ns = 0.0;
+
+  // CASE DATA
+  logic [31:0]  info        [0:7];
+  logic [63:0]  apb_lines   [0:APB_MAX-1];
+  logic [135:0] beats       [0:BEATS_MAX-1];
+  logic [127:0] expect_recs [0:EXPECT_MAX-1];
+  int           beat_group  [0:BEATS_MAX-1];
+  int           group_first [0:GROUPS_MAX-1];
+  int           group_done  [0:GROUPS_MAX-1];
+  int           carrier_beat [0:GROUPS_MAX];
+  bit           matched     [0:EXPECT_MAX-1];
+  int           apb_count = 0;
+  int           beat_count = 0;
+  int           expect_count = 0;
+  int           carrier_count = 0;
+  int           group_count = 0;
+  int           plan_cycles = 0;
+  int           case_flags = 0;
+  int           custom_beats = 0;
+  int           custom_records = 0;
+
+  // RESULTS
+  int      errors = 0;
+  int      checks_failed = 0;
+  longint  cycle = 0;
+  longint  first_beat_cycle = -1;
+  longint  last_done_cycle = 0;
+  longint  beats_taken = 0;
+  int      dci_seen = 0;
+  int      done_seen = 0;
+  int      pending [$];
+  int      resets_seen = 0;
+  bit      finished = 0;
+
+  // REPORTING
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= PRINT_MAX)
+      $display("ERROR %.1f ns: %s", $realtime, text);
+    else if (errors == PRINT_MAX + 1)
+      $display("ERROR further errors are counted, not printed");
+  endfunction
+
+  function automatic void check(bit ok, string name, string detail);
+    if (ok) begin
+      $display("CHECK %s: pass (%s)", name, detail);
+    end else begin
+      checks_failed++;
+      fail($sformatf("check %s failed: %s", name, detail));
+      $display("CHECK %s: FAIL (%s)", name, detail);
+    end
+  endfunction
+
+  function automatic string record_text(logic [127:0] r);
+    if (r[REC_KIND+:2] == REC_HIT)
+      return $sformatf("DCI carrier %0d rnti %0d space %0d L %0d cce %0d A %0d payload %016h",
+                       r[REC_CARRIER+:5], r[REC_RNTI_IDX+:3], r[REC_SPACE], 1 << r[REC_LEVEL+:2],
+                       r[REC_CCE+:7], r[REC_SIZE+:7], r[63:0]);
+    if (r[REC_KIND+:2] == REC_COMPLETE)
+      return $sformatf("DONE carrier %0d error %0d decodes %0d dci %0d (%032h)",
+                       r[REC_CARRIER+:5], r[CMP_ERROR], r[CMP_DECODES+:6], r[CMP_HITS+:6], r);
+    return $sformatf("record of kind %b: %032h", r[REC_KIND+:2], r);
+  endfunction
+
+  task automatic finish_bench(string why);
+    finished = 1;
+    $display("SUMMARY test=%s case=%s cycles=%0d beats=%0d dci=%0d completions=%0d errors=%0d failed_checks=%0d (%s)",
+             test_name, case_name, cycle, beats_taken, dci_seen, done_seen, errors, checks_failed, why);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // CLOCKS
+  initial begin
+    clk = 0;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      clk_half = period_ns / 2.0;
+    #0.37;
+    forever #(clk_half) clk = !clk;
+  end
+
+  initial begin
+    pclk = 0;
+    #3.1;
+    forever #5.0 pclk = !pclk;
+  end
+
+  // tck finishes its high phase and then stays low while tck_on is clear
+  bit tck_on = 1;
+  initial begin
+    tck = 0;
+    #7.3;
+    forever begin
+      #10.0;
+      if (tck_on || tck)
+        tck = !tck;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // CASE LOADING
+  task automatic load_case();
+    string dir;
+    int    fd;
+    int    start;
+    if (case_name == "") begin
+      fail("no +case given");
+      finish_bench("no case");
+    end
+    dir = {cases_root, "/", case_name, "/"};
+    fd = $fopen({dir, "info.hex"}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case files %sinfo.hex not found", dir));
+      finish_bench("no case");
+    end
+    $fclose(fd);
+    $readmemh({dir, "info.hex"}, info);
+    apb_count     = info[0];
+    beat_count    = info[1];
+    expect_count  = info[2];
+    carrier_count = info[3];
+    plan_cycles   = info[4];
+    case_flags    = info[5];
+    if (apb_count > APB_MAX - 64 || beat_count > BEATS_MAX - 64 || expect_count > EXPECT_MAX - 64) begin
+      fail("case larger than the bench's arrays");
+      finish_bench("case too large");
+    end
+    if (apb_count > 0)
+      $readmemh({dir, "apb.hex"}, apb_lines);
+    $readmemh({dir, "beats.hex"}, beats);
+    $readmemh({dir, "expect.hex"}, expect_recs);
+
+    // carriers by their start beats
+    carrier_count = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      beat_group[i] = -1;
+      if (beats[i][134]) begin
+        beat_group[i] = carrier_count;
+        carrier_beat[carrier_count] = i;
+        carrier_count++;
+      end
+    end
+    carrier_beat[carrier_count] = beat_count;
+
+    // expected groups: DCI records, then the completion record
+    group_count = 0;
+    start = 0;
+    for (int i = 0; i < expect_count; i++) begin
+      if (expect_recs[i][REC_KIND+:2] == REC_COMPLETE) begin
+        group_first[group_count] = start;
+        group_done[group_count] = i;
+        group_count++;
+        start = i + 1;
+      end else if (expect_recs[i][REC_KIND+:2] != REC_HIT) begin
+        fail($sformatf("expect.hex line %0d is no record: %032h", i, expect_recs[i]));
+      end
+    end
+    if (start != expect_count)
+      fail("expect.hex ends without a completion record");
+    if (group_count != carrier_count || carrier_count != int'(info[3]))
+      fail($sformatf("case inconsistent: %0d start beats, %0d completion records, info says %0d carriers",
+                     carrier_count, group_count, info[3]));
+    custom_beats = beat_count;
+    custom_records = expect_count;
+    $display("CASE %s: %0d APB lines, %0d beats, %0d records, %0d carriers, planned cycles %0d, flags %0h",
+             case_name, apb_count, beat_count, expect_count, carrier_count, plan_cycles, case_flags);
+  endtask
+
+  // a bench-made carrier: its beats, then an expected completion record and no DCI records
+  function automatic int add_beat(logic [135:0] line, int group);
+    beats[custom_beats] = line;
+    beat_group[custom_beats] = group;
+    custom_beats++;
+    return custom_beats - 1;
+  endfunction
+
+  function automatic int add_group(logic [127:0] completion);
+    expect_recs[custom_records] = completion;
+    group_first[group_count] = custom_records;
+    group_done[group_count] = custom_records;
+    custom_records++;
+    group_count++;
+    return group_count - 1;
+  endfunction
+
+  // SCOREBOARD
+  function automatic void push_group(int g);
+    for (int l = group_first[g]; l <= group_done[g]; l++)
+      matched[l] = 0;
+    pending.push_back(g);
+  endfunction
+
+  function automatic void got_record(logic [127:0] r);
+    bit found;
+    int g;
+    if (r[REC_KIND+:2] == REC_HIT) begin
+      dci_seen++;
+      found = 0;
+      foreach (pending[k]) begin
+        g = pending[k];
+        if (!found && expect_recs[group_done[g]][REC_CARRIER+:5] == r[REC_CARRIER+:5]) begin
+          for (int l = group_first[g]; l < group_done[g]; l++) begin
+            if (!found && !matched[l] && expect_recs[l] == r) begin
+              matched[l] = 1;
+              found = 1;
+            end
+          end
+        end
+      end
+      if (!found)
+        fail($sformatf("unexpected record at cycle %0d: %s", cycle, record_text(r)));
+    end else if (r[REC_KIND+:2] == REC_COMPLETE) begin
+      done_seen++;
+      last_done_cycle = cycle;
+      if (pending.size() == 0) begin
+        fail($sformatf("completion with no carrier outstanding at cycle %0d: %s", cycle, record_text(r)));
+      end else begin
+        g = pending.pop_front();
+        if (r != expect_recs[group_done[g]])
+          fail($sformatf("carrier #%0d completion at cycle %0d: expected %s, got %s",
+                         g, cycle, record_text(expect_recs[group_done[g]]), record_text(r)));
+        for (int l = group_first[g]; l < group_done[g]; l++)
+          if (!matched[l])
+            fail($sformatf("carrier #%0d completed at cycle %0d without record %s", g, cycle, record_text(expect_recs[l])));
+      end
+    end else begin
+      fail($sformatf("record of unknown kind at cycle %0d: %032h", cycle, r));
+    end
+  endfunction
+
+  function automatic void drop_pending();
+    if (pending.size() != 0)
+      $display("NOTE %0d carriers outstanding dropped by rst_n", pending.size());
+    pending.delete();
+  endfunction
+
+  function automatic void report_pending();
+    foreach (pending[k]) begin
+      int missing = 0;
+      for (int l = group_first[pending[k]]; l < group_done[pending[k]]; l++)
+        missing += matched[l] ? 0 : 1;
+      fail($sformatf("carrier #%0d outstanding: %0d DCI records missing, completion %s not seen",
+                     pending[k], missing, record_text(expect_recs[group_done[pending[k]]])));
+    end
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n && dci_valid && dci_ready)
+      got_record(dci_data);
+
+  // STREAM DRIVER
+  int  send_index = 0;
+  int  send_last = -1;
+  int  bus_index = 0;
+  bit  send_on = 0;
+  longint beat_taken_cycle = 0;
+
+  function automatic void note_beat(int i);
+    beats_taken++;
+    beat_taken_cycle = cycle;
+    if (first_beat_cycle < 0)
+      first_beat_cycle = cycle;
+    if (beat_group[i] >= 0)
+      push_group(beat_group[i]);
+  endfunction
+
+  always @(posedge clk) begin
+    bit taken;
+    taken = s_axis_tvalid && s_axis_tready;
+    if (taken)
+      note_beat(bus_index);
+    if (!s_axis_tvalid || taken || !send_on) begin
+      if (send_on && send_index <= send_last && !(gap_pct > 0 && $urandom_range(99) < gap_pct)) begin
+        bus_index = send_index;
+        send_index++;
+        s_axis_tlast  <= beats[bus_index][135];
+        s_axis_tuser  <= beats[bus_index][134:129];
+        s_axis_tdata  <= beats[bus_index][127:0];
+        s_axis_tvalid <= 1;
+      end else begin
+        s_axis_tvalid <= 0;
+      end
+    end
+  end
+
+  task automatic stream(int first, int last);
+    @(negedge clk);
+    send_index = first;
+    send_last = last;
+    send_on = 1;
+  endtask
+
+  task automatic stream_carriers(int first, int last);
+    stream(carrier_beat[first], carrier_beat[last + 1] - 1);
+  endtask
+
+  task automatic wait_stream();
+    do
+      @(posedge clk);
+    while (send_on && (send_index <= send_last || s_axis_tvalid));
+  endtask
+
+  task automatic stop_stream();
+    @(negedge clk);
+    send_on = 0;
+    send_last = -1;
+  endtask
+
+  task automatic wait_drained(int limit, string name);
+    longint start = cycle;
+    while ((pending.size() != 0) && cycle - start < limit)
+      @(posedge clk);
+    if (pending.size() != 0) begin
+      report_pending();
+      check(0, name, $sformatf("carriers outstanding after %0d cycles", limit));
+    end
+  endtask
+
+  // DCI READY
+  int ready_mode = 0;            // 0 ready_level, 1 random long stalls
+  bit ready_level = 1;
+  int ready_left = 0;
+
+  always @(posedge clk) begin
+    if (ready_mode == 1) begin
+      if (ready_left > 0) begin
+        ready_left--;
+      end else if (dci_ready) begin
+        dci_ready <= 0;
+        ready_left = 30 + $urandom_range(370);
+      end else begin
+        dci_ready <= 1;
+        ready_left = 1 + $urandom_range(40);
+      end
+    end else begin
+      dci_ready <= ready_level;
+    end
+  end
+
+  // PORT ASSERTIONS
+  logic [127:0] held_data = 0;
+  bit           held = 0;
+  int           held_resets = 0;
+  int           since_rise = 0;
+  longint       stall_checks = 0;
+
+  always @(negedge rst_n)
+    resets_seen++;
+
+  always @(posedge clk) begin
+    if (held && held_resets == resets_seen && rst_n) begin
+      stall_checks++;
+      if (!dci_valid)
+        fail($sformatf("dci_valid fell at cycle %0d before the record was taken", cycle));
+      else if (dci_data != held_data)
+        fail($sformatf("record changed while valid and not ready at cycle %0d: %s became %s",
+                       cycle, record_text(held_data), record_text(dci_data)));
+    end
+    held = rst_n && dci_valid && !dci_ready;
+    held_data = dci_data;
+    held_resets = resets_seen;
+  end
+
+  always @(posedge clk) begin
+    // from the third edge on, so that a netlist's random start state has met the reset
+    if (!rst_n && cycle >= 3 && (s_axis_tready || dci_valid))
+      fail($sformatf("s_axis_tready %0b dci_valid %0b while rst_n is low", s_axis_tready, dci_valid));
+    if (rst_n && since_rise < 32 && (s_axis_tready || dci_valid))
+      fail($sformatf("s_axis_tready %0b dci_valid %0b in clk cycle %0d of the stretched reset",
+                     s_axis_tready, dci_valid, since_rise + 1));
+    if (!rst_n)
+      since_rise <= 0;
+    else if (since_rise < 1000000)
+      since_rise <= since_rise + 1;
+  end
+
+  always @(negedge rst_n) begin
+    if ($realtime > 1.0) begin
+      #0.02;
+      if (s_axis_tready || dci_valid)
+        fail($sformatf("s_axis_tready %0b dci_valid %0b 20 ps after rst_n fell", s_axis_tready, dci_valid));
+    end
+  end
+
+  // APB MASTER
+  // with now set, the setup phase is driven at once, so that the next pclk edge takes it
+  task automatic apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output bit err, input bit now = 0);
+    int waits = 0;
+    if (now) begin
+      apb_psel    = 1;
+      apb_penable = 0;
+      apb_pwrite  = write;
+      apb_paddr   = addr;
+      apb_pwdata  = wdata;
+    end else begin
+      @(posedge pclk);
+      apb_psel    <= 1;
+      apb_penable <= 0;
+      apb_pwrite  <= write;
+      apb_paddr   <= addr;
+      apb_pwdata  <= wdata;
+    end
+    @(posedge pclk);
+    apb_penable <= 1;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready)
+        break;
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB %s of %03h got no PREADY in 400 cycles", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    apb_psel    <= 0;
+    apb_penable <= 0;
+    apb_pwrite  <= 0;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit refused = 0);
+    logic [31:0] unused;
+    bit err;
+    apb_xfer(1, addr, data, unused, err);
+    if (err != refused)
+      fail($sformatf("APB write %03h <= %08h: PSLVERR %0b, expected %0b", addr, data, err, refused));
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data, input bit refused = 0);
+    bit err;
+    apb_xfer(0, addr, 0, data, err);
+    if (err != refused)
+      fail($sformatf("APB read %03h: PSLVERR %0b, expected %0b", addr, err, refused));
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string name);
+    logic [31:0] data;
+    apb_read(addr, data);
+    check((data & mask) == (value & mask), name, $sformatf("%03h reads %08h, expected %08h under mask %08h", addr, data, value, mask));
+  endtask
+
+  function automatic bit is_hash(logic [11:0] addr);
+    return addr >= A_CARRIER && addr[3:0] == 4'h8;
+  endfunction
+
+  // replay apb.hex; with writes_only the reads and refused accesses are skipped
+  task automatic apply_apb(bit writes_only);
+    int bad = 0;
+    int done = 0;
+    int prior;
+    for (int i = 0; i < apb_count; i++) begin
+      logic [15:0] op = apb_lines[i][63:48];
+      logic [11:0] addr = apb_lines[i][43:32];
+      logic [31:0] data = apb_lines[i][31:0];
+      logic [31:0] got;
+      bit err;
+      prior = errors;
+      if (op == 1) begin
+        apb_write(addr, data);
+      end else if (writes_only) begin
+        continue;
+      end else if (op == 2) begin
+        apb_read(addr, got);
+        // a HASH read may meet the entry still hashing
+        for (int tries = 0; tries < 20 && is_hash(addr) && got !== data && got[17]; tries++)
+          apb_read(addr, got);
+        if (got !== data)
+          fail($sformatf("apb.hex line %0d: read %03h gave %08h, expected %08h", i, addr, got, data));
+      end else if (op == 3) begin
+        apb_write(addr, data, 1);
+      end else if (op == 4) begin
+        apb_xfer(0, addr, 0, got, err);
+        if (!err)
+          fail($sformatf("apb.hex line %0d: read %03h gave %08h without PSLVERR", i, addr, got));
+      end else begin
+        fail($sformatf("apb.hex line %0d has operation %0d", i, op));
+      end
+      done++;
+      bad += (errors != prior) ? 1 : 0;
+    end
+    check(bad == 0, writes_only ? "apb_rewrite" : "apb_script", $sformatf("%0d accesses, %0d wrong", done, bad));
+  endtask
+
+  // every written entry ready before traffic
+  task automatic wait_hashing();
+    logic [31:0] data;
+    for (int c = 0; c < CARRIERS; c++) begin
+      bit written = 0;
+      for (int i = 0; i < apb_count; i++)
+        if (apb_lines[i][63:48] == 1 && apb_lines[i][43:32] == A_CARRIER + 16 * c)
+          written = 1;
+      if (written) begin
+        int tries = 0;
+        do begin
+          apb_read(A_CARRIER + 16 * c + 8, data);
+          tries++;
+        end while (data[17] && tries < 20);
+        if (!data[16] || data[17])
+          fail($sformatf("CARRIER[%0d].HASH reads %08h after its CFG write", c, data));
+      end
+    end
+  endtask
+
+  // TAP MASTER
+  longint tap_neg_cycle = 0;
+  int     ir_capture_bad = 0;
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tap_neg_cycle = cycle;
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle();
+    bit unused;
+    for (int i = 0; i < 5; i++)
+      tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_ir(logic [3:0] code);
+    bit unused;
+    logic [3:0] captured;
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], captured[i]);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    if (captured != 4'b0001) begin
+      ir_capture_bad++;
+      fail($sformatf("instruction register captured %04b, expected 0001", captured));
+    end
+  endtask
+
+  // Update-DR takes effect on the falling edge after Exit1-DR; update_cycle is the clk count there
+  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out,
+                        output longint update_cycle);
+    bit unused;
+    data_out = 0;
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    update_cycle = tap_neg_cycle;
+  endtask
+
+  task automatic mbist_status(output logic [23:0] status);
+    logic [31:0] data;
+    longint unused;
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(24, 0, data, unused);
+    status = data[23:0];
+  endtask
+
+  task automatic mbist_command(logic [2:0] command, output longint update_cycle);
+    logic [31:0] unused;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(3, {29'd0, command}, unused, update_cycle);
+  endtask
+
+  // RESETS
+  task automatic bring_up();
+    rst_n = 0;
+    presetn = 0;
+    trst_n = 0;
+    s_axis_tvalid = 0;
+    s_axis_tdata = 0;
+    s_axis_tlast = 0;
+    s_axis_tuser = 0;
+    dci_ready = 1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    tms = 1;
+    tdi = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    #23.3 presetn = 1;
+    #8.4 trst_n = 1;
+    #8.6 rst_n = 1;
+    wait_clk_reset_end();
+  endtask
+
+  task automatic wait_clk_reset_end();
+    while (!(rst_n && since_rise >= 36))
+      @(posedge clk);
+  endtask
+
+  // assert rst_n away from a clk edge and see both handshakes fall at once
+  task automatic pulse_rst_n(real width_ns, output bit tready_before, output bit valid_before,
+                             output bit tready_after, output bit valid_after);
+    @(posedge clk);
+    #(clk_half * 0.6);
+    tready_before = s_axis_tready;
+    valid_before = dci_valid;
+    rst_n = 0;
+    drop_pending();
+    #0.05;
+    tready_after = s_axis_tready;
+    valid_after = dci_valid;
+    if (width_ns > 0.05)
+      #(width_ns - 0.05);
+    rst_n = 1;
+  endtask
+
+  // CHECKS OF STATUS AFTER TRAFFIC
+  task automatic check_error_registers();
+    logic [31:0] status;
+    logic [31:0] err_carrier;
+    int last_error = -1;
+    for (int g = 0; g < group_count; g++)
+      if (expect_recs[group_done[g]][CMP_ERROR])
+        last_error = expect_recs[group_done[g]][REC_CARRIER+:5];
+    apb_read(A_STATUS, status);
+    apb_read(A_ERR_CARRIER, err_carrier);
+    if (last_error < 0)
+      check(!status[0], "carrier_error", $sformatf("no carrier in error, STATUS %08h", status));
+    else
+      check(status[0] && err_carrier[8:0] == (9'h100 | last_error), "carrier_error",
+            $sformatf("STATUS %08h ERR_CARRIER %08h, last carrier in error %0d", status, err_carrier, last_error));
+  endtask
+
+  task automatic check_records(string name);
+    check(errors == 0 && pending.size() == 0, name,
+          $sformatf("%0d carriers, %0d DCI records, %0d completions, %0d beats", group_count, dci_seen, done_seen, beats_taken));
+  endtask
+
+  // SEARCH SPACE COUNT (for bench-made carriers)
+  function automatic int hash_y(int rnti, int subframe);
+    longint y = rnti;
+    for (int i = 0; i <= subframe; i++)
+      y = (39827 * y) % 65537;
+    return int'(y);
+  endfunction
+
+  function automatic int decode_count(int ncce, int subframe, int rnti, int common_a0, int common_a1, int ue_a0, int ue_a1);
+    bit seen [int];
+    int y = hash_y(rnti, subframe);
+    int common_m [4] = '{0, 0, 4, 2};
+    int ue_m [4] = '{6, 6, 2, 2};
+    for (int code = 0; code < 4; code++) begin
+      int level = 1 << code;
+      int q = ncce / level;
+      if (q == 0)
+        continue;
+      for (int m = 0; m < common_m[code]; m++) begin
+        int cce = level * (m % q);
+        seen[cce * 1024 + code * 128 + common_a0] = 1;
+        seen[cce * 1024 + code * 128 + common_a1] = 1;
+      end
+      for (int m = 0; m < ue_m[code]; m++) begin
+        int cce = level * ((y + m) % q);
+        seen[cce * 1024 + code * 128 + ue_a0] = 1;
+        seen[cce * 1024 + code * 128 + ue_a1] = 1;
+      end
+    end
+    return seen.num();
+  endfunction
+
+  // TESTS
+  task automatic run_traffic(string name, int limit, bit hashing_check = 1);
+    apply_apb(0);
+    if (hashing_check)
+      wait_hashing();
+    stream(0, beat_count - 1);
+    wait_stream();
+    wait_drained(limit, name);
+    repeat (200) @(posedge clk);
+    check(carrier_count == done_seen, {name, "_count"},
+          $sformatf("%0d completions for %0d carriers", done_seen, carrier_count));
+    check_records(name);
+  endtask
+
+  task automatic test_workload();
+    load_case();
+    bring_up();
+    ready_mode = 0;
+    ready_level = 1;
+    gap_pct = 0;
+    run_traffic("workload_records", 200000, 0);
+    $display("FIGURE decode_cycles %0d", last_done_cycle - first_beat_cycle);
+    $display("NOTE decode cycles %0d, planned %0d", last_done_cycle - first_beat_cycle, plan_cycles);
+  endtask
+
+  task automatic test_stream();
+    load_case();
+    bring_up();
+    ready_mode = 0;
+    ready_level = 1;
+    run_traffic({case_name, "_records"}, 50000);
+    check_error_registers();
+  endtask
+
+  task automatic test_stalls();
+    load_case();
+    bring_up();
+    ready_mode = 1;
+    if (gap_pct == 0)
+      gap_pct = 20;
+    run_traffic({case_name, "_stalled_records"}, 200000);
+    check(stall_checks > 100, "stall_hold", $sformatf("%0d clk cycles with a record held against dci_ready low", stall_checks));
+  endtask
+
+  // beat b offered from before the reset ends must be taken soon after it, and emits nothing
+  task automatic offer_beat_across_reset(int b, string name);
+    longint taken_before = beats_taken;
+    stream(b, b);
+    while (!rst_n || since_rise < 32)
+      @(posedge clk);
+    repeat (64) begin
+      if (beats_taken != taken_before)
+        break;
+      @(posedge clk);
+    end
+    check(beats_taken == taken_before + 1, name,
+          $sformatf("non-start beat taken %0d clk cycles after rst_n rose", since_rise));
+    stop_stream();
+  endtask
+
+  task automatic reset_during_traffic(real width_ns, string name, int first_carrier);
+    bit tready_before;
+    bit valid_before;
+    bit tready_after;
+    bit valid_after;
+    longint start = cycle;
+    ready_level = 0;
+    stream_carriers(first_carrier, carrier_count - 1);
+    while (!(dci_valid && s_axis_tready && s_axis_tvalid) && cycle - start < 6000)
+      @(posedge clk);
+    if (!(dci_valid && s_axis_tready))
+      $display("NOTE %s: dci_valid %0b s_axis_tready %0b when rst_n fell", name, dci_valid, s_axis_tready);
+    fork
+      pulse_rst_n(width_ns, tready_before, valid_before, tready_after, valid_after);
+      begin
+        #(clk_half * 3.0);
+        stop_stream();
+        ready_level = 1;
+      end
+    join
+    check(!tready_after && !valid_after, {name, "_fall"},
+          $sformatf("%.1f ns pulse: s_axis_tready %0b->%0b, dci_valid %0b->%0b within 50 ps",
+                    width_ns, tready_before, tready_after, valid_before, valid_after));
+  endtask
+
+  task automatic decode_one(int carrier, string name);
+    int prior = errors;
+    stream_carriers(carrier, carrier);
+    wait_stream();
+    wait_drained(20000, name);
+    check(errors == prior, name, $sformatf("carrier #%0d after the reset", carrier));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] rnti_en;
+    logic [31:0] captured;
+    longint unused;
+    longint fall_time;
+    bit ignored;
+    int c = 0;
+    load_case();
+    bring_up();
+    ready_mode = 0;
+    apply_apb(0);
+    wait_hashing();
+
+    // short rst_n pulse, then a beat and an APB write right after the stretched reset
+    reset_during_traffic(1.0, "rst_n_short", 0);
+    fork
+      offer_beat_across_reset(carrier_beat[1] + 1, "beat_after_short_reset");
+      begin
+        while (!rst_n || since_rise < 34)
+          @(posedge clk);
+        apply_apb(1);
+      end
+    join
+    wait_hashing();
+    c = (c + 2) % carrier_count;
+    decode_one(c, "decode_after_short_reset");
+
+    // long rst_n pulse with APB accesses while clk is in reset
+    fork
+      reset_during_traffic(600.0, "rst_n_long", 1 % carrier_count);
+      begin
+        @(negedge rst_n);
+        fall_time = $realtime;
+        apb_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "id_in_clk_reset");
+        apb_read(A_RNTI_EN, data, 1);
+        check(data == 0, "clk_register_in_reset", $sformatf("RNTI_EN read in reset gives PSLVERR and %08h", data));
+        apb_write(A_RNTI0, 32'h0000_BEEF, 1);
+        apb_read(A_CARRIER + 8, data, 1);
+        check($realtime - fall_time < 590.0, "apb_in_reset_timing",
+              $sformatf("four accesses took %.0f ns of the 600 ns reset", $realtime - fall_time));
+      end
+    join
+    fork
+      offer_beat_across_reset(carrier_beat[1] + 1, "beat_after_long_reset");
+      begin
+        while (!rst_n || since_rise < 34)
+          @(posedge clk);
+        apb_read(A_CARRIER + 8, data);
+        check(!data[16], "entry_invalid_after_reset", $sformatf("CARRIER[0].HASH %08h", data));
+        apb_read(A_RNTI0, data);
+        check(data[15:0] != 16'hBEEF, "write_in_reset_ignored", $sformatf("RNTI[0] %08h", data));
+        apply_apb(1);
+      end
+    join
+    wait_hashing();
+    c = (c + 1) % carrier_count;
+    decode_one(c, "decode_after_long_reset");
+
+    // presetn alone during decoding
+    apb_write(A_CTRL, 1);
+    apb_read(A_RNTI_EN, rnti_en);
+    c = (c + 1) % carrier_count;
+    begin
+      int prior = errors;
+      longint taken = beats_taken;
+      stream_carriers(c, c);
+      while (beats_taken == taken)
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+      @(posedge pclk);
+      #3.7 presetn = 0;
+      #37.0 presetn = 1;
+      begin
+        bit err;
+        apb_xfer(0, A_ID, 0, data, err, 1);
+        check(!err && data == ID_VALUE, "apb_first_access_after_presetn",
+              $sformatf("ID read from the first pclk edge after presetn rose: %08h, PSLVERR %0b", data, err));
+      end
+      apb_expect(A_CTRL, 0, 32'hFFFF_FFFF, "ctrl_reset_by_presetn");
+      apb_expect(A_RNTI_EN, rnti_en, 32'hFFFF_FFFF, "clk_registers_kept_by_presetn");
+      check(!irq, "irq_after_presetn", $sformatf("irq %0b", irq));
+      wait_stream();
+      wait_drained(20000, "decode_across_presetn");
+      check(errors == prior, "decode_across_presetn", $sformatf("carrier #%0d", c));
+    end
+
+    // trst_n alone with tck stopped, a start bit shifted into MBIST_CTRL but never updated
+    tap_idle();
+    tap_ir(IR_MBIST_CTRL);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(0, 1, ignored);
+    tap_step(0, 0, ignored);
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    @(negedge tck);
+    tck_on = 0;
+    c = (c + 1) % carrier_count;
+    begin
+      int prior = errors;
+      int running = 0;
+      stream_carriers(c, c);
+      repeat (50) @(posedge clk);
+      #0.29 trst_n = 0;
+      #150.0 trst_n = 1;
+      while (send_index <= send_last || s_axis_tvalid || pending.size() != 0) begin
+        apb_read(A_STATUS, data);
+        running += data[8] ? 1 : 0;
+        if (cycle - beat_taken_cycle > 20000)
+          break;
+      end
+      wait_drained(20000, "decode_across_trst");
+      check(errors == prior, "decode_across_trst", $sformatf("carrier #%0d", c));
+      check(running == 0, "no_mbist_with_trst", $sformatf("%0d STATUS reads saw mbist_running", running));
+    end
+    repeat (100) @(posedge clk);
+    tms = 1;
+    tck_on = 1;
+    tap_step(1, 0, ignored);
+    tap_step(0, 0, ignored);
+    tap_dr(32, 0, captured, unused);
+    check(captured == IDCODE_VALUE, "idcode_after_trst", $sformatf("%08h", captured));
+    apb_expect(A_STATUS, 0, 32'h0000_0700, "mbist_idle_after_trst");
+    check_records("resets_records");
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    int cfg;
+    int size;
+    int count;
+    int y;
+    int g;
+    int b;
+    load_case();
+    bring_up();
+    apply_apb(0);
+
+    apb_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "id");
+    apb_write(A_ID, 32'h1, 1);
+    apb_write(A_ERR_CARRIER, 32'h1, 1);
+    apb_read(12'h014, data, 1);
+    apb_write(12'h0FC, 32'h1, 1);
+    apb_write(A_CARRIER + 16 * 3 + 8, 32'h1, 1);
+    apb_read(12'h30C, data, 1);
+    check(errors == 0, "refused_accesses", "writes to read-only and undefined addresses, reads of undefined ones");
+
+    // irq follows irq_enable and the sticky flags
+    apb_write(A_CTRL, 0);
+    apb_write(A_STATUS, 32'h3);
+    apb_expect(A_STATUS, 0, 32'h3, "status_cleared");
+    repeat (4) @(posedge pclk);
+    check(!irq, "irq_idle", $sformatf("irq %0b", irq));
+    apb_write(A_CTRL, 1);
+    apb_expect(A_CTRL, 1, 32'hFFFF_FFFF, "ctrl_readback");
+    repeat (4) @(posedge pclk);
+    check(!irq, "irq_enabled_no_error", $sformatf("irq %0b", irq));
+    apb_write(A_CARRIER + 16 * 5, 32'h1234_0000, 1);
+    apb_write(A_CARRIER + 16 * 5, 32'h1234_0059, 1);
+    apb_write(A_CARRIER + 16 * 5, 32'h1234_0a08, 1);
+    apb_write(A_CARRIER + 16 * 5, 32'h0000_0008, 1);
+    apb_write(A_CARRIER + 16 * 5 + 4, 32'h2020_2007, 1);
+    apb_write(A_CARRIER + 16 * 5 + 4, 32'h2041_2020, 1);
+    apb_expect(A_STATUS, 32'h2, 32'h3, "apb_error_set");
+    repeat (4) @(posedge pclk);
+    check(irq, "irq_on_apb_error", $sformatf("irq %0b", irq));
+    apb_write(A_CTRL, 0);
+    repeat (4) @(posedge pclk);
+    check(!irq, "irq_masked", $sformatf("irq %0b", irq));
+    apb_write(A_CTRL, 1);
+    repeat (4) @(posedge pclk);
+    check(irq, "irq_unmasked", $sformatf("irq %0b", irq));
+    apb_write(A_STATUS, 32'h1);
+    apb_expect(A_STATUS, 32'h2, 32'h3, "w1c_other_bit_kept");
+    apb_write(A_STATUS, 32'h2);
+    apb_expect(A_STATUS, 0, 32'h3, "w1c_clears");
+    repeat (4) @(posedge pclk);
+    check(!irq, "irq_cleared", $sformatf("irq %0b", irq));
+
+    // a carrier ended by tlast on its first beat: every decode cancelled
+    cfg = 8 | (0 << 8) | (32'h1234 << 16);
+    size = 27 | (31 << 8) | (27 << 16) | (45 << 24);
+    apb_write(A_CARRIER + 16 * 3, cfg);
+    apb_write(A_CARRIER + 16 * 3 + 4, size);
+    y = hash_y(32'h1234, 0);
+    do
+      apb_read(A_CARRIER + 16 * 3 + 8, data);
+    while (data[17]);
+    check(data[16:0] == (17'h10000 | y[15:0]), "hash_value", $sformatf("HASH %08h, Y0 %04h", data, y));
+    count = decode_count(8, 0, 32'h1234, 27, 31, 27, 45);
+    g = add_group({REC_COMPLETE, 3'd0, 5'd3, 1'b1, 6'(count), 6'd0, 105'd0});
+    b = add_beat({1'b1, 1'b1, 5'd3, 1'b0, {8{16'h7f01}}}, g);
+    stream(b, b);
+    wait_stream();
+    wait_drained(5000, "cancelled_carrier");
+    apb_expect(A_STATUS, 32'h1, 32'h3, "carrier_error_set");
+    apb_expect(A_ERR_CARRIER, 32'h103, 32'h1FF, "err_carrier");
+    repeat (4) @(posedge pclk);
+    check(irq, "irq_on_carrier_error", $sformatf("irq %0b", irq));
+    apb_write(A_STATUS, 32'h1);
+    apb_expect(A_STATUS, 0, 32'h3, "carrier_error_cleared");
+    repeat (4) @(posedge pclk);
+    check(!irq, "irq_cleared_again", $sformatf("irq %0b", irq));
+    check_records("apb_records");
+  endtask
+
+  // MBIST_PROG elements: up (w0), down (r0, w1), up (r1)
+  task automatic load_program();
+    logic [31:0] unused;
+    longint ignored;
+    tap_ir(IR_MBIST_PROG);
+    tap_dr(18, {14'd0, 4'd0, 1'b0, 1'b0, 9'd0, 3'b110}, unused, ignored);
+    tap_dr(18, {14'd0, 4'd1, 1'b0, 1'b1, 6'd0, 3'b111, 3'b100}, unused, ignored);
+    tap_dr(18, {14'd0, 4'd2, 1'b1, 1'b0, 9'd0, 3'b101}, unused, ignored);
+  endtask
+
+  // poll STATUS over APB until mbist_done; reads completed before minimum must not see it done
+  task automatic mbist_wait(longint update_cycle, int minimum, output longint cycles, output logic [31:0] status);
+    bit seen_running = 0;
+    do begin
+      apb_read(A_STATUS, status);
+      seen_running |= status[8];
+      if (status[9] && cycle - update_cycle < minimum)
+        fail($sformatf("mbist_done after only %0d clk cycles", cycle - update_cycle));
+    end while (!status[9] && cycle - update_cycle < 3 * MBIST_LIMIT);
+    cycles = cycle - update_cycle;
+    if (!seen_running)
+      $display("NOTE mbist_running never seen while polling");
+  endtask
+
+  task automatic test_mbist();
+    logic [31:0] data;
+    logic [23:0] status;
+    logic [31:0] apb_status;
+    longint update;
+    longint cycles;
+    longint first_taken;
+    longint taken;
+    load_case();
+    bring_up();
+
+    // TAP basics
+    tap_idle();
+    tap_dr(32, 0, data, update);
+    check(data == IDCODE_VALUE, "idcode", $sformatf("%08h", data));
+    tap_ir(IR_BYPASS);
+    tap_dr(9, 32'h0CB, data, update);
+    check(data[8:0] == 9'h196, "bypass", $sformatf("shifted 0cb through, out %03h", data[8:0]));
+    tap_ir(4'h3);
+    tap_dr(9, 32'h135, data, update);
+    check(data[8:0] == 9'h06A, "bypass_unused_code", $sformatf("shifted 135 through, out %03h", data[8:0]));
+    tap_ir(IR_IDCODE);
+    tap_dr(32, 0, data, update);
+    check(data == IDCODE_VALUE, "idcode_instruction", $sformatf("%08h", data));
+    check(ir_capture_bad == 0, "ir_capture", $sformatf("%0d bad captures", ir_capture_bad));
+
+    // default March C- over seven backgrounds
+    mbist_command(3'b001, update);
+    mbist_wait(update, MARCH_CYCLES, cycles, apb_status);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    check(apb_status[10:8] == 3'b010 && cycles < MBIST_LIMIT, "mbist_default",
+          $sformatf("STATUS %08h, done within %0d clk cycles of Update-DR", apb_status, cycles));
+    mbist_status(status);
+    check(status[3:0] == 4'b0001 && status[23:17] == 0, "mbist_status_pass", $sformatf("MBIST_STATUS %06h", status));
+
+    // abort by MBIST_CTRL
+    mbist_command(3'b001, update);
+    repeat (800) @(posedge clk);
+    apb_expect(A_STATUS, 32'h100, 32'h700, "mbist_running");
+    begin
+      logic [31:0] unused;
+      tap_dr(3, 32'b010, unused, update);
+    end
+    repeat (100) @(posedge clk);
+    apb_expect(A_STATUS, 0, 32'h100, "mbist_stopped_by_abort");
+    mbist_status(status);
+    check(status[3] && !status[2], "mbist_abort", $sformatf("MBIST_STATUS %06h", status));
+
+    // abort by an instruction change
+    mbist_command(3'b001, update);
+    repeat (800) @(posedge clk);
+    mbist_status(status);
+    repeat (100) @(posedge clk);
+    mbist_status(status);
+    check(status[3] && !status[2], "mbist_abort_by_instruction", $sformatf("MBIST_STATUS %06h", status));
+
+    // loaded program started while a carrier decodes: waits for idle, holds the stream
+    load_program();
+    apply_apb(0);
+    wait_hashing();
+    tap_ir(IR_MBIST_CTRL);
+    ready_level = 0;
+    stream_carriers(0, 0);
+    wait_stream();
+    begin
+      logic [31:0] unused;
+      tap_dr(3, 32'b101, unused, update);
+    end
+    taken = beats_taken;
+    stream(carrier_beat[1], carrier_beat[2] - 1);
+    repeat (300) @(posedge clk);
+    ready_level = 1;
+    while (beats_taken == taken && cycle - update < 3 * MBIST_LIMIT)
+      @(posedge clk);
+    first_taken = cycle;
+    check(first_taken - update >= PROGRAM_CYCLES, "stream_held_by_mbist",
+          $sformatf("next carrier taken %0d clk cycles after the start", first_taken - update));
+    wait_stream();
+    wait_drained(20000, "records_around_mbist");
+    mbist_wait(update, PROGRAM_CYCLES, cycles, apb_status);
+    mbist_status(status);
+    check(status[3:0] == 4'b0001, "mbist_program_pass",
+          $sformatf("MBIST_STATUS %06h, done within %0d clk cycles of Update-DR", status, cycles));
+
+    // rst_n loses a running MBIST
+    mbist_command(3'b001, update);
+    repeat (500) @(posedge clk);
+    @(posedge clk);
+    #0.41 rst_n = 0;
+    #100.0 rst_n = 1;
+    wait_clk_reset_end();
+    apb_expect(A_STATUS, 0, 32'h700, "mbist_lost_by_rst_n");
+    mbist_status(status);
+    check(!status[2] && !status[0], "mbist_status_idle_after_rst_n", $sformatf("MBIST_STATUS %06h", status));
+    check_records("mbist_records");
+  endtask
+
+  task automatic test_mbist_fault();
+    logic [23:0] status;
+    logic [31:0] apb_status;
+    longint update;
+    longint cycles;
+    int part = -1;
+    int macro = -1;
+    int addr = -1;
+    void'($value$plusargs("fault_part=%d", part));
+    void'($value$plusargs("fault_macro=%d", macro));
+    void'($value$plusargs("fault_addr=%d", addr));
+    bring_up();
+    tap_idle();
+    load_program();
+    mbist_command(3'b101, update);
+    mbist_wait(update, 0, cycles, apb_status);
+    check(apb_status[10:8] == 3'b110, "mbist_fail_flag", $sformatf("STATUS %08h after %0d cycles", apb_status, cycles));
+    mbist_status(status);
+    check(status[1:0] == 2'b11 && status[6:4] == part && status[9:7] == macro && status[16:10] == addr,
+          "mbist_fail_report",
+          $sformatf("MBIST_STATUS %06h: partition %0d macro %0d address %0d, expected %0d %0d %0d",
+                    status, status[6:4], status[9:7], status[16:10], part, macro, addr));
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_ns;
+    #1;
+    limit_ns = watchdog_ns;
+    if (limit_ns <= 0.0)
+      limit_ns = (test_name == "workload") ? 300000.0 : 120000.0;
+    #(limit_ns);
+    if (!finished) begin
+      fail($sformatf("watchdog: no verdict after %.0f ns", limit_ns));
+      report_pending();
+      finish_bench("watchdog");
+    end
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", cases_root));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gaps=%d", gap_pct));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    void'($urandom(seed));
+    $display("RUN test=%s case=%s seed=%0d gaps=%0d%% clk period %.3f ns", test_name, case_name, seed, gap_pct, period_ns);
+    case (test_name)
+      "workload":   test_workload();
+      "stream":     test_stream();
+      "stalls":     test_stalls();
+      "resets":     test_resets();
+      "apb":        test_apb();
+      "mbist":      test_mbist();
+      "mbist_fault": test_mbist_fault();
+      default:      fail($sformatf("unknown +test=%s", test_name));
+    endcase
+    finish_bench("end of test");
+  end
+
+endmodule
