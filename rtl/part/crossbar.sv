@@ -61,10 +61,12 @@ module crossbar
   end
 
   // one reader a buffer
+  // The partition reset arrives through pipeline flops, which may start high in simulation
+  // for the first few cycles, so the check also waits for rst_n to have been high eight cycles.
   for (genvar a = 0; a < ARRAYS; a++) begin : g_one_reader
     for (genvar b = a + 1; b < ARRAYS; b++) begin : g_other
       assert property (@(posedge clk) disable iff (!rst_n)
-        !(rd_en[a] && rd_en[b] && rd_buffer[a] == rd_buffer[b]));
+        $past(rst_n, 8) |-> !(rd_en[a] && rd_en[b] && rd_buffer[a] == rd_buffer[b]));
     end
   end
 

@@ -78,6 +78,17 @@ module dispatcher (
 
   logic [1:0] count_next;
   logic       first_held_next;
+  logic       carrier_open;
+  logic       carrier_open_next;
+
+  // An MBIST hold closes the port at once between carriers, and after the tlast of the
+  // carrier that has already started there.
+  always_comb begin
+    carrier_open_next = carrier_open;
+    if (push) begin
+      carrier_open_next = (carrier_open | s_axis_tuser[5]) & !s_axis_tlast;
+    end
+  end
 
   always_comb begin
     count_next = fifo_count + 2'(push) - 2'(pop);
@@ -90,14 +101,16 @@ module dispatcher (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_count <= '0;
-      tready     <= 1'b0;
+      fifo_count   <= '0;
+      carrier_open <= 1'b0;
+      tready       <= 1'b0;
     end else begin
-      fifo_count <= count_next;
-      tready     <= (count_next != 2'd2)
-                  & !(push & s_axis_tlast)
-                  & !first_held_next
-                  & !(mbist_hold & (state != STREAM));
+      fifo_count   <= count_next;
+      carrier_open <= carrier_open_next;
+      tready       <= (count_next != 2'd2)
+                    & !(push & s_axis_tlast)
+                    & !first_held_next
+                    & !(mbist_hold & !carrier_open_next);
     end
   end
 

@@ -59,7 +59,8 @@ module mbist_crossing (
     end
   end
 
-  // Data has been stable since its Update-DR, a whole tck cycle before the toggle.
+  // Data changes on the toggle's tck edge, and is taken three clk edges after the toggle is seen,
+  // by which time it has settled.
   always_ff @(posedge clk) begin
     if (toggles_late[0] != toggles_seen[0]) begin
       cmd_data <= ctrl_data_t;

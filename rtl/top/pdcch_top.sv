@@ -41,13 +41,15 @@ module pdcch_top (
 
   // RESETS
   logic rst_int_n;
+  logic ports_on;
   logic preset_sync_n;
 
   reset_ctrl u_reset (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .rst_int_n (rst_int_n)
+    .rst_int_n (rst_int_n),
+    .ports_on  (ports_on)
   );
 
   reset_sync u_preset_sync (
@@ -267,10 +269,10 @@ module pdcch_top (
     .idle             (decoder_idle)
   );
 
-  // The ports fall with rst_n at once, without a clock edge. They are gated by the rst_n pin
-  // rather than by the synchronizer output, which falls at the same moment but comes through
-  // its test-mode mux; the flops behind them stay low until the stretched reset ends.
-  assign s_axis_tready = tready_q & rst_n;
+  // The ports fall with the rst_n pin at once, without a clock edge, and stay low until the
+  // stretched reset ends. A pulse between two edges leaves the flops behind them set at the
+  // first edge after it, so ports_on holds them low from that edge on.
+  assign s_axis_tready = tready_q & rst_n & ports_on;
 
   // TAP AND MBIST
   logic        ctrl_selected_t;
@@ -520,48 +522,304 @@ module pdcch_top (
     .dci_ready      (dci_ready)
   );
 
-  assign dci_valid = dci_valid_q & rst_n;
+  assign dci_valid = dci_valid_q & rst_n & ports_on;
 
   // PARTITIONS
-  for (genvar p = 0; p < PARTS; p++) begin : g_part
-    localparam int K = p % 4;
-    pdcch_part u_part (
-      .clk              (clk),
-      .rst_n            (pair_rst_n[K]),
-      .sb_valid         (pair_sb_valid[K]),
-      .sb_first         (pair_sb_first[K]),
-      .sb_data          (pair_sb_data[K]),
-      .sb_abort         (pair_sb_abort[K]),
-      .ds_valid         (part_ds_valid[p]),
-      .ds_data          (pair_ds_data[K]),
-      .ds_engine_release(part_engine_release[p]),
-      .ds_half_release  (part_half_release[p]),
-      .res_in_valid     (part_in_valid[p]),
-      .res_in_data      (part_in_data[p]),
-      .res_in_ready     (part_in_ready[p]),
-      .res_out_valid    (part_out_valid[p]),
-      .res_out_data     (part_out_data[p]),
-      .res_out_ready    (part_out_ready[p]),
-      .cfg_valid        (pair_cfg_valid[K]),
-      .cfg_addr         (pair_cfg_addr[K]),
-      .cfg_data         (pair_cfg_data[K]),
-      .bist_en          (pair_bist_en[K]),
-      .bist_valid       (pair_bist_valid[K]),
-      .bist_write       (pair_bist_write[K]),
-      .bist_down        (pair_bist_down[K]),
-      .bist_inv         (pair_bist_inv[K]),
-      .bist_index       (pair_bist_index[K]),
-      .bist_bg          (pair_bist_bg[K]),
-      .bist_clear       (pair_bist_clear[K]),
-      .bist_fail        (part_bist_fail[p]),
-      .bist_fail_macro  (part_bist_fail_macro[p]),
-      .bist_fail_addr   (part_bist_fail_addr[p]),
-      .scan_en          (scan_en),
-      .test_mode        (test_mode),
-      .scan_in          (scan_in[12*p+8 +: 12]),
-      .scan_out         (scan_out[12*p+8 +: 12])
-    );
-  end
+  pdcch_part u_part0 (
+    .clk              (clk),
+    .rst_n            (pair_rst_n[0]),
+    .sb_valid         (pair_sb_valid[0]),
+    .sb_first         (pair_sb_first[0]),
+    .sb_data          (pair_sb_data[0]),
+    .sb_abort         (pair_sb_abort[0]),
+    .ds_valid         (part_ds_valid[0]),
+    .ds_data          (pair_ds_data[0]),
+    .ds_engine_release(part_engine_release[0]),
+    .ds_half_release  (part_half_release[0]),
+    .res_in_valid     (part_in_valid[0]),
+    .res_in_data      (part_in_data[0]),
+    .res_in_ready     (part_in_ready[0]),
+    .res_out_valid    (part_out_valid[0]),
+    .res_out_data     (part_out_data[0]),
+    .res_out_ready    (part_out_ready[0]),
+    .cfg_valid        (pair_cfg_valid[0]),
+    .cfg_addr         (pair_cfg_addr[0]),
+    .cfg_data         (pair_cfg_data[0]),
+    .bist_en          (pair_bist_en[0]),
+    .bist_valid       (pair_bist_valid[0]),
+    .bist_write       (pair_bist_write[0]),
+    .bist_down        (pair_bist_down[0]),
+    .bist_inv         (pair_bist_inv[0]),
+    .bist_index       (pair_bist_index[0]),
+    .bist_bg          (pair_bist_bg[0]),
+    .bist_clear       (pair_bist_clear[0]),
+    .bist_fail        (part_bist_fail[0]),
+    .bist_fail_macro  (part_bist_fail_macro[0]),
+    .bist_fail_addr   (part_bist_fail_addr[0]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[19:8]),
+    .scan_out         (scan_out[19:8])
+  );
+
+  pdcch_part u_part1 (
+    .clk              (clk),
+    .rst_n            (pair_rst_n[1]),
+    .sb_valid         (pair_sb_valid[1]),
+    .sb_first         (pair_sb_first[1]),
+    .sb_data          (pair_sb_data[1]),
+    .sb_abort         (pair_sb_abort[1]),
+    .ds_valid         (part_ds_valid[1]),
+    .ds_data          (pair_ds_data[1]),
+    .ds_engine_release(part_engine_release[1]),
+    .ds_half_release  (part_half_release[1]),
+    .res_in_valid     (part_in_valid[1]),
+    .res_in_data      (part_in_data[1]),
+    .res_in_ready     (part_in_ready[1]),
+    .res_out_valid    (part_out_valid[1]),
+    .res_out_data     (part_out_data[1]),
+    .res_out_ready    (part_out_ready[1]),
+    .cfg_valid        (pair_cfg_valid[1]),
+    .cfg_addr         (pair_cfg_addr[1]),
+    .cfg_data         (pair_cfg_data[1]),
+    .bist_en          (pair_bist_en[1]),
+    .bist_valid       (pair_bist_valid[1]),
+    .bist_write       (pair_bist_write[1]),
+    .bist_down        (pair_bist_down[1]),
+    .bist_inv         (pair_bist_inv[1]),
+    .bist_index       (pair_bist_index[1]),
+    .bist_bg          (pair_bist_bg[1]),
+    .bist_clear       (pair_bist_clear[1]),
+    .bist_fail        (part_bist_fail[1]),
+    .bist_fail_macro  (part_bist_fail_macro[1]),
+    .bist_fail_addr   (part_bist_fail_addr[1]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[31:20]),
+    .scan_out         (scan_out[31:20])
+  );
+
+  pdcch_part u_part2 (
+    .clk              (clk),
+    .rst_n            (pair_rst_n[2]),
+    .sb_valid         (pair_sb_valid[2]),
+    .sb_first         (pair_sb_first[2]),
+    .sb_data          (pair_sb_data[2]),
+    .sb_abort         (pair_sb_abort[2]),
+    .ds_valid         (part_ds_valid[2]),
+    .ds_data          (pair_ds_data[2]),
+    .ds_engine_release(part_engine_release[2]),
+    .ds_half_release  (part_half_release[2]),
+    .res_in_valid     (part_in_valid[2]),
+    .res_in_data      (part_in_data[2]),
+    .res_in_ready     (part_in_ready[2]),
+    .res_out_valid    (part_out_valid[2]),
+    .res_out_data     (part_out_data[2]),
+    .res_out_ready    (part_out_ready[2]),
+    .cfg_valid        (pair_cfg_valid[2]),
+    .cfg_addr         (pair_cfg_addr[2]),
+    .cfg_data         (pair_cfg_data[2]),
+    .bist_en          (pair_bist_en[2]),
+    .bist_valid       (pair_bist_valid[2]),
+    .bist_write       (pair_bist_write[2]),
+    .bist_down        (pair_bist_down[2]),
+    .bist_inv         (pair_bist_inv[2]),
+    .bist_index       (pair_bist_index[2]),
+    .bist_bg          (pair_bist_bg[2]),
+    .bist_clear       (pair_bist_clear[2]),
+    .bist_fail        (part_bist_fail[2]),
+    .bist_fail_macro  (part_bist_fail_macro[2]),
+    .bist_fail_addr   (part_bist_fail_addr[2]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[43:32]),
+    .scan_out         (scan_out[43:32])
+  );
+
+  pdcch_part u_part3 (
+    .clk              (clk),
+    .rst_n            (pair_rst_n[3]),
+    .sb_valid         (pair_sb_valid[3]),
+    .sb_first         (pair_sb_first[3]),
+    .sb_data          (pair_sb_data[3]),
+    .sb_abort         (pair_sb_abort[3]),
+    .ds_valid         (part_ds_valid[3]),
+    .ds_data          (pair_ds_data[3]),
+    .ds_engine_release(part_engine_release[3]),
+    .ds_half_release  (part_half_release[3]),
+    .res_in_valid     (part_in_valid[3]),
+    .res_in_data      (part_in_data[3]),
+    .res_in_ready     (part_in_ready[3]),
+    .res_out_valid    (part_out_valid[3]),
+    .res_out_data     (part_out_data[3]),
+    .res_out_ready    (part_out_ready[3]),
+    .cfg_valid        (pair_cfg_valid[3]),
+    .cfg_addr         (pair_cfg_addr[3]),
+    .cfg_data         (pair_cfg_data[3]),
+    .bist_en          (pair_bist_en[3]),
+    .bist_valid       (pair_bist_valid[3]),
+    .bist_write       (pair_bist_write[3]),
+    .bist_down        (pair_bist_down[3]),
+    .bist_inv         (pair_bist_inv[3]),
+    .bist_index       (pair_bist_index[3]),
+    .bist_bg          (pair_bist_bg[3]),
+    .bist_clear       (pair_bist_clear[3]),
+    .bist_fail        (part_bist_fail[3]),
+    .bist_fail_macro  (part_bist_fail_macro[3]),
+    .bist_fail_addr   (part_bist_fail_addr[3]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[55:44]),
+    .scan_out         (scan_out[55:44])
+  );
+
+  pdcch_part u_part4 (
+    .clk              (clk),
+    .rst_n            (pair_rst_n[0]),
+    .sb_valid         (pair_sb_valid[0]),
+    .sb_first         (pair_sb_first[0]),
+    .sb_data          (pair_sb_data[0]),
+    .sb_abort         (pair_sb_abort[0]),
+    .ds_valid         (part_ds_valid[4]),
+    .ds_data          (pair_ds_data[0]),
+    .ds_engine_release(part_engine_release[4]),
+    .ds_half_release  (part_half_release[4]),
+    .res_in_valid     (part_in_valid[4]),
+    .res_in_data      (part_in_data[4]),
+    .res_in_ready     (part_in_ready[4]),
+    .res_out_valid    (part_out_valid[4]),
+    .res_out_data     (part_out_data[4]),
+    .res_out_ready    (part_out_ready[4]),
+    .cfg_valid        (pair_cfg_valid[0]),
+    .cfg_addr         (pair_cfg_addr[0]),
+    .cfg_data         (pair_cfg_data[0]),
+    .bist_en          (pair_bist_en[0]),
+    .bist_valid       (pair_bist_valid[0]),
+    .bist_write       (pair_bist_write[0]),
+    .bist_down        (pair_bist_down[0]),
+    .bist_inv         (pair_bist_inv[0]),
+    .bist_index       (pair_bist_index[0]),
+    .bist_bg          (pair_bist_bg[0]),
+    .bist_clear       (pair_bist_clear[0]),
+    .bist_fail        (part_bist_fail[4]),
+    .bist_fail_macro  (part_bist_fail_macro[4]),
+    .bist_fail_addr   (part_bist_fail_addr[4]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[67:56]),
+    .scan_out         (scan_out[67:56])
+  );
+
+  pdcch_part u_part5 (
+    .clk              (clk),
+    .rst_n            (pair_rst_n[1]),
+    .sb_valid         (pair_sb_valid[1]),
+    .sb_first         (pair_sb_first[1]),
+    .sb_data          (pair_sb_data[1]),
+    .sb_abort         (pair_sb_abort[1]),
+    .ds_valid         (part_ds_valid[5]),
+    .ds_data          (pair_ds_data[1]),
+    .ds_engine_release(part_engine_release[5]),
+    .ds_half_release  (part_half_release[5]),
+    .res_in_valid     (part_in_valid[5]),
+    .res_in_data      (part_in_data[5]),
+    .res_in_ready     (part_in_ready[5]),
+    .res_out_valid    (part_out_valid[5]),
+    .res_out_data     (part_out_data[5]),
+    .res_out_ready    (part_out_ready[5]),
+    .cfg_valid        (pair_cfg_valid[1]),
+    .cfg_addr         (pair_cfg_addr[1]),
+    .cfg_data         (pair_cfg_data[1]),
+    .bist_en          (pair_bist_en[1]),
+    .bist_valid       (pair_bist_valid[1]),
+    .bist_write       (pair_bist_write[1]),
+    .bist_down        (pair_bist_down[1]),
+    .bist_inv         (pair_bist_inv[1]),
+    .bist_index       (pair_bist_index[1]),
+    .bist_bg          (pair_bist_bg[1]),
+    .bist_clear       (pair_bist_clear[1]),
+    .bist_fail        (part_bist_fail[5]),
+    .bist_fail_macro  (part_bist_fail_macro[5]),
+    .bist_fail_addr   (part_bist_fail_addr[5]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[79:68]),
+    .scan_out         (scan_out[79:68])
+  );
+
+  pdcch_part u_part6 (
+    .clk              (clk),
+    .rst_n            (pair_rst_n[2]),
+    .sb_valid         (pair_sb_valid[2]),
+    .sb_first         (pair_sb_first[2]),
+    .sb_data          (pair_sb_data[2]),
+    .sb_abort         (pair_sb_abort[2]),
+    .ds_valid         (part_ds_valid[6]),
+    .ds_data          (pair_ds_data[2]),
+    .ds_engine_release(part_engine_release[6]),
+    .ds_half_release  (part_half_release[6]),
+    .res_in_valid     (part_in_valid[6]),
+    .res_in_data      (part_in_data[6]),
+    .res_in_ready     (part_in_ready[6]),
+    .res_out_valid    (part_out_valid[6]),
+    .res_out_data     (part_out_data[6]),
+    .res_out_ready    (part_out_ready[6]),
+    .cfg_valid        (pair_cfg_valid[2]),
+    .cfg_addr         (pair_cfg_addr[2]),
+    .cfg_data         (pair_cfg_data[2]),
+    .bist_en          (pair_bist_en[2]),
+    .bist_valid       (pair_bist_valid[2]),
+    .bist_write       (pair_bist_write[2]),
+    .bist_down        (pair_bist_down[2]),
+    .bist_inv         (pair_bist_inv[2]),
+    .bist_index       (pair_bist_index[2]),
+    .bist_bg          (pair_bist_bg[2]),
+    .bist_clear       (pair_bist_clear[2]),
+    .bist_fail        (part_bist_fail[6]),
+    .bist_fail_macro  (part_bist_fail_macro[6]),
+    .bist_fail_addr   (part_bist_fail_addr[6]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[91:80]),
+    .scan_out         (scan_out[91:80])
+  );
+
+  pdcch_part u_part7 (
+    .clk              (clk),
+    .rst_n            (pair_rst_n[3]),
+    .sb_valid         (pair_sb_valid[3]),
+    .sb_first         (pair_sb_first[3]),
+    .sb_data          (pair_sb_data[3]),
+    .sb_abort         (pair_sb_abort[3]),
+    .ds_valid         (part_ds_valid[7]),
+    .ds_data          (pair_ds_data[3]),
+    .ds_engine_release(part_engine_release[7]),
+    .ds_half_release  (part_half_release[7]),
+    .res_in_valid     (part_in_valid[7]),
+    .res_in_data      (part_in_data[7]),
+    .res_in_ready     (part_in_ready[7]),
+    .res_out_valid    (part_out_valid[7]),
+    .res_out_data     (part_out_data[7]),
+    .res_out_ready    (part_out_ready[7]),
+    .cfg_valid        (pair_cfg_valid[3]),
+    .cfg_addr         (pair_cfg_addr[3]),
+    .cfg_data         (pair_cfg_data[3]),
+    .bist_en          (pair_bist_en[3]),
+    .bist_valid       (pair_bist_valid[3]),
+    .bist_write       (pair_bist_write[3]),
+    .bist_down        (pair_bist_down[3]),
+    .bist_inv         (pair_bist_inv[3]),
+    .bist_index       (pair_bist_index[3]),
+    .bist_bg          (pair_bist_bg[3]),
+    .bist_clear       (pair_bist_clear[3]),
+    .bist_fail        (part_bist_fail[7]),
+    .bist_fail_macro  (part_bist_fail_macro[7]),
+    .bist_fail_addr   (part_bist_fail_addr[7]),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .scan_in          (scan_in[103:92]),
+    .scan_out         (scan_out[103:92])
+  );
 
   // Top chains are stitched after placement.
   assign scan_out[7:0] = '0;

@@ -3,7 +3,8 @@ module reset_ctrl (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_int_n
+  output logic rst_int_n,
+  output logic ports_on
 );
 
   logic rst_sync_n;
@@ -34,5 +35,10 @@ module reset_ctrl (
 
   // Scan capture takes the reset straight from the port.
   assign rst_int_n = test_mode ? rst_sync_n : held_n;
+
+  // PORT ENABLE
+  // held_n only falls at the first edge after a pulse that saw no edge, so the
+  // synchronizer, which is cleared at once, covers that edge.
+  assign ports_on = rst_sync_n & held_n;
 
 endmodule

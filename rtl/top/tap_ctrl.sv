@@ -128,11 +128,7 @@ module tap_ctrl (
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      dr_shift    <= '0;
-      ctrl_toggle <= 1'b0;
-      ctrl_data   <= '0;
-      prog_toggle <= 1'b0;
-      prog_data   <= '0;
+      dr_shift <= '0;
     end else begin
       case (state)
         CAPTURE_DR: begin
@@ -153,19 +149,30 @@ module tap_ctrl (
             end
           end
         end
-        UPDATE_DR: begin
-          if (ir == IR_CTRL) begin
-            ctrl_data   <= dr_shift[2:0];
-            ctrl_toggle <= !ctrl_toggle;
-          end
-          if (ir == IR_PROG) begin
-            prog_data   <= dr_shift[17:0];
-            prog_toggle <= !prog_toggle;
-          end
-        end
         default: begin
         end
       endcase
+    end
+  end
+
+  // UPDATE
+  // The MBIST registers load on the falling edge in Update-DR, so a command starts its
+  // crossing half a tck cycle before the state machine moves on.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ctrl_toggle <= 1'b0;
+      ctrl_data   <= '0;
+      prog_toggle <= 1'b0;
+      prog_data   <= '0;
+    end else if (state == UPDATE_DR) begin
+      if (ir == IR_CTRL) begin
+        ctrl_data   <= dr_shift[2:0];
+        ctrl_toggle <= !ctrl_toggle;
+      end
+      if (ir == IR_PROG) begin
+        prog_data   <= dr_shift[17:0];
+        prog_toggle <= !prog_toggle;
+      end
     end
   end
 

@@ -1,0 +1,101 @@
+{
+  "top": "pdcch_part",
+  "files": [
+    "rtl/pdcch_pkg.sv",
+    "rtl/common/cand_buf_ram.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/mbist_collar.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/surv_ram.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/part/acs_array.sv",
+    "rtl/part/acs_unit.sv",
+    "rtl/part/best_state.sv",
+    "rtl/part/branch_metric.sv",
+    "rtl/part/context_scheduler.sv",
+    "rtl/part/crc_check.sv",
+    "rtl/part/crossbar.sv",
+    "rtl/part/dematch_engine.sv",
+    "rtl/part/part_bist.sv",
+    "rtl/part/pdcch_part.sv",
+    "rtl/part/result_queue.sv",
+    "rtl/part/traceback.sv",
+    "rtl/part/viterbi_unit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pdcch_tb",
+    "files": [
+      "rtl/top/apb_crossing.sv",
+      "rtl/top/apb_slave.sv",
+      "rtl/top/cand_expand.sv",
+      "rtl/top/carrier_table.sv",
+      "rtl/top/dci_queue.sv",
+      "rtl/top/dispatcher.sv",
+      "rtl/top/issue_ctrl.sv",
+      "rtl/top/mbist_crossing.sv",
+      "rtl/top/mbist_ctrl.sv",
+      "rtl/top/pdcch_top.sv",
+      "rtl/top/reg_bank.sv",
+      "rtl/top/res_slice.sv",
+      "rtl/top/reset_ctrl.sv",
+      "rtl/top/spine_pipe.sv",
+      "rtl/top/tap_ctrl.sv",
+      "tb/pdcch_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=stream +case=basic +gaps=30 +seed=11",
+      "+test=stream +case=nedge +gaps=10 +seed=12",
+      "+test=stream +case=highsnr",
+      "+test=stream +case=malformed +gaps=10 +seed=13",
+      "+test=stalls +case=nedge +seed=21",
+      "+test=resets +case=basic",
+      "+test=apb +case=apb",
+      "+test=mbist +case=basic",
+      "+test=mbist_fault +ram_fault=u_part2.g_buffer[1].,37,5,1 +fault_part=2 +fault_macro=1 +fault_addr=37",
+      "+test=mbist_fault +ram_fault=u_part6.g_array[1].u_array.g_surv[0].,100,60,0 +fault_part=6 +fault_macro=6 +fault_addr=100",
+      "+test=stalls +case=malformed +seed=22"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pdcch_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pdcch_part/config.mk",
+    "sdc": [
+      "constraints/pdcch_part/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decode_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
