@@ -1,0 +1,93 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name tck -period 10000 [get_ports tck]
+set_clock_uncertainty -setup 30 [get_clocks {clk pclk tck}]
+set_clock_uncertainty -hold 10 [get_clocks {clk pclk tck}]
+
+# MODE
+# Shift: every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {s_axis_tready apb_prdata[*] apb_pready apb_pslverr irq tdo scan_out[*]}]
+set_load 15 [get_ports {dci_data[*] dci_valid}]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The register files have a typical view only, so they carry twice the cell derate where the
+# partitions are read flat. Through the partitions' own views they are not seen at this level.
+set typical_only [get_lib_cells -quiet */fakeregfile_*]
+if {[llength $typical_only]} {
+    set_timing_derate -early -cell_delay 0.90 $typical_only
+    set_timing_derate -late -cell_delay 1.10 $typical_only
+}
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+# SOFT BITS
+set outside [at_mean_arrival clk]
+set soft_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}]
+set_input_delay {*}$outside -max 4000 $soft_in
+set_input_delay {*}$outside -min 0 $soft_in
+set_output_delay {*}$outside -max 4000 [get_ports s_axis_tready]
+set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
+
+# DCI
+set dci_out [get_ports {dci_data[*] dci_valid}]
+set_output_delay {*}$outside -max 4000 $dci_out
+set_output_delay {*}$outside -min 0 $dci_out
+set_input_delay {*}$outside -max 4000 [get_ports dci_ready]
+set_input_delay {*}$outside -min 0 [get_ports dci_ready]
+
+# SCAN
+# Every port is timed at the tester's strobe in shift.
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# APB
+set outside [at_mean_arrival pclk]
+set apb_in [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$outside -max 4000 $apb_in
+set_input_delay {*}$outside -min 0 $apb_in
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
+set_output_delay {*}$outside -max 4000 $apb_out
+set_output_delay {*}$outside -min 0 $apb_out
+
+# TAP
+# tdo is launched on the falling edge of tck and sampled by the board on the next rising edge.
+set outside [at_mean_arrival tck]
+set_input_delay {*}$outside -max 4000 [get_ports {tms tdi}]
+set_input_delay {*}$outside -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$outside -max 4000 [get_ports tdo]
+set_output_delay {*}$outside -min 0 [get_ports tdo]
+
+# CROSSINGS
+# APB accesses reach clk by a request and acknowledge handshake with the data held stable, so only
+# the wire and cell delay of each crossing is bounded, and hold does not apply.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# MBIST commands and status cross between tck and clk the same way.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+
+# RESETS
+# The three resets assert asynchronously and are released through two-flop synchronizers in their
+# own domains, so their port paths are bounded rather than timed against a clock.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
+set_input_delay {*}[at_mean_arrival tck] 0 [get_ports trst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
+set_false_path -hold -from [get_ports {rst_n presetn trst_n}]

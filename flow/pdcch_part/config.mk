@@ -1,0 +1,58 @@
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+# DESIGN
+export PLATFORM         = asap7
+export DESIGN_NAME      = pdcch_part
+export DESIGN_NICKNAME  = pdcch_part
+export FLOW_BUILD       = $(PROJECT_DIR)/build/flow/pdcch_part
+export OPENROAD_EXE     = $(PNR_EXE)
+export NUM_CORES       ?= 4
+
+# SYNTHESIS
+# The netlist comes from our own synthesis (tools/tools.mk), not from the flow's.
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pdcch_part.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_DIR)/flow/pdcch_part/flow.sdc
+export CONSTRAINTS_DIR     = $(PROJECT_DIR)/constraints/pdcch_part
+
+# LIBRARIES
+# Sign-off corners: SS for setup, FF for hold. The register files have a typical view only,
+# which stands in at both corners.
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export MACRO_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# FLOORPLAN
+# The outline is set by the floorplan hook from the netlist's area; this first value is replaced.
+export CORE_UTILIZATION   = 40
+export CORE_ASPECT_RATIO  = 0.6667
+export CORE_MARGIN        = 1.08
+export PART_UTILIZATION   = 0.48
+export PART_ASPECT        = 1.5
+export KEEP_OUT_SIZE      = 14
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/pdcch_part/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pdcch_part/macro_place.tcl
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export PDN_TCL            = $(PROJECT_DIR)/flow/pdcch_part/pdn.tcl
+
+# SCAN
+export SCAN_CHAINS        = 12
+export SCAN_PORT_EDGE     = south
+
+# PLACEMENT
+export PLACE_DENSITY      = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place.tcl
+export HOLD_SLACK_MARGIN  = 20
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,26 @@
+# Timing view of the placed partition for one corner (VIEW_CORNER), and its abstract LEF. Each corner
+# runs in a session of its own: with several loaded, every view takes the slow clock-to-output.
+
+set corner $::env(VIEW_CORNER)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set code [dict get {slow SS fast FF typical TT} $corner]
+foreach vt {RVT LVT SLVT} {
+    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $lib_dir/asap7sc7p5t_${family}_${vt}_${code}_nldm_$date.lib.gz
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+read_db $::env(VIEW_DB)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The top's tree drives the partition's clock pin, so the view starts at that pin.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name pdcch_part_$corner $::env(VIEW_OUT)/pdcch_part_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/pdcch_part.lef
+}

@@ -1,0 +1,56 @@
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_DIR)/tools/tools.mk
+
+# DESIGN
+export PLATFORM         = asap7
+export DESIGN_NAME      = pdcch_top
+export DESIGN_NICKNAME  = pdcch_top
+export FLOW_BUILD       = $(PROJECT_DIR)/build/flow/pdcch_top
+export PART_VIEWS       = $(PROJECT_DIR)/build/flow/pdcch_part/views
+export OPENROAD_EXE     = $(PNR_EXE)
+export NUM_CORES       ?= 4
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/pdcch_top.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_DIR)/flow/pdcch_top/flow.sdc
+export CONSTRAINTS_DIR     = $(PROJECT_DIR)/constraints/pdcch_top
+
+# LIBRARIES
+# The partitions are hardened blocks, timed by their own views at each corner.
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PART_VIEWS)/pdcch_part.lef
+export ADDITIONAL_LIBS = $(PART_VIEWS)/pdcch_part_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/pdcch_part_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/pdcch_part_fast.lib
+
+# FLOORPLAN
+# The die follows from the partitions (floorplan hook); this first value is replaced.
+export CORE_UTILIZATION   = 40
+export CORE_ASPECT_RATIO  = 0.42
+export CORE_MARGIN        = 1.08
+export SPINE_HEIGHT       = 50
+export PART_CHANNEL       = 5
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/pdcch_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pdcch_top/macro_place.tcl
+export MACRO_PLACE_HALO   = 1 1
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export PDN_TCL            = $(PROJECT_DIR)/flow/pdcch_top/pdn.tcl
+
+# SCAN
+# Chains must not end on the first stage of a synchronizer (the meta stage of sync_2ff).
+export SCAN_CHAINS        = 8
+export SCAN_PORT_EDGE     = west
+export SCAN_SYNC_FIRST    = *meta*
+
+# PLACEMENT
+export PLACE_DENSITY      = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place.tcl
+export HOLD_SLACK_MARGIN  = 20
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+# Writes the Verilog netlist of a layout database for simulation.
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
