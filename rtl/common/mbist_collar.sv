@@ -69,6 +69,12 @@ module mbist_collar #(
   assign mem_ren   = bist_en ? (bist_active & ~bist_write) : rd_en;
   assign mem_raddr = bist_en ? bist_addr : rd_addr;
 
+  // no read of a word in the cycle it is written
+  // The macro's read-during-write behaviour is not relied on: MBIST reads and writes in separate
+  // cycles, and in mission mode the engines write one half while the arrays read the other.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(rst_n, 8) |-> !(mem_wen && mem_ren && mem_waddr == mem_raddr));
+
   // READ PIPELINE
   // The read data is registered before the compare, so the macro output sees
   // only the mission load and one register in the cycle it drives.

@@ -215,6 +215,19 @@ module pdcch_part
     end
   end
 
+  // one writer a buffer
+  // Two engines unloading into the two halves of one macro at once would lose words, so the top
+  // reserves the whole macro from a descriptor's issue to that engine's release.
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_one_writer
+    for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+      for (genvar f = e + 1; f < ENGINES; f++) begin : g_other
+        assert property (@(posedge clk) disable iff (!rst_n)
+          $past(rst_n, 8) |-> !(engine_wr_en[e] && engine_wr_en[f]
+                                && engine_wr_buffer[e] == 2'(b) && engine_wr_buffer[f] == 2'(b)));
+      end
+    end
+  end
+
   // MBIST BROADCAST
   logic                  collar_en;
   logic                  collar_valid;
