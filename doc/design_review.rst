@@ -27,7 +27,8 @@ design work, and R15 to R19 were found later and settled in
        through one write port, and both arrays read buffer 0.
      - high
      - One writer and one reader a macro. Decodes spread over buffers.
-     - buffer wrapper assertion, ``+test=workload``
+     - one-writer assertion in ``pdcch_part`` (fires on a broken copy), all
+       bench runs, ``+test=workload``
    * - R3
      - ``rst_n`` falls at beat 200, a registered ``tready`` takes beat 201,
        and beat 202 is then framed as a first beat.
@@ -114,7 +115,8 @@ design work, and R15 to R19 were found later and settled in
        its one write port.
      - high
      - One writer per macro from descriptor issue to that engine's release.
-     - buffer wrapper assertion, ``+test=workload``
+     - one-writer assertion in ``pdcch_part`` (fires on a broken copy), all
+       bench runs, ``+test=workload``
    * - R16
      - An early ``tlast`` leaves decodes partly fed, which never finish, so
        the carrier's completion never comes.
@@ -128,7 +130,9 @@ design work, and R15 to R19 were found later and settled in
      - medium
      - Reads and writes in separate cycles, 8,960 cycles plus overhead,
        within 15,000.
-     - ``+test=mbist`` (cycle count), final-netlist MBIST run
+     - ``+test=mbist`` (cycle count), read-during-write assertion in
+       ``mbist_collar`` (fires on a broken copy), final-netlist MBIST run
+       (not yet run)
    * - R18
      - Discarding up to the next ``tlast`` after a reset or an early
        ``tlast`` throws away the next good carrier.
@@ -141,5 +145,7 @@ design work, and R15 to R19 were found later and settled in
        reach the restarted top.
      - high
      - Internal reset stretched to 32 cycles, with ``tready`` and
-       ``dci_valid`` held low.
+       ``dci_valid`` held low. The 1 ns pulse first failed the bench (a stale
+       record left at the first edge) and the ports are now also held by the
+       synchronizer's output.
      - ``+test=resets`` (short pulses)
