@@ -168,56 +168,92 @@ module cand_expand (
   end
 
   // SCAN
+  // The locations at one CCE move from pending into the current set in one cycle, and the
+  // current set gives up its lowest location per issue. Every location of the set starts at
+  // scan_cce, so only the level, the space and the size are picked.
   logic [DECS-1:0] pending;
+  logic [DECS-1:0] current;
   logic [6:0]      scan_cce;
-  logic [DECS-1:0] match;
+  logic [6:0]      probe_cce;
+  logic [DECS-1:0] at_probe;
+  logic [DECS-1:0] below;
   logic [DECS-1:0] first;
-  logic            any_match;
 
   always_comb begin
     for (int i = 0; i < LOCS; i++) begin
-      match[2*i]   = pending[2*i] & (loc_cce[i] == scan_cce);
-      match[2*i+1] = pending[2*i+1] & (loc_cce[i] == scan_cce);
+      at_probe[2*i]   = (loc_cce[i] == probe_cce);
+      at_probe[2*i+1] = (loc_cce[i] == probe_cce);
     end
   end
 
-  assign any_match = |match;
-  assign first     = match & (~match + 1'b1);
+  // lowest set bit by a prefix OR
+  always_comb begin
+    below = {current[DECS-2:0], 1'b0};
+    for (int d = 1; d < DECS; d = 2 * d) begin
+      below = below | (below << d);
+    end
+    first = current & ~below;
+  end
 
-  logic [6:0] pick_cce;
-  logic [1:0] pick_level;
-  logic       pick_space;
-  logic [6:0] pick_size;
+  // The four decoded sizes (K = A + 16) are kept with the carrier.
+  logic [6:0] k_common [2];
+  logic [6:0] k_ue     [2];
+  logic [DECS-1:0] level_bit0;
+  logic [DECS-1:0] level_bit1;
+  logic [DECS-1:0] space_ue;
+  logic [DECS-1:0] size_one;
 
   always_comb begin
-    pick_cce   = '0;
-    pick_level = '0;
-    pick_space = 1'b0;
-    pick_size  = '0;
     for (int i = 0; i < LOCS; i++) begin
       for (int s = 0; s < 2; s++) begin
-        if (first[2*i+s]) begin
-          pick_cce   = pick_cce | loc_cce[i];
-          pick_level = pick_level | loc_level[i];
-          pick_space = pick_space | loc_space[i];
-          if (loc_space[i]) begin
-            pick_size = pick_size | ((s == 0) ? ue_a0 : ue_a1);
-          end else begin
-            pick_size = pick_size | ((s == 0) ? common_a0 : common_a1);
-          end
-        end
+        level_bit0[2*i+s] = loc_level[i][0];
+        level_bit1[2*i+s] = loc_level[i][1];
+        space_ue[2*i+s]   = loc_space[i];
+        size_one[2*i+s]   = (s == 1);
       end
     end
   end
 
+  logic [3:0] pick_group;
+  logic [6:0] pick_k;
+
+  assign pick_group[0] = |(first & ~space_ue & ~size_one);
+  assign pick_group[1] = |(first & ~space_ue & size_one);
+  assign pick_group[2] = |(first & space_ue & ~size_one);
+  assign pick_group[3] = |(first & space_ue & size_one);
+  assign pick_k        = ({7{pick_group[0]}} & k_common[0]) | ({7{pick_group[1]}} & k_common[1])
+                       | ({7{pick_group[2]}} & k_ue[0]) | ({7{pick_group[3]}} & k_ue[1]);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      k_common[0] <= sizes[6:0] + 7'd16;
+      k_common[1] <= sizes[13:7] + 7'd16;
+      k_ue[0]     <= sizes[20:14] + 7'd16;
+      k_ue[1]     <= sizes[27:21] + 7'd16;
+    end
+  end
+
   // POPULATION COUNT
-  logic [5:0] mask_count;
+  // Four counts of eleven locations in the count phase, and their sum a cycle later.
+  localparam int GROUP = DECS / 4;
+
+  logic [3:0] group_count [4];
+  logic [3:0] group_count_q [4];
 
   always_comb begin
-    mask_count = '0;
-    for (int i = 0; i < DECS; i++) begin
-      mask_count = mask_count + 6'(pending[i]);
+    for (int g = 0; g < 4; g++) begin
+      group_count[g] = '0;
+      for (int i = 0; i < GROUP; i++) begin
+        group_count[g] = group_count[g] + 4'(pending[g*GROUP+i]);
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == P_COUNT) begin
+      group_count_q <= group_count;
+    end
+    total <= 6'(group_count_q[0]) + 6'(group_count_q[1]) + 6'(group_count_q[2]) + 6'(group_count_q[3]);
   end
 
   // PHASES
@@ -226,7 +262,9 @@ module cand_expand (
       phase     <= P_IDLE;
       step      <= '0;
       pending   <= '0;
+      current   <= '0;
       scan_cce  <= '0;
+      probe_cce <= '0;
       dec_valid <= 1'b0;
     end else begin
       if (dec_take) begin
@@ -250,22 +288,25 @@ module cand_expand (
           phase   <= P_COUNT;
         end
         P_COUNT: begin
-          total    <= mask_count;
-          scan_cce <= '0;
-          phase    <= P_SCAN;
+          scan_cce  <= '0;
+          probe_cce <= '0;
+          phase     <= P_SCAN;
         end
         default: begin
-          if (any_match) begin
+          if (current != '0) begin
             if (!dec_valid) begin
-              pending   <= pending & ~first;
+              current   <= current & ~first;
               dec_valid <= 1'b1;
-              dec_cce   <= pick_cce;
-              dec_level <= pick_level;
-              dec_space <= pick_space;
-              dec_k     <= pick_size + 7'd16;
+              dec_cce   <= scan_cce;
+              dec_level <= {|(first & level_bit1), |(first & level_bit0)};
+              dec_space <= |(first & space_ue);
+              dec_k     <= pick_k;
             end
           end else if (pending != '0) begin
-            scan_cce <= scan_cce + 7'd1;
+            current   <= pending & at_probe;
+            pending   <= pending & ~at_probe;
+            scan_cce  <= probe_cce;
+            probe_cce <= probe_cce + 7'd1;
           end
         end
       endcase
@@ -274,19 +315,21 @@ module cand_expand (
 
   // BEAT LIMIT
   // The next beat may leave only if it is below the first beat of every decode not yet issued.
+  // The lowest CCE only grows during the scan, so taking it a cycle late is safe.
   logic [6:0]  lowest_cce;
   logic [10:0] nine_cce;
 
-  assign lowest_cce = dec_valid ? dec_cce : ((pending != '0) ? scan_cce : 7'd127);
-  assign nine_cce   = {1'b0, lowest_cce, 3'b000} + {4'd0, lowest_cce};
-
   always_ff @(posedge clk) begin
     if (!rst_n | flush | (phase != P_SCAN)) begin
+      lowest_cce <= '0;
       beat_limit <= '0;
     end else begin
+      lowest_cce <= dec_valid ? dec_cce : (((current != '0) | (pending != '0)) ? scan_cce : 7'd127);
       beat_limit <= nine_cce[10:1];
     end
   end
+
+  assign nine_cce = {1'b0, lowest_cce, 3'b000} + {4'd0, lowest_cce};
 
   assign ready = (phase == P_SCAN);
 

@@ -247,37 +247,60 @@ module carrier_table (
   end
 
   // MODULAR PRODUCT
-  // Horner over the RNTI bits: the sum stays below 3p, so two trial subtractions reduce it.
+  // Horner over the RNTI bits, three cycles a bit: the low and the high part of the sum, then
+  // its reduction. The sum stays below 3p, and as 2^16 is -1 mod p, it reduces to its low half
+  // minus its top bits.
+  logic [1:0]  hash_step;
+  logic [16:0] addend;
+  logic        sum_carry;
   logic [18:0] sum;
-  logic [18:0] minus_one;
-  logic [18:0] minus_two;
+  logic [1:0]  sum_high;
+  logic [15:0] sum_low;
+  logic [2:0]  low_diff;
+  logic [15:0] low_zero;
+  logic [15:0] reduced;
+  logic        under;
   logic [16:0] product_next;
 
-  assign sum       = {1'b0, product, 1'b0} + (multiplier[15] ? {2'b00, power} : 19'd0);
-  assign minus_one = sum - {1'b0, PRIME};
-  assign minus_two = sum - {PRIME, 1'b0};
+  assign addend   = multiplier[15] ? power : 17'd0;
+  assign sum_high = sum[17:16];
+  assign sum_low  = sum[15:0];
+  assign low_diff = {1'b0, sum_low[1:0]} - {1'b0, sum_high};
+
+  // The borrow of the low bits runs up through the zeros above them, by a prefix AND.
+  always_comb begin
+    low_zero = {~sum_low[14:0], 1'b1};
+    low_zero[1:0] = 2'b11;
+    low_zero[2] = 1'b1;
+    for (int d = 1; d < 16; d = 2 * d) begin
+      low_zero = low_zero & ((low_zero << d) | 16'((1 << d) - 1));
+    end
+  end
 
   always_comb begin
-    if (!minus_two[18]) begin
-      product_next = minus_two[16:0];
-    end else if (!minus_one[18]) begin
-      product_next = minus_one[16:0];
+    reduced[1:0] = low_diff[1:0];
+    for (int i = 2; i < 16; i++) begin
+      reduced[i] = sum_low[i] ^ (low_diff[2] & low_zero[i]);
+    end
+    under = low_diff[2] & (sum_low[15:2] == 14'd0);
+    if (under) begin
+      product_next = PRIME[16:0] - 17'(sum_high - sum_low[1:0]);
     end else begin
-      product_next = sum[16:0];
+      product_next = {1'b0, reduced};
     end
   end
 
   // MODULO Q
   // Restoring division by N_CCE/L, one dividend bit a cycle for the four levels together.
-  logic [7:0] trial1;
-  logic [6:0] trial2;
-  logic [5:0] trial4;
-  logic [4:0] trial8;
+  logic [8:0] trial1;
+  logic [7:0] trial2;
+  logic [6:0] trial4;
+  logic [5:0] trial8;
 
-  assign trial1 = {rem1, dividend[16]};
-  assign trial2 = {rem2, dividend[16]};
-  assign trial4 = {rem4, dividend[16]};
-  assign trial8 = {rem8, dividend[16]};
+  assign trial1 = {1'b0, rem1, dividend[16]} - {2'b00, q1};
+  assign trial2 = {1'b0, rem2, dividend[16]} - {2'b00, q2};
+  assign trial4 = {1'b0, rem4, dividend[16]} - {2'b00, q4};
+  assign trial8 = {1'b0, rem8, dividend[16]} - {2'b00, q8};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,10 +317,12 @@ module carrier_table (
           end
         end
         H_MUL: begin
-          hash_count <= hash_count - 5'd1;
-          if (hash_count == 5'd0) begin
-            hash_state <= H_MOD;
-            hash_count <= 5'd17;
+          if (hash_step == 2'd2) begin
+            hash_count <= hash_count - 5'd1;
+            if (hash_count == 5'd0) begin
+              hash_state <= H_MOD;
+              hash_count <= 5'd17;
+            end
           end
         end
         default: begin
@@ -313,6 +338,7 @@ module carrier_table (
   always_ff @(posedge clk) begin
     case (hash_state)
       H_IDLE: begin
+        hash_step  <= '0;
         product    <= '0;
         multiplier <= acc_wdata[31:16];
         power      <= hash_power(acc_wdata[11:8]);
@@ -322,21 +348,34 @@ module carrier_table (
         q8         <= acc_wdata[6:3];
       end
       H_MUL: begin
-        product    <= product_next;
-        multiplier <= {multiplier[14:0], 1'b0};
-        dividend   <= product_next;
-        rem1       <= '0;
-        rem2       <= '0;
-        rem4       <= '0;
-        rem8       <= '0;
+        case (hash_step)
+          2'd0: begin
+            hash_step             <= 2'd1;
+            {sum_carry, sum[9:0]} <= {1'b0, product[8:0], 1'b0} + {1'b0, addend[9:0]};
+          end
+          2'd1: begin
+            hash_step  <= 2'd2;
+            sum[18:10] <= {1'b0, product[16:9]} + {2'b00, addend[16:10]} + 9'(sum_carry);
+          end
+          default: begin
+            hash_step  <= 2'd0;
+            product    <= product_next;
+            multiplier <= {multiplier[14:0], 1'b0};
+            dividend   <= product_next;
+          end
+        endcase
+        rem1 <= '0;
+        rem2 <= '0;
+        rem4 <= '0;
+        rem8 <= '0;
       end
       default: begin
         if (hash_count != 5'd0) begin
           dividend <= {dividend[15:0], 1'b0};
-          rem1     <= (trial1 >= {1'b0, q1}) ? 7'(trial1 - {1'b0, q1}) : trial1[6:0];
-          rem2     <= (trial2 >= {1'b0, q2}) ? 6'(trial2 - {1'b0, q2}) : trial2[5:0];
-          rem4     <= (trial4 >= {1'b0, q4}) ? 5'(trial4 - {1'b0, q4}) : trial4[4:0];
-          rem8     <= (trial8 >= {1'b0, q8}) ? 4'(trial8 - {1'b0, q8}) : trial8[3:0];
+          rem1     <= trial1[8] ? {rem1[5:0], dividend[16]} : trial1[6:0];
+          rem2     <= trial2[7] ? {rem2[4:0], dividend[16]} : trial2[5:0];
+          rem4     <= trial4[6] ? {rem4[3:0], dividend[16]} : trial4[4:0];
+          rem8     <= trial8[5] ? {rem8[2:0], dividend[16]} : trial8[3:0];
         end
       end
     endcase

@@ -61,99 +61,85 @@ module dispatcher (
   state_t state;
 
   // INPUT FIFO
-  // Two entries let tready come from a flop at full rate.
-  logic [127:0] head_data;
-  logic         head_last;
-  logic [5:0]   head_user;
-  logic [127:0] tail_data;
-  logic         tail_last;
-  logic [5:0]   tail_user;
-  logic [1:0]   fifo_count;
+  // Two entries let tready come from a flop at full rate. The port writes the entry under the
+  // write pointer whenever tready is high, so the clock gates and the data see no stream input
+  // and only the valid bits, the pointer and tready decode tvalid, tlast and the start bit.
+  logic [127:0] entry_data [2];
+  logic         entry_last [2];
+  logic [5:0]   entry_user [2];
+  logic [1:0]   entry_valid;
+  logic [1:0]   entry_keep;
+  logic         write_ptr;
+  logic         read_ptr;
   logic         push;
   logic         pop;
   logic         head_valid;
+  logic [127:0] head_data;
+  logic         head_last;
+  logic [5:0]   head_user;
+  logic         carrier_open;
 
   assign push       = s_axis_tvalid & tready;
-  assign head_valid = (fifo_count != 2'd0);
+  assign head_valid = |entry_valid;
+  assign head_data  = read_ptr ? entry_data[1] : entry_data[0];
+  assign head_last  = read_ptr ? entry_last[1] : entry_last[0];
+  assign head_user  = read_ptr ? entry_user[1] : entry_user[0];
 
-  logic [1:0] count_next;
-  logic       first_held_next;
-  logic       carrier_open;
-  logic       carrier_open_next;
+  assign entry_keep[0] = entry_valid[0] & !(pop & !read_ptr);
+  assign entry_keep[1] = entry_valid[1] & !(pop & read_ptr);
 
-  // An MBIST hold closes the port at once between carriers, and after the tlast of the
-  // carrier that has already started there.
-  always_comb begin
-    carrier_open_next = carrier_open;
-    if (push) begin
-      carrier_open_next = (carrier_open | s_axis_tuser[5]) & !s_axis_tlast;
-    end
-  end
+  // tready falls after a tlast and while a first beat is held. An MBIST hold closes the port at
+  // once between carriers, and after the tlast of a carrier that has already started there.
+  logic ready_held;
+  logic ready_push;
 
-  always_comb begin
-    count_next = fifo_count + 2'(push) - 2'(pop);
-    case (fifo_count)
-      2'd0:    first_held_next = push & s_axis_tuser[5];
-      2'd1:    first_held_next = (!pop & head_user[5]) | (push & s_axis_tuser[5]);
-      default: first_held_next = (!pop & head_user[5]) | tail_user[5];
-    endcase
-  end
+  assign ready_held = !(entry_keep[0] & entry_keep[1])
+                    & !((entry_keep[0] & entry_user[0][5]) | (entry_keep[1] & entry_user[1][5]))
+                    & !(mbist_hold & !carrier_open);
+  assign ready_push = s_axis_tlast | s_axis_tuser[5] | entry_keep[0] | entry_keep[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_count   <= '0;
+      entry_valid  <= '0;
+      write_ptr    <= 1'b0;
+      read_ptr     <= 1'b0;
       carrier_open <= 1'b0;
       tready       <= 1'b0;
     end else begin
-      fifo_count   <= count_next;
-      carrier_open <= carrier_open_next;
-      tready       <= (count_next != 2'd2)
-                    & !(push & s_axis_tlast)
-                    & !first_held_next
-                    & !(mbist_hold & !carrier_open_next);
+      entry_valid[0] <= entry_keep[0] | (push & !write_ptr);
+      entry_valid[1] <= entry_keep[1] | (push & write_ptr);
+      write_ptr      <= write_ptr ^ push;
+      read_ptr       <= read_ptr ^ pop;
+      if (push) begin
+        carrier_open <= (carrier_open | s_axis_tuser[5]) & !s_axis_tlast;
+      end
+      tready <= ready_held & !(push & ready_push);
     end
   end
 
-  // The wide entries load through clock gates instead of hold muxes.
-  logic load_head;
-  logic load_tail;
-  logic head_clk;
-  logic tail_clk;
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
 
-  assign load_head = (pop & (fifo_count == 2'd2))
-                   | (push & ((fifo_count == 2'd0) | (pop & (fifo_count == 2'd1))));
-  assign load_tail = push & (((fifo_count == 2'd1) & !pop) | (fifo_count == 2'd2));
+    clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (tready & (write_ptr == 1'(e))),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
 
-  clock_gate u_head_gate (
-    .clk        (clk),
-    .enable     (load_head),
-    .test_enable(scan_en),
-    .gated_clk  (head_clk)
-  );
+    logic [127:0] data;
+    logic         last;
+    logic [5:0]   user;
 
-  clock_gate u_tail_gate (
-    .clk        (clk),
-    .enable     (load_tail),
-    .test_enable(scan_en),
-    .gated_clk  (tail_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (fifo_count == 2'd2) begin
-      head_data <= tail_data;
-      head_last <= tail_last;
-      head_user <= tail_user;
-    end else begin
-      head_data <= s_axis_tdata;
-      head_last <= s_axis_tlast;
-      head_user <= s_axis_tuser;
+    always_ff @(posedge entry_clk) begin
+      data <= s_axis_tdata;
+      last <= s_axis_tlast;
+      user <= s_axis_tuser;
     end
-  end
 
-  always_ff @(posedge tail_clk) begin
-    tail_data <= s_axis_tdata;
-    tail_last <= s_axis_tlast;
-    tail_user <= s_axis_tuser;
+    assign entry_data[e] = data;
+    assign entry_last[e] = last;
+    assign entry_user[e] = user;
   end
 
   // CARRIER STATE
@@ -242,7 +228,16 @@ module dispatcher (
   assign ends_late        = beat_go & !head_last & at_last;
 
   assign expand_start = (state == CHECK) & !table_busy & table_entry_valid;
-  assign expand_flush = ends_normal | ends_early | ends_late;
+
+  // The flush of the expansion is registered to keep the framing compares off its wide reset.
+  // In the cycle between, the dispatcher has left STREAM, so no decode is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expand_flush <= 1'b0;
+    end else begin
+      expand_flush <= ends_normal | ends_early | ends_late;
+    end
+  end
 
   always_comb begin
     pop = 1'b0;

@@ -103,21 +103,34 @@ module mbist_ctrl (
     return first;
   endfunction
 
-  function automatic logic [13:0] loaded_word(input logic [3:0] number);
-    logic [13:0] word;
-    word = '0;
-    for (int e = 0; e < ELEMENTS; e++) begin
-      if (number == 4'(e)) begin
-        word = program_word[e];
+  // ELEMENT WORDS
+  // The words of the current and the following element are held in registers, so a step to the
+  // next element reads no program mux. The one after that is looked up on the step.
+  logic [13:0] word_succ;
+  logic [13:0] word_zero;
+  logic [13:0] word_one;
+  logic [3:0]  lookup_element;
+  logic [13:0] lookup_word;
+
+  assign word_zero      = use_program ? program_word[0] : march_c_minus(4'd0);
+  assign word_one       = use_program ? program_word[1] : march_c_minus(4'd1);
+  assign lookup_element = element_last ? 4'd1 : element + 4'd2;
+
+  always_comb begin
+    lookup_word = march_c_minus(lookup_element);
+    if (use_program) begin
+      lookup_word = '0;
+      for (int e = 0; e < ELEMENTS; e++) begin
+        if (lookup_element == 4'(e)) begin
+          lookup_word = program_word[e];
+        end
       end
     end
-    return word;
-  endfunction
+  end
 
-  assign element_word = use_program ? loaded_word(element) : march_c_minus(element);
   assign element_last = element_word[13] | (element == 4'(ELEMENTS - 1));
   assign next_element = element_last ? 4'd0 : element + 4'd1;
-  assign next_word    = use_program ? loaded_word(next_element) : march_c_minus(next_element);
+  assign next_word    = element_last ? word_zero : word_succ;
 
   // The operation register always points at a valid operation of a non-empty element.
   logic       any_op;
@@ -138,6 +151,19 @@ module mbist_ctrl (
 
   logic abort_now;
   logic op_now;
+  logic step_element;
+
+  assign step_element = (state == M_RUN) & !(any_op & more_ops) & !(any_op & (index != 7'd127));
+
+  always_ff @(posedge clk) begin
+    if (state != M_RUN) begin
+      element_word <= word_zero;
+      word_succ    <= word_one;
+    end else if (step_element) begin
+      element_word <= next_word;
+      word_succ    <= lookup_word;
+    end
+  end
 
   assign abort_now = (state != M_IDLE) & ((cmd_valid & cmd_abort) | !ctrl_selected);
   assign op_now    = (state == M_RUN) & any_op;

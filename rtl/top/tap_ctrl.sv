@@ -77,12 +77,13 @@ module tap_ctrl (
   end
 
   // INSTRUCTION REGISTER
+  // Only the instruction and its decodes take trst_n. The shift stage is loaded at Capture-IR
+  // before it is read, so it has no reset and can be a scan flop.
   logic [3:0] ir_shift;
   logic [3:0] ir;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      ir_shift      <= IR_IDCODE;
       ir            <= IR_IDCODE;
       ctrl_selected <= 1'b0;
       prog_selected <= 1'b0;
@@ -92,12 +93,6 @@ module tap_ctrl (
           ir            <= IR_IDCODE;
           ctrl_selected <= 1'b0;
           prog_selected <= 1'b0;
-        end
-        CAPTURE_IR: begin
-          ir_shift <= 4'b0001;
-        end
-        SHIFT_IR: begin
-          ir_shift <= {tdi, ir_shift[3:1]};
         end
         UPDATE_IR: begin
           ir            <= ir_shift;
@@ -110,11 +105,25 @@ module tap_ctrl (
     end
   end
 
+  always_ff @(posedge tck) begin
+    case (state)
+      CAPTURE_IR: begin
+        ir_shift <= 4'b0001;
+      end
+      SHIFT_IR: begin
+        ir_shift <= {tdi, ir_shift[3:1]};
+      end
+      default: begin
+      end
+    endcase
+  end
+
   // DATA REGISTERS
   // One shift register serves every instruction, with tdi entering at the register's length.
   logic [31:0] dr_shift;
   logic [5:0]  dr_length;
   logic [16:0] status_tck;
+  logic        status_loaded;
 
   always_comb begin
     case (ir)
@@ -126,53 +135,57 @@ module tap_ctrl (
     endcase
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      dr_shift <= '0;
-    end else begin
-      case (state)
-        CAPTURE_DR: begin
-          case (ir)
-            IR_IDCODE: dr_shift <= IDCODE_VALUE;
-            IR_STATUS: dr_shift <= {15'd0, status_tck};
-            default:   dr_shift <= '0;
-          endcase
-        end
-        SHIFT_DR: begin
-          for (int i = 0; i < 32; i++) begin
-            if (6'(i) == dr_length - 6'd1) begin
-              dr_shift[i] <= tdi;
-            end else if (i < 31) begin
-              dr_shift[i] <= dr_shift[i+1];
-            end else begin
-              dr_shift[i] <= 1'b0;
-            end
+  // The data registers have no reset, because Capture-DR loads them before they are shifted.
+  always_ff @(posedge tck) begin
+    case (state)
+      CAPTURE_DR: begin
+        case (ir)
+          IR_IDCODE: dr_shift <= IDCODE_VALUE;
+          IR_STATUS: dr_shift <= {15'd0, status_loaded ? status_tck : 17'd0};
+          default:   dr_shift <= '0;
+        endcase
+      end
+      SHIFT_DR: begin
+        for (int i = 0; i < 32; i++) begin
+          if (6'(i) == dr_length - 6'd1) begin
+            dr_shift[i] <= tdi;
+          end else if (i < 31) begin
+            dr_shift[i] <= dr_shift[i+1];
+          end else begin
+            dr_shift[i] <= 1'b0;
           end
         end
-        default: begin
-        end
-      endcase
-    end
+      end
+      default: begin
+      end
+    endcase
   end
 
   // UPDATE
   // The MBIST registers load on the falling edge in Update-DR, so a command starts its
   // crossing half a tck cycle before the state machine moves on.
+  // The toggles take trst_n and the data beside them do not, since the clk side reads the data
+  // only after a toggle.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ctrl_toggle <= 1'b0;
-      ctrl_data   <= '0;
       prog_toggle <= 1'b0;
-      prog_data   <= '0;
     end else if (state == UPDATE_DR) begin
       if (ir == IR_CTRL) begin
-        ctrl_data   <= dr_shift[2:0];
         ctrl_toggle <= !ctrl_toggle;
       end
       if (ir == IR_PROG) begin
-        prog_data   <= dr_shift[17:0];
         prog_toggle <= !prog_toggle;
       end
+    end
+  end
+
+  always_ff @(negedge tck) begin
+    if ((state == UPDATE_DR) & (ir == IR_CTRL)) begin
+      ctrl_data <= dr_shift[2:0];
+    end
+    if ((state == UPDATE_DR) & (ir == IR_PROG)) begin
+      prog_data <= dr_shift[17:0];
     end
   end
 
@@ -185,12 +198,20 @@ module tap_ctrl (
     .q  (status_req_sync)
   );
 
+  // The held status has no reset. A flag on trst_n says whether it was taken since the reset,
+  // and MBIST_STATUS captures zero until then.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      status_ack <= 1'b0;
-      status_tck <= '0;
+      status_ack    <= 1'b0;
+      status_loaded <= 1'b0;
     end else if (status_req_sync != status_ack) begin
-      status_ack <= status_req_sync;
+      status_ack    <= status_req_sync;
+      status_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (status_req_sync != status_ack) begin
       status_tck <= status_held;
     end
   end
