@@ -24,3 +24,10 @@ SIM_CMD = $(SIM_EXE) sim
 # EQUIVALENCE
 # $(EQUIV_CMD) JOB, run from the folder that holds the inputs one level below
 EQUIV_CMD = $(EQUIV_EXE) --config
+
+include $(TOOLS_DIR)/equiv.mk
+
+# CLOCK TREE
+# The router's tree builder spends skew on data paths unless bounded; the port budgets want the
+# registers within 30 ps of their mean arrival.
+PNR_CTS_ARGS = -max_skew 30
