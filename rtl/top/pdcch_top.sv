@@ -524,6 +524,15 @@ module pdcch_top (
 
   assign dci_valid = dci_valid_q & rst_n & ports_on;
 
+  // SCAN PORTS
+  // The partitions' chains run to the west edge across the die. Their data is gated with scan_en, so
+  // that outside shift the ports are quiet and no at-speed path runs between a partition and a port.
+  logic [103:8] part_scan_in;
+  logic [103:8] part_scan_out;
+
+  assign part_scan_in     = scan_in[103:8] & {96{scan_en}};
+  assign scan_out[103:8]  = part_scan_out & {96{scan_en}};
+
   // PARTITIONS
   pdcch_part u_part0 (
     .clk              (clk),
@@ -558,8 +567,8 @@ module pdcch_top (
     .bist_fail_addr   (part_bist_fail_addr[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[19:8]),
-    .scan_out         (scan_out[19:8])
+    .scan_in          (part_scan_in[19:8]),
+    .scan_out         (part_scan_out[19:8])
   );
 
   pdcch_part u_part1 (
@@ -595,8 +604,8 @@ module pdcch_top (
     .bist_fail_addr   (part_bist_fail_addr[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[31:20]),
-    .scan_out         (scan_out[31:20])
+    .scan_in          (part_scan_in[31:20]),
+    .scan_out         (part_scan_out[31:20])
   );
 
   pdcch_part u_part2 (
@@ -632,8 +641,8 @@ module pdcch_top (
     .bist_fail_addr   (part_bist_fail_addr[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[43:32]),
-    .scan_out         (scan_out[43:32])
+    .scan_in          (part_scan_in[43:32]),
+    .scan_out         (part_scan_out[43:32])
   );
 
   pdcch_part u_part3 (
@@ -669,8 +678,8 @@ module pdcch_top (
     .bist_fail_addr   (part_bist_fail_addr[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[55:44]),
-    .scan_out         (scan_out[55:44])
+    .scan_in          (part_scan_in[55:44]),
+    .scan_out         (part_scan_out[55:44])
   );
 
   pdcch_part u_part4 (
@@ -706,8 +715,8 @@ module pdcch_top (
     .bist_fail_addr   (part_bist_fail_addr[4]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[67:56]),
-    .scan_out         (scan_out[67:56])
+    .scan_in          (part_scan_in[67:56]),
+    .scan_out         (part_scan_out[67:56])
   );
 
   pdcch_part u_part5 (
@@ -743,8 +752,8 @@ module pdcch_top (
     .bist_fail_addr   (part_bist_fail_addr[5]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[79:68]),
-    .scan_out         (scan_out[79:68])
+    .scan_in          (part_scan_in[79:68]),
+    .scan_out         (part_scan_out[79:68])
   );
 
   pdcch_part u_part6 (
@@ -780,8 +789,8 @@ module pdcch_top (
     .bist_fail_addr   (part_bist_fail_addr[6]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[91:80]),
-    .scan_out         (scan_out[91:80])
+    .scan_in          (part_scan_in[91:80]),
+    .scan_out         (part_scan_out[91:80])
   );
 
   pdcch_part u_part7 (
@@ -817,8 +826,8 @@ module pdcch_top (
     .bist_fail_addr   (part_bist_fail_addr[7]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[103:92]),
-    .scan_out         (scan_out[103:92])
+    .scan_in          (part_scan_in[103:92]),
+    .scan_out         (part_scan_out[103:92])
   );
 
   // Top chains are stitched after placement.
