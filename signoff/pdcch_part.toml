@@ -39,3 +39,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in after the floorplan and stitched after global placement"
+
+# PORT BUDGETS
+# Every partition port is registered on its side, so the spine owns 400 ps of each cycle. Scan outputs
+# leave from lockup latches on the falling edge and keep 200 ps of the second half.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

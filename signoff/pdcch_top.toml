@@ -45,3 +45,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are put in after the floorplan and stitched after global placement"
+
+# PORT BUDGETS
+# Scan ports outside shift mode; the other ports are the specification's.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "mbist"]
+driver = "BUFx2_ASAP7_75t_R"
