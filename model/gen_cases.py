@@ -133,6 +133,22 @@ class Case:
                              "size": size, "rnti": rnti, "payload": tuple(payload),
                              "expect": expect})
 
+    def place_marginal(self, carrier, llrs, cce, level, size, rnti, sigma, amplitude=40):
+        """Puts one DCI with noise near the decoding threshold, in a single draw.
+
+        Whether it decodes is left to the model, so it is planned without an
+        expected outcome.
+        """
+        payload = [self.rng.randint(0, 1) for _ in range(size)]
+        bits = model.transmit_bits(payload, rnti, level)
+        soft = [clip(int(round(amplitude * (1 - 2 * bit) + self.rng.gauss(0.0, sigma))))
+                for bit in bits]
+        start = model.LLRS_PER_CCE * cce
+        llrs[start:start + len(soft)] = soft
+        self.planned.append({"carrier": carrier, "cce": cce, "level": level,
+                             "size": size, "rnti": rnti, "payload": tuple(payload),
+                             "expect": None})
+
     def send(self, carrier, llrs, ncce=None, tlast_beat=None, extra_beats=0,
              cut_beats=None):
         """Appends one carrier's beats.
@@ -212,6 +228,8 @@ class Case:
                 found[(item["carrier"], cce, level, size)] = (index, payload)
         for plan in self.planned:
             key = (plan["carrier"], plan["cce"], plan["level"], plan["size"])
+            if plan["expect"] is None:
+                continue
             if not plan["expect"]:
                 assert key not in found, "%s: cancelled DCI %r was decoded" % (self.name, key)
                 continue
@@ -476,6 +494,12 @@ def case_apb():
     case.enables = 0x7F
     case.op(OP_READ, ADDR_RNTI_EN, 0x7F)
 
+    # every size bit below bit 6 of every entry held at 1 and read back
+    for carrier in range(32):
+        case.op(OP_WRITE, size_addr(carrier), size_word((63, 63, 63, 63)))
+    for carrier in range(32):
+        case.op(OP_READ, size_addr(carrier), size_word((63, 63, 63, 63)))
+
     entry, chosen = case.find_entry(4, (24, 40, 24, 40),
                                     [(0, 4, 40, any_cce)])
     carrier = 9
@@ -511,7 +535,63 @@ def case_apb():
     return case
 
 
-CASES = (case_workload, case_basic, case_nedge, case_highsnr, case_malformed, case_apb)
+def threshold_sigma(level, size):
+    """Noise at which about half of the DCIs of this level and size decode."""
+    base, slope = {1: (60.0, 0.8), 2: (75.0, 0.6), 4: (90.0, 0.55), 8: (102.0, 0.45)}[level]
+    return base - slope * size
+
+
+def case_threshold():
+    case = Case("threshold", 1007)
+    rng = case.rng
+    rntis = distinct_rntis(rng, 8)
+    case.set_rntis(rntis, 0xFF)
+
+    # every entry with its own sizes, odd and even, entry 31 written first
+    order = [31] + rng.sample(range(31), 31)
+    entries = {}
+    for carrier in order:
+        sizes = [rng.randrange(9, 64, 2) for _ in range(4)]
+        sizes[2] = rng.randrange(9, 30, 2)
+        ncce = rng.randint(40, 88)
+        while True:
+            entry = {"ncce": ncce, "subframe": rng.randint(0, 9),
+                     "rnti": rng.randint(1, 0xFFFF), "sizes": tuple(sizes)}
+            if model.hash_y(entry["rnti"], entry["subframe"]) < 65536:
+                break
+        case.set_carrier(carrier, entry)
+        entries[carrier] = entry
+
+    # one clean DCI per size field, then as many DCIs near the threshold as fit
+    for carrier in rng.sample(range(32), 32):
+        entry = entries[carrier]
+        decodes = model.decode_list(entry)
+        rng.shuffle(decodes)
+        llrs = case.noise(entry["ncce"] * 72)
+        used = []
+        for field in range(4):
+            space = field // 2
+            size = entry["sizes"][field]
+            for cce, level, dsize, dspace in decodes:
+                if dspace == space and dsize == size and level >= 2 and not overlaps(cce, level, used):
+                    used.append((cce, cce + level))
+                    case.place(carrier, llrs, cce, level, size, rng.choice(rntis), 40, 20.0)
+                    break
+        for cce, level, size, space in decodes:
+            if overlaps(cce, level, used) or (level == 1 and size > 24):
+                continue
+            used.append((cce, cce + level))
+            amplitude = rng.choice((2, 3, 4, 6, 10, 40))
+            sigma = threshold_sigma(level, size) * amplitude / 40.0 * rng.uniform(0.7, 1.0)
+            case.place_marginal(carrier, llrs, cce, level, size, rng.choice(rntis), sigma,
+                                amplitude)
+        case.send(carrier, llrs)
+
+    return case
+
+
+CASES = (case_workload, case_basic, case_nedge, case_highsnr, case_malformed, case_apb,
+         case_threshold)
 
 
 def main():

@@ -1044,6 +1044,10 @@ module pdcch_tb;
     apb_write(A_CARRIER + 16 * 5 + 4, 32'h2020_2007, 1);
     apb_write(A_CARRIER + 16 * 5 + 4, 32'h2041_2020, 1);
     apb_expect(A_STATUS, 32'h2, 32'h3, "apb_error_set");
+    apb_write(A_ID, 32'h0, 1);
+    apb_write(12'h0F0, 32'h0, 1);
+    apb_read(12'h018, data, 1);
+    apb_expect(A_CTRL, 1, 32'hFFFF_FFFF, "ctrl_kept_by_refused_accesses");
     repeat (4) @(posedge pclk);
     check(irq, "irq_on_apb_error", $sformatf("irq %0b", irq));
     apb_write(A_CTRL, 0);
@@ -1086,14 +1090,15 @@ module pdcch_tb;
     check_records("apb_records");
   endtask
 
-  // MBIST_PROG elements: up (w0), down (r0, w1), up (r1)
+  // MBIST_PROG elements: up (w0), down (r0, w1, r1)
+  // The r1 right after w1 on one word sees a write that did not land, which March C- covers
+  // only through the later elements.
   task automatic load_program();
     logic [31:0] unused;
     longint ignored;
     tap_ir(IR_MBIST_PROG);
     tap_dr(18, {14'd0, 4'd0, 1'b0, 1'b0, 9'd0, 3'b110}, unused, ignored);
-    tap_dr(18, {14'd0, 4'd1, 1'b0, 1'b1, 6'd0, 3'b111, 3'b100}, unused, ignored);
-    tap_dr(18, {14'd0, 4'd2, 1'b1, 1'b0, 9'd0, 3'b101}, unused, ignored);
+    tap_dr(18, {14'd0, 4'd1, 1'b1, 1'b1, 3'd0, 3'b101, 3'b111, 3'b100}, unused, ignored);
   endtask
 
   // poll STATUS over APB until mbist_done; reads completed before minimum must not see it done
@@ -1207,28 +1212,57 @@ module pdcch_tb;
     check_records("mbist_records");
   endtask
 
+  // +fault_expect=<partition>.<macro>.<address>;... gives one loaded-program run per entry,
+  // run k in fault window k + 1 of +ram_fault_window_ns (window 0 is for the set-up)
   task automatic test_mbist_fault();
     logic [23:0] status;
     logic [31:0] apb_status;
     longint update;
     longint cycles;
-    int part = -1;
-    int macro = -1;
-    int addr = -1;
-    void'($value$plusargs("fault_part=%d", part));
-    void'($value$plusargs("fault_macro=%d", macro));
-    void'($value$plusargs("fault_addr=%d", addr));
+    string  spec;
+    string  item;
+    int     expected [$];
+    real    window_ns = 10000.0;
+    int     run = 0;
+    void'($value$plusargs("ram_fault_window_ns=%f", window_ns));
+    if (!$value$plusargs("fault_expect=%s", spec))
+      fail("no +fault_expect given");
+    item = "";
+    for (int i = 0; i <= spec.len(); i++) begin
+      if (i == spec.len() || spec.substr(i, i) == ";" || spec.substr(i, i) == ".") begin
+        expected.push_back(item.atoi());
+        item = "";
+      end else begin
+        item = {item, spec.substr(i, i)};
+      end
+    end
+    if (expected.size() % 3 != 0)
+      fail($sformatf("+fault_expect=%s is not a list of partition.macro.address", spec));
     bring_up();
     tap_idle();
     load_program();
-    mbist_command(3'b101, update);
-    mbist_wait(update, 0, cycles, apb_status);
-    check(apb_status[10:8] == 3'b110, "mbist_fail_flag", $sformatf("STATUS %08h after %0d cycles", apb_status, cycles));
-    mbist_status(status);
-    check(status[1:0] == 2'b11 && status[6:4] == part && status[9:7] == macro && status[16:10] == addr,
-          "mbist_fail_report",
-          $sformatf("MBIST_STATUS %06h: partition %0d macro %0d address %0d, expected %0d %0d %0d",
-                    status, status[6:4], status[9:7], status[16:10], part, macro, addr));
+    for (int e = 0; e + 2 < expected.size(); e += 3) begin
+      int part = expected[e];
+      int macro = expected[e + 1];
+      int addr = expected[e + 2];
+      run++;
+      if ($realtime > run * window_ns)
+        fail($sformatf("run %0d set up only at %.0f ns", run, $realtime));
+      else
+        #(run * window_ns + 100.0 - $realtime);
+      mbist_command(3'b101, update);
+      mbist_wait(update, PROGRAM_CYCLES, cycles, apb_status);
+      check(apb_status[10:8] == 3'b110, $sformatf("mbist_fail_flag_%0d", run),
+            $sformatf("STATUS %08h after %0d cycles", apb_status, cycles));
+      mbist_status(status);
+      check(status[3:0] == 4'b0011 && status[6:4] == part && status[9:7] == macro && status[16:10] == addr,
+            $sformatf("mbist_fail_report_%0d", run),
+            $sformatf("MBIST_STATUS %06h: partition %0d macro %0d address %0d, expected %0d %0d %0d",
+                      status, status[6:4], status[9:7], status[16:10], part, macro, addr));
+      check($realtime < (run + 1) * window_ns, $sformatf("mbist_fault_window_%0d", run),
+            $sformatf("run read out at %.0f ns, window ends at %.0f ns", $realtime, (run + 1) * window_ns));
+    end
+    check(run > 0, "mbist_fault_runs", $sformatf("%0d runs", run));
   endtask
 
   // WATCHDOG
