@@ -331,6 +331,11 @@ The ``clk`` side takes a command only while a synchronized level says that
 never starts. If ``trst_n`` falls or the instruction changes while MBIST runs,
 the run is aborted.
 
+``trst_n`` also clears the status held on the ``tck`` side. After it,
+``MBIST_STATUS`` captures 0 until the ``clk`` side hands over a status again,
+which it does each time the status changes (a run starts, ends or is
+aborted).
+
 MBIST
 -----
 

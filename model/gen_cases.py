@@ -71,6 +71,7 @@ class Case:
         self.cycles = 0
         self.flags = 0
         self.carriers = 0
+        self.sent = []
         self.exact = False
         self.spread = None
 
@@ -129,7 +130,7 @@ class Case:
                                  % (self.name, cce, level, size))
         start = model.LLRS_PER_CCE * cce
         llrs[start:start + len(soft)] = soft
-        self.planned.append({"carrier": carrier, "cce": cce, "level": level,
+        self.planned.append({"send": self.carriers, "carrier": carrier, "cce": cce, "level": level,
                              "size": size, "rnti": rnti, "payload": tuple(payload),
                              "expect": expect})
 
@@ -145,9 +146,100 @@ class Case:
                 for bit in bits]
         start = model.LLRS_PER_CCE * cce
         llrs[start:start + len(soft)] = soft
-        self.planned.append({"carrier": carrier, "cce": cce, "level": level,
+        self.planned.append({"send": self.carriers, "carrier": carrier, "cce": cce, "level": level,
                              "size": size, "rnti": rnti, "payload": tuple(payload),
                              "expect": None})
+
+    def place_tie(self, carrier, llrs, cce, level, size, rnti, states, amplitude=40, tries=20):
+        """Puts one DCI whose single-bit detours tie with it at the given merge states.
+
+        Run n of the payload (bits 7n to 7n + 6) is 0 followed by the six bits
+        of merge state states[n], lowest bit first. The LLRs of every code bit
+        that a detour at bit 7n changes are 0 and all others are full, so the
+        detour and the DCI meet at states[n] with equal metrics and the DCI
+        comes from P0. The candidate must give every buffer entry an LLR.
+        """
+        k = size + 16
+        assert 72 * level >= 3 * k and 7 * len(states) <= size
+        quiet = set()
+        for t0 in range(0, 7 * len(states), 7):
+            for stream, taps in enumerate(model.TAPS):
+                for j in range(7):
+                    if taps[j]:
+                        quiet.add((stream, t0 + j))
+        buffer = model.pruned_buffer(k)
+        for _ in range(tries):
+            payload = [self.rng.randint(0, 1) for _ in range(size)]
+            for n, state in enumerate(states):
+                payload[7 * n] = 0
+                for j in range(6):
+                    payload[7 * n + 1 + j] = (state >> j) & 1
+            streams = model.encode(model.attach_crc(payload, rnti))
+            soft = [0] * (72 * level)
+            for j, (stream, t) in enumerate(buffer):
+                if (stream, t) not in quiet:
+                    soft[j] = amplitude * (1 - 2 * streams[stream][t])
+            decoded = model.viterbi(model.dematch(soft, k))
+            if decoded[:size] == payload and model.check_crc(
+                    decoded, size, [rnti] * 8, 0xFF) is not None:
+                break
+        else:
+            raise AssertionError("%s: tie DCI at CCE %d L%d A%d never decodes"
+                                 % (self.name, cce, level, size))
+        start = model.LLRS_PER_CCE * cce
+        llrs[start:start + len(soft)] = soft
+        self.planned.append({"send": self.carriers, "carrier": carrier, "cce": cce, "level": level,
+                             "size": size, "rnti": rnti, "payload": tuple(payload),
+                             "expect": True})
+
+    def place_runner_up(self, carrier, llrs, cce, level, size, rnti, amplitude=40, tries=50):
+        """Puts one DCI with a second path that ends with the same metric.
+
+        The runner-up differs from the DCI in the chain of bits 5 apart that
+        ends at bit 3 of the final state and reaches back over every discarded
+        survivor into the decoded bits. Its code bits have LLR 0, so the two
+        paths end equal, the DCI in the final state with bit 3 clear and the
+        runner-up with it set. Only the lower state gives the DCI. Returns
+        False, placing nothing, when the chain meets another state bit.
+        """
+        k = size + 16
+        steps = k + model.SURVIVORS
+        assert 72 * level >= 3 * k and k >= 64
+        ends = [(steps - 1 - j) % k for j in range(6)]
+        chain = [(ends[2] - 5 * n) % k for n in range((model.SURVIVORS - k + 12) // 5 + 1)]
+        detour = [0] * k
+        for t in chain:
+            detour[t] = 1
+        if any(detour[t] for t in ends if t != ends[2]):
+            return False
+        differs = model.encode(detour)
+        buffer = model.pruned_buffer(k)
+        for _ in range(tries):
+            payload = [self.rng.randint(0, 1) for _ in range(size)]
+            for t in ends[:3] + chain:
+                if t < size:
+                    payload[t] = 0
+            c = model.attach_crc(payload, rnti)
+            if any(c[t] for t in ends[:3]):
+                continue
+            streams = model.encode(c)
+            soft = [0] * (72 * level)
+            for j, (stream, t) in enumerate(buffer):
+                if not differs[stream][t]:
+                    soft[j] = amplitude * (1 - 2 * streams[stream][t])
+            decoded = model.viterbi(model.dematch(soft, k))
+            if decoded[:size] == payload and model.check_crc(
+                    decoded, size, [rnti] * 8, 0xFF) is not None:
+                break
+        else:
+            raise AssertionError("%s: runner-up DCI at CCE %d L%d A%d never decodes"
+                                 % (self.name, cce, level, size))
+        start = model.LLRS_PER_CCE * cce
+        llrs[start:start + len(soft)] = soft
+        self.planned.append({"send": self.carriers, "carrier": carrier, "cce": cce,
+                             "level": level, "size": size, "rnti": rnti,
+                             "payload": tuple(payload), "expect": True})
+        return True
 
     def send(self, carrier, llrs, ncce=None, tlast_beat=None, extra_beats=0,
              cut_beats=None):
@@ -170,6 +262,7 @@ class Case:
             data = model.pack_beat(lanes[16 * beat:16 * beat + 16])
             tlast = int(beat == count - 1 and cut_beats is None)
             self.beats.append((tlast, int(beat == 0), carrier, data))
+        self.sent.append(carrier)
         self.carriers += 1
 
     def stray_beat(self):
@@ -223,11 +316,12 @@ class Case:
 
     def check_planned(self, summary):
         found = {}
-        for item in summary:
+        for send, item in enumerate(summary):
+            assert item["carrier"] == self.sent[send]
             for cce, level, size, space, index, payload in item["hits"]:
-                found[(item["carrier"], cce, level, size)] = (index, payload)
+                found[(send, cce, level, size)] = (index, payload)
         for plan in self.planned:
-            key = (plan["carrier"], plan["cce"], plan["level"], plan["size"])
+            key = (plan["send"], plan["cce"], plan["level"], plan["size"])
             if plan["expect"] is None:
                 continue
             if not plan["expect"]:
@@ -585,6 +679,32 @@ def case_threshold():
             sigma = threshold_sigma(level, size) * amplitude / 40.0 * rng.uniform(0.7, 1.0)
             case.place_marginal(carrier, llrs, cce, level, size, rng.choice(rntis), sigma,
                                 amplitude)
+        case.send(carrier, llrs)
+
+    # every carrier again with exact ties, the merge states stepping through all 64,
+    # and every other long DCI with a runner-up that ends level with it
+    merge_state = 0
+    long_count = 0
+    for carrier in rng.sample(range(32), 32):
+        entry = entries[carrier]
+        decodes = model.decode_list(entry)
+        decodes.sort(key=lambda item: (-item[2], -item[1]))
+        llrs = case.noise(entry["ncce"] * 72)
+        used = []
+        for cce, level, size, space in decodes:
+            runs = size // 7
+            if runs == 0 or 72 * level < 3 * (size + 16) or overlaps(cce, level, used):
+                continue
+            used.append((cce, cce + level))
+            if size >= 48 and long_count % 2 == 0:
+                if case.place_runner_up(carrier, llrs, cce, level, size, rng.choice(rntis)):
+                    long_count += 1
+                    continue
+            elif size >= 48:
+                long_count += 1
+            states = [(merge_state + 23 * n) % 64 for n in range(runs)]
+            merge_state = (merge_state + 23 * runs) % 64
+            case.place_tie(carrier, llrs, cce, level, size, rng.choice(rntis), states)
         case.send(carrier, llrs)
 
     return case

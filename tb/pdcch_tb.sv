@@ -1199,6 +1199,14 @@ module pdcch_tb;
     check(status[3:0] == 4'b0001, "mbist_program_pass",
           $sformatf("MBIST_STATUS %06h, done within %0d clk cycles of Update-DR", status, cycles));
 
+    // trst_n drops the status of the finished run
+    @(posedge tck);
+    #3.1 trst_n = 0;
+    #47.0 trst_n = 1;
+    tap_idle();
+    mbist_status(status);
+    check(status == 0, "mbist_status_cleared_by_trst_n", $sformatf("MBIST_STATUS %06h", status));
+
     // rst_n loses a running MBIST
     mbist_command(3'b001, update);
     repeat (500) @(posedge clk);
