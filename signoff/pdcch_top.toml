@@ -65,3 +65,9 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "*"
 modes = ["func", "capture", "mbist"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) at each chain's exit and where a chain changes clock tree hold scan data for half a cycle"

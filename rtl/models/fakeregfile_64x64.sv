@@ -41,6 +41,24 @@ module fakeregfile_64x64 (
   real  fault_from   [FAULTS_MAX];
   real  fault_to     [FAULTS_MAX];
 
+  // A netlist writes the generate scopes as escaped names, which the simulator may print with a
+  // leading backslash or a u_ prefix, so both paths drop backslashes, spaces and a u_ after a dot.
+  function automatic string plain_path(string path);
+    string out;
+    out = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path.substr(i, i) == "\\" || path.substr(i, i) == " ")
+        continue;
+      if (i + 2 < path.len() && path.substr(i, i + 2) == ".u_") begin
+        out = {out, "."};
+        i += 2;
+        continue;
+      end
+      out = {out, path.substr(i, i)};
+    end
+    return out;
+  endfunction
+
   function automatic void arm(string spec, string here, real window_ns);
     string field [5];
     int    count;
@@ -53,7 +71,9 @@ module fakeregfile_64x64 (
         field[count] = {field[count], spec.substr(i, i)};
     end
     found = 0;
-    for (int i = 0; field[0].len() > 0 && i + field[0].len() <= here.len(); i++)
+    field[0] = plain_path({".", field[0]});
+    here = plain_path(here);
+    for (int i = 0; field[0].len() > 1 && i + field[0].len() <= here.len(); i++)
       if (here.substr(i, i + field[0].len() - 1) == field[0])
         found = 1;
     if (!found || fault_count == FAULTS_MAX)
