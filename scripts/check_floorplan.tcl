@@ -179,15 +179,36 @@ if {$level eq "pdcch_top"} {
 # Each chain is traced from its scan_in port through the scan inputs to its scan_out port.
 set chains [expr {$level eq "pdcch_part" ? $part_chains : $top_chains}]
 check {[dict get $settings SCAN_CHAINS] == $chains} "flow setting SCAN_CHAINS [dict get $settings SCAN_CHAINS] (target $chains)"
-proc next_stage {net} {
+# The next scan input or lockup latch on a net, looked for behind up to four levels of buffers and
+# inverters, since port and repair buffers may stand on the chain.
+proc next_stage {net {depth 0}} {
+    set through {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         set pin [[$iterm getMTerm] getName]
         if {($pin eq "SI" && [string match SDF* [$master getName]]) || ($pin eq "D" && [string match DLL* [$master getName]])} {
             return $iterm
         }
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} [$master getName]]} { lappend through $iterm }
+    }
+    if {$depth >= 4} { return "" }
+    foreach iterm $through {
+        set out [[$iterm getInst] findITerm Y]
+        if {[$out getNet] eq "NULL"} continue
+        set found [next_stage [$out getNet] [expr {$depth + 1}]]
+        if {$found ne ""} { return $found }
     }
     return ""
+}
+proc reaches_port {net name {depth 0}} {
+    if {[lsearch -exact [lmap port [$net getBTerms] { $port getName }] $name] >= 0} { return 1 }
+    if {$depth >= 4} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "A" || ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+        set out [[[$iterm getInst] findITerm Y] getNet]
+        if {$out ne "NULL" && [reaches_port $out $name [expr {$depth + 1}]]} { return 1 }
+    }
+    return 0
 }
 # The clock port behind a clock pin, through buffers and clock gates: a gated branch is the same tree.
 proc clock_root {net} {
@@ -215,7 +236,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set clock ""
     set latched 0
     while {1} {
-        if {[lsearch -exact [lmap port [$net getBTerms] { $port getName }] $out_name] >= 0} break
+        if {$latched && [reaches_port $net $out_name]} break
         set stage [next_stage $net]
         if {$stage eq ""} { lappend faults "chain $chain breaks at net [$net getName]"; break }
         set inst [$stage getInst]

@@ -41,3 +41,132 @@ scan-check:
 	  $(PNR_CMD) $(CHECKS_DIR)/write_netlist.tcl > write_netlist.log 2>&1 || \
 	  (tail -5 write_netlist.log; echo "FAIL scan-check: netlist not written"; false)
 	$(CHECK_ENV) python3 $(CHECKS_DIR)/scan_check.py $(CHECK_OUT)/scan/pdcch_part_placed.v --out $(CHECK_OUT)/scan
+
+# LATEST LAYOUT
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+
+# $(call flow_db,LEVEL): the database of the last stage that the flow has finished, else nothing
+FLOW_STAGES = final:6_final route:5_route grt:5_1_grt cts:4_cts place:3_place
+flow_db = $(firstword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard $(CHECK_FLOW)/$(1)/stamps/$(word 1,$(subst :, ,$(stage))).done),$(wildcard $(CHECK_FLOW)/$(1)/results/asap7/$(1)/base/$(word 2,$(subst :, ,$(stage))).odb))))
+
+# $(call db_netlist,DATABASE,NETLIST,LOG)
+define db_netlist
+	mkdir -p $(dir $(2))
+	rm -f $(2)
+	NETLIST_DB=$(1) NETLIST_OUT=$(2) $(PNR_CMD) $(CHECKS_DIR)/write_netlist.tcl > $(3) 2>&1 && test -s $(2) || \
+	  (tail -5 $(3); echo "FAIL netlist not written from $(1)"; false)
+endef
+
+# MBIST ON THE NETLISTS
+# Each level's netlist comes from its latest database, or from synthesis before the flow has placed
+# it; MBIST_TOP_DB= and MBIST_PART_DB= (empty) take synthesis, and MBIST_*_NETLIST any other file.
+# MBIST_TOP_NETLIST=rtl runs the partition netlists under the top's RTL (mbist-netlist-part).
+MBIST_OUT         ?= $(CHECK_OUT)/mbist
+MBIST_TOP_DB      ?= $(call flow_db,pdcch_top)
+MBIST_PART_DB     ?= $(call flow_db,pdcch_part)
+MBIST_TOP_NETLIST  ?= $(if $(MBIST_TOP_DB),$(MBIST_OUT)/netlists/pdcch_top.v,$(CHECK_TOP_NETLIST))
+MBIST_PART_NETLIST ?= $(if $(MBIST_PART_DB),$(MBIST_OUT)/netlists/pdcch_part.v,$(CHECK_PART_NETLIST))
+MBIST_ARGS        ?=
+
+.PHONY: mbist-netlist
+mbist-netlist:
+	mkdir -p $(MBIST_OUT)
+	$(if $(and $(MBIST_TOP_DB),$(filter $(MBIST_OUT)/netlists/%,$(MBIST_TOP_NETLIST))), \
+	  $(call db_netlist,$(MBIST_TOP_DB),$(MBIST_TOP_NETLIST),$(MBIST_OUT)/netlist_top.log))
+	$(if $(and $(MBIST_PART_DB),$(filter $(MBIST_OUT)/netlists/%,$(MBIST_PART_NETLIST))), \
+	  $(call db_netlist,$(MBIST_PART_DB),$(MBIST_PART_NETLIST),$(MBIST_OUT)/netlist_part.log))
+	@echo "mbist-netlist: top $(or $(MBIST_TOP_DB),$(MBIST_TOP_NETLIST)), partition $(or $(MBIST_PART_DB),$(MBIST_PART_NETLIST))"
+	$(CHECK_ENV) python3 $(CHECKS_DIR)/mbist_netlist.py --top-netlist $(MBIST_TOP_NETLIST) \
+	  --part-netlist $(MBIST_PART_NETLIST) --out $(MBIST_OUT) $(MBIST_ARGS)
+
+.PHONY: mbist-netlist-part
+mbist-netlist-part:
+	$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk mbist-netlist MBIST_TOP_DB= MBIST_TOP_NETLIST=rtl \
+	  MBIST_OUT=$(CHECK_OUT)/mbist_part
+
+# MBIST AGAINST WORKLOAD POWER
+# Activity of both runs on the netlists of mbist-netlist, power of the databases they were written from.
+POWER_OUT       = $(CHECK_OUT)/power
+POWER_PART_LIB ?= $(firstword $(wildcard $(CHECK_FLOW)/pdcch_part/views/pdcch_part_typical.lib \
+                    $(CHECK_FLOW)/pdcch_part/views_placed/pdcch_part_typical.lib))
+POWER_TOP_SPEF  ?= $(call final_spef,$(MBIST_TOP_DB))
+POWER_PART_SPEF ?= $(call final_spef,$(MBIST_PART_DB))
+POWER_ARGS      ?=
+
+.PHONY: mbist-power
+mbist-power:
+	test -n "$(MBIST_TOP_DB)" -a -n "$(MBIST_PART_DB)" || (echo "FAIL mbist-power: no placed database of both levels"; false)
+	mkdir -p $(POWER_OUT)/inputs
+	cp $(MBIST_TOP_DB) $(POWER_OUT)/inputs/pdcch_top.odb
+	cp $(MBIST_PART_DB) $(POWER_OUT)/inputs/pdcch_part.odb
+	$(call db_netlist,$(POWER_OUT)/inputs/pdcch_top.odb,$(POWER_OUT)/inputs/pdcch_top.v,$(POWER_OUT)/netlist_top.log)
+	$(call db_netlist,$(POWER_OUT)/inputs/pdcch_part.odb,$(POWER_OUT)/inputs/pdcch_part.v,$(POWER_OUT)/netlist_part.log)
+	$(CHECK_ENV) PNR_CMD="$(PNR_CMD)" python3 $(CHECKS_DIR)/mbist_power.py \
+	  --top-netlist $(POWER_OUT)/inputs/pdcch_top.v --part-netlist $(POWER_OUT)/inputs/pdcch_part.v \
+	  --top-db $(POWER_OUT)/inputs/pdcch_top.odb --part-db $(POWER_OUT)/inputs/pdcch_part.odb \
+	  --part-lib $(POWER_PART_LIB) --top-spef "$(POWER_TOP_SPEF)" --part-spef "$(POWER_PART_SPEF)" \
+	  --out $(POWER_OUT) $(POWER_ARGS)
+
+# CLOCK TREE
+# Latency and skew of clk at each level from its latest database with a tree; a database without one
+# fails. The top adds the tree inside each partition from the partition's view.
+TREE_STAGES = $(filter-out place:%,$(FLOW_STAGES))
+tree_db = $(firstword $(foreach stage,$(TREE_STAGES),$(if $(wildcard $(CHECK_FLOW)/$(1)/stamps/$(word 1,$(subst :, ,$(stage))).done),$(wildcard $(CHECK_FLOW)/$(1)/results/asap7/$(1)/base/$(word 2,$(subst :, ,$(stage))).odb))))
+# $(call final_spef,DATABASE): the flow's extracted parasitics beside a final database
+final_spef = $(if $(filter %/6_final.odb,$(1)),$(wildcard $(dir $(1))6_final.spef))
+
+CLOCK_OUT        = $(CHECK_OUT)/clock
+CLOCK_TOP_DB    ?= $(call tree_db,pdcch_top)
+CLOCK_PART_DB   ?= $(call tree_db,pdcch_part)
+CLOCK_TOP_SPEF  ?= $(call final_spef,$(CLOCK_TOP_DB))
+CLOCK_PART_SPEF ?= $(call final_spef,$(CLOCK_PART_DB))
+CLOCK_PART_LIB  ?= $(CHECK_FLOW)/pdcch_part/views/pdcch_part_typical.lib
+CLOCK_CORNER    ?= typical
+# $(call clock_report,LEVEL,DATABASE,SPEF,VIEW)
+define clock_report
+	test -f "$(2)" || (echo "FAIL clock-report $(1): no database with a clock tree"; false)
+	cp $(2) $(CLOCK_OUT)/$(1).odb
+	cd $(CLOCK_OUT) && CLOCK_LEVEL=$(1) CLOCK_DB=$(CLOCK_OUT)/$(1).odb CLOCK_SPEF="$(3)" CLOCK_BLOCK_LIB="$(4)" \
+	  CLOCK_SDC=$(PROJECT_DIR)/constraints/$(1)/func.sdc CLOCK_CORNER=$(CLOCK_CORNER) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  timeout 900 $(PNR_CMD) $(CHECKS_DIR)/clock_report.tcl > $(1).log 2>&1; \
+	  grep -E "^clock_report: [a-z]|^(PASS|FAIL)" $(1).log | grep -v "^clock_report: u_part"; \
+	  grep -q "^PASS clock-report $(1)" $(1).log || (echo "FAIL clock-report $(1): see $(CLOCK_OUT)/$(1).log"; false)
+endef
+
+.PHONY: clock-report
+clock-report:
+	mkdir -p $(CLOCK_OUT)
+	$(call clock_report,pdcch_part,$(CLOCK_PART_DB),$(CLOCK_PART_SPEF),)
+	$(call clock_report,pdcch_top,$(CLOCK_TOP_DB),$(CLOCK_TOP_SPEF),$(CLOCK_PART_LIB))
+
+# FLAT TIMING
+# Every mode at the slow and the fast corner, one session each, on netlists written from the latest
+# databases and the flow's SPEFs once both levels are final (without them, pin loads only).
+FLAT_OUT         = $(CHECK_OUT)/flat
+FLAT_TOP_DB     ?= $(call flow_db,pdcch_top)
+FLAT_PART_DB    ?= $(call flow_db,pdcch_part)
+FLAT_TOP_SPEF   ?= $(call final_spef,$(FLAT_TOP_DB))
+FLAT_PART_SPEF  ?= $(call final_spef,$(FLAT_PART_DB))
+FLAT_MODES      ?= func shift capture mbist
+FLAT_CORNERS    ?= slow fast
+
+.PHONY: flat-timing
+flat-timing:
+	test -n "$(FLAT_TOP_DB)" -a -n "$(FLAT_PART_DB)" || (echo "FAIL flat-timing: no database of both levels"; false)
+	mkdir -p $(FLAT_OUT)
+	$(call db_netlist,$(FLAT_TOP_DB),$(FLAT_OUT)/pdcch_top.v,$(FLAT_OUT)/netlist_top.log)
+	$(call db_netlist,$(FLAT_PART_DB),$(FLAT_OUT)/pdcch_part.v,$(FLAT_OUT)/netlist_part.log)
+	@echo "flat-timing: $(FLAT_TOP_DB) and $(FLAT_PART_DB), SPEF: $(or $(strip $(FLAT_TOP_SPEF) $(FLAT_PART_SPEF)),none)"
+	cd $(FLAT_OUT) && status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(PROJECT_DIR)/constraints/pdcch_top/$$mode.sdc \
+	    FLAT_TOP_NETLIST=$(FLAT_OUT)/pdcch_top.v FLAT_PART_NETLIST=$(FLAT_OUT)/pdcch_part.v \
+	    FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_PART_SPEF="$(FLAT_PART_SPEF)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	      timeout 1800 $(PNR_CMD) $(CHECKS_DIR)/flat_timing.tcl > $${mode}_$$corner.log 2>&1; \
+	    grep -E "^flat_timing: $$mode $$corner" $${mode}_$$corner.log; \
+	    grep -E "^(PASS|FAIL) flat-timing" $${mode}_$$corner.log || echo "FAIL flat-timing $$mode $$corner: no result (see $(FLAT_OUT)/$${mode}_$$corner.log)"; \
+	    grep -q "^PASS flat-timing" $${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status

@@ -1,0 +1,320 @@
+// Testbench that runs the default MBIST algorithm through the TAP of pdcch_top and counts macro accesses.
+package mbist_netlist_pkg;
+  bit counting = 1'b0;
+endpackage
+
+// Bound into every macro model: reads and writes during the clean run.
+module mbist_netlist_count (
+  input logic rclk,
+  input logic ren_in,
+  input logic wclk,
+  input logic wen_in
+);
+  int reads = 0;
+  int writes = 0;
+
+  always @(posedge rclk)
+    if (mbist_netlist_pkg::counting && ren_in === 1'b1)
+      reads++;
+
+  always @(posedge wclk)
+    if (mbist_netlist_pkg::counting && wen_in === 1'b1)
+      writes++;
+
+  final
+    $display("macro %m reads %0d writes %0d", reads, writes);
+endmodule
+
+bind fakeregfile_64x64 mbist_netlist_count u_count (.rclk(rclk), .ren_in(ren_in), .wclk(wclk), .wen_in(wen_in));
+bind fakeregfile_128x64 mbist_netlist_count u_count (.rclk(rclk), .ren_in(ren_in), .wclk(wclk), .wen_in(wen_in));
+
+module mbist_netlist;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pdcch_pkg::*;
+
+  localparam logic [31:0] IDCODE_VALUE = 32'h0D0C_C0C1;
+  localparam logic [3:0]  IR_MBIST_CTRL   = 4'h8;
+  localparam logic [3:0]  IR_MBIST_STATUS = 4'hA;
+  localparam logic [11:0] A_STATUS = 12'h008;
+  localparam int LIMIT = 15000;         // clk cycles allowed from start to done
+  localparam int POLL_LIMIT = 3 * LIMIT;
+
+  // DUT PORTS
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         pclk = 1'b0;
+  logic         presetn;
+  logic         tck = 1'b0;
+  logic         trst_n;
+  logic [127:0] s_axis_tdata;
+  logic         s_axis_tvalid;
+  logic         s_axis_tready;
+  logic         s_axis_tlast;
+  logic [5:0]   s_axis_tuser;
+  logic [127:0] dci_data;
+  logic         dci_valid;
+  logic         dci_ready;
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         irq;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         scan_en;
+  logic         test_mode;
+  logic [SCAN_PORTS-1:0] scan_in;
+  logic [SCAN_PORTS-1:0] scan_out;
+
+  pdcch_top dut (.*);
+
+  // CLOCKS
+  initial begin
+    #0.37;
+    forever #0.5 clk = ~clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  initial begin
+    #7.3;
+    forever #10.0 tck = ~tck;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  int errors = 0;
+
+  task automatic fail(string text);
+    $display("mbist: ERROR %s", text);
+    errors++;
+  endtask
+
+  // TAP MASTER
+  longint tap_neg_cycle = 0;
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tap_neg_cycle = cycle;
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_ir(logic [3:0] code);
+    bit unused;
+    logic [3:0] captured;
+    tap_step(1, 0, unused);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], captured[i]);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    if (captured !== 4'b0001)
+      fail($sformatf("instruction register captured %04b", captured));
+  endtask
+
+  // Update-DR acts on the falling edge after Exit1-DR, which update_cycle gives in clk cycles.
+  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out,
+                        output longint update_cycle);
+    bit unused;
+    data_out = 0;
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    update_cycle = tap_neg_cycle;
+  endtask
+
+  // APB MASTER
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    int waits = 0;
+    @(posedge pclk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+    apb_paddr   <= addr;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge pclk);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < 400);
+    data = apb_prdata;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+      fail($sformatf("APB read of %03h: PREADY %b PSLVERR %b", addr, apb_pready, apb_pslverr));
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // ACTIVITY
+  // +vcd=FILE dumps the top's nets and cells, the partitions' nets and all of partition 0 for
+  // +vcd_cycles clk cycles from +vcd_from cycles after the clean run's start. Every partition runs
+  // the same March, and a dump of all of them is several times slower.
+  string  vcd_file = "";
+  int     vcd_from = 2000;
+  int     vcd_cycles = 2000;
+
+  task automatic dump_window(longint update);
+    if (vcd_file == "")
+      return;
+    fork
+      begin
+        while (cycle < update + vcd_from)
+          @(posedge clk);
+        $dumpon;
+        $display("mbist: activity dump from %.3f ns for %0d clk cycles", $realtime, vcd_cycles);
+        repeat (vcd_cycles) @(posedge clk);
+        $dumpoff;
+        $dumpflush;
+      end
+    join_none
+  endtask
+
+  initial begin
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      void'($value$plusargs("vcd_from=%d", vcd_from));
+      void'($value$plusargs("vcd_cycles=%d", vcd_cycles));
+      $dumpfile(vcd_file);
+      $dumpvars(2, dut);
+      $dumpvars(0, dut.u_part0);
+      $dumpoff;
+    end
+  end
+
+  // ONE MARCH RUN
+  // The start goes in by MBIST_CTRL. STATUS over APB is polled for the cycle count, since it leaves
+  // the run alone, and MBIST_STATUS is read over the TAP once the run is done.
+  task automatic march(input string name, output logic [23:0] status);
+    logic [31:0] data;
+    logic [31:0] apb_status;
+    longint update;
+    longint last_busy;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(3, 32'b001, data, update);
+    if (name == "clean") begin
+      mbist_netlist_pkg::counting = 1'b1;
+      dump_window(update);
+    end
+    last_busy = update;
+    do begin
+      apb_read(A_STATUS, apb_status);
+      if (apb_status[9] !== 1'b1)
+        last_busy = cycle;
+    end while (apb_status[9] !== 1'b1 && cycle - update < POLL_LIMIT);
+    mbist_netlist_pkg::counting = 1'b0;
+    if (apb_status[9] !== 1'b1)
+      fail($sformatf("%s: not done %0d clk cycles after the start, STATUS %08h", name, cycle - update, apb_status));
+    $display("mbist: %s done between %0d and %0d clk cycles after Update-DR, STATUS %08h",
+             name, last_busy - update, cycle - update, apb_status);
+    repeat (50) @(posedge clk);
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(24, 0, data, update);
+    status = data[23:0];
+    $display("mbist: %s MBIST_STATUS %06h done %b fail %b running %b aborted %b partition %0d macro %0d address %0d",
+             name, status, status[0], status[1], status[2], status[3], status[6:4], status[9:7], status[16:10]);
+  endtask
+
+  // MAIN
+  // +fault_expect=P.M.A asks for a second run, which must report partition P, macro M and address A.
+  // It starts 100 ns into the second window of +ram_fault_window_ns, where the models arm the fault.
+  initial begin
+    logic [31:0] data;
+    logic [23:0] status;
+    longint update;
+    string  expect_text;
+    int     expect_part;
+    int     expect_macro;
+    int     expect_addr;
+    real    window_ns;
+
+    window_ns = 15000.0;
+    void'($value$plusargs("ram_fault_window_ns=%f", window_ns));
+    rst_n         = 1'b0;
+    presetn       = 1'b0;
+    trst_n        = 1'b0;
+    s_axis_tdata  = '0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tlast  = 1'b0;
+    s_axis_tuser  = '0;
+    dci_ready     = 1'b1;
+    apb_paddr     = '0;
+    apb_psel      = 1'b0;
+    apb_penable   = 1'b0;
+    apb_pwrite    = 1'b0;
+    apb_pwdata    = '0;
+    tms           = 1'b1;
+    tdi           = 1'b0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+
+    // RESETS
+    #23.3 presetn = 1'b1;
+    #8.4 trst_n = 1'b1;
+    #8.6 rst_n = 1'b1;
+    repeat (40) @(posedge clk);
+
+    // IDCODE
+    // trst_n leaves IDCODE in the instruction register, so the first data scan reads it.
+    tap_step(0, 0, data[0]);
+    tap_dr(32, 0, data, update);
+    if (data !== IDCODE_VALUE)
+      fail($sformatf("IDCODE %08h, expected %08h", data, IDCODE_VALUE));
+    $display("mbist: IDCODE %08h", data);
+
+    // CLEAN RUN
+    march("clean", status);
+    if (status !== 24'h000001)
+      fail($sformatf("clean run MBIST_STATUS %06h, expected 000001", status));
+    if ($realtime > window_ns)
+      fail($sformatf("clean run read out at %.0f ns, after its window of %.0f ns", $realtime, window_ns));
+
+    // FAULT RUN
+    if ($value$plusargs("fault_expect=%s", expect_text)) begin
+      void'($sscanf(expect_text, "%d.%d.%d", expect_part, expect_macro, expect_addr));
+      if ($realtime < window_ns + 100.0)
+        #(window_ns + 100.0 - $realtime);
+      march("fault", status);
+      if (status[3:0] !== 4'b0011 || status[6:4] != expect_part || status[9:7] != expect_macro ||
+          status[16:10] != expect_addr)
+        fail($sformatf("fault run MBIST_STATUS %06h, expected a fail at partition %0d macro %0d address %0d",
+                       status, expect_part, expect_macro, expect_addr));
+    end
+
+    if (errors == 0)
+      $display("mbist: bench finished, no error");
+    else
+      $display("mbist: bench finished, %0d errors", errors);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    real limit_ns;
+    limit_ns = 60000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    $display("mbist: ERROR watchdog after %.0f ns", limit_ns);
+    $finish;
+  end
+
+endmodule
