@@ -33,6 +33,7 @@
     "rtl/top/pdcch_top.sv",
     "rtl/top/reg_bank.sv",
     "rtl/top/res_slice.sv",
+    "rtl/top/res_skid.sv",
     "rtl/top/reset_ctrl.sv",
     "rtl/top/spine_pipe.sv",
     "rtl/top/tap_ctrl.sv"

@@ -502,13 +502,30 @@ module pdcch_top (
   // DCI QUEUE
   logic dci_valid_q;
 
+  // The queue's ready logic is deep, so a skid buffer with a registered ready ends the chain.
+  logic         queue_valid;
+  logic [127:0] queue_data;
+  logic         queue_ready;
+
+  res_skid u_skid (
+    .clk      (clk),
+    .rst_n    (rst_int_n),
+    .scan_en  (scan_en),
+    .in_valid (link_valid[PARTS-1]),
+    .in_data  (link_data[PARTS-1]),
+    .in_ready (link_ready[PARTS-1]),
+    .out_valid(queue_valid),
+    .out_data (queue_data),
+    .out_ready(queue_ready)
+  );
+
   dci_queue u_dci (
     .clk            (clk),
     .rst_n          (rst_int_n),
     .scan_en        (scan_en),
-    .res_valid      (link_valid[PARTS-1]),
-    .res_data       (link_data[PARTS-1]),
-    .res_ready      (link_ready[PARTS-1]),
+    .res_valid      (queue_valid),
+    .res_data       (queue_data),
+    .res_ready      (queue_ready),
     .close_valid    (close_valid),
     .close_slot     (close_slot),
     .close_carrier  (close_carrier),
