@@ -1,0 +1,48 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/scripts/checks.mk
+
+SIGNOFF ?= signoff
+JOBS    ?= 4
+SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
+
+.PHONY: all test model check-model bench mutants coverage early ci-flow clean
+
+all: test
+
+# REFERENCE MODEL
+model:
+	python3 model/gen_cases.py
+
+check-model:
+	python3 model/test_model.py
+	python3 model/metric_spread.py
+
+# FUNCTION
+# Each level's sign-off run gets a folder of its own, since a run empties its folder.
+bench:
+	$(SIGNOFF) run signoff/pdcch_top.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench_top
+	$(SIGNOFF) run signoff/pdcch_part.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench_part
+
+mutants:
+	$(SIGNOFF) run signoff/pdcch_part.toml --only mutants -j $(JOBS) --out $(SIGNOFF_OUT)/mutants_part
+	$(SIGNOFF) run signoff/pdcch_top.toml --only mutants -j $(JOBS) --out $(SIGNOFF_OUT)/mutants_top
+
+coverage:
+	$(SIGNOFF) run signoff/pdcch_top.toml --only coverage -j $(JOBS) --out $(SIGNOFF_OUT)/coverage_top
+
+# PARTITION THROUGH PLACEMENT
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply (check-placed-part), and on a miss of the floorplan and scan targets.
+ci-flow: synth-part floorplan-part place-part
+	$(MAKE) --no-print-directory check-placed-part check-floorplan
+
+early:
+	$(SIGNOFF) run signoff/pdcch_part.toml --early build/flow/pdcch_part/placed.def -j $(JOBS) --out $(SIGNOFF_OUT)/early_part
+	$(SIGNOFF) run signoff/pdcch_top.toml --early build/flow/pdcch_top/synth/pdcch_top.v -j $(JOBS) --out $(SIGNOFF_OUT)/early_top
+
+# CONTINUOUS INTEGRATION
+test: check-model bench mutants x-check ci-flow equiv-part slvt-check scan-check synth-top early
+
+clean:
+	rm -rf build/flow build/signoff
