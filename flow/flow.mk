@@ -8,6 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 4
 FLOW_OUT      = $(PROJECT_DIR)/build/flow
+COMMON        = $(PROJECT_DIR)/flow/common
 
 # SOURCES
 PART_RTL ?= $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
@@ -15,105 +16,292 @@ PART_RTL ?= $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(wildcard $(PROJECT_DIR)/rtl/common
 TOP_RTL  ?= $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
             $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-FLOW_SCRIPTS = $(wildcard $(PROJECT_DIR)/flow/common/*.tcl) $(PROJECT_DIR)/tools/hooks/pnr_settings.tcl
 
-# The platform's list is replaced on the command line, since its config.mk sets it outright.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The platform's list is replaced on the command line, since its config.mk sets it outright. Its weak
+# cells stay barred, but not the HB delay cells, which hold repair needs (one for three or four buffers).
+FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* \
+                NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# At the top the delay cells drove long spine wires over the slow corner's 320 ps slew limit.
+dont_use = $(FLOW_DONT_USE) $(if $(filter pdcch_top,$(1)),HB*xp*_ASAP7*)
 
 # $(call orfs,LEVEL,TARGETS)
 orfs = $(MAKE) --no-print-directory -C $(FLOW_OUT)/$(1) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_OUT)/$(1) \
        FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) NUM_CORES=$(FLOW_THREADS) \
-       DONT_USE_CELLS="$(FLOW_DONT_USE)" $(2)
+       DONT_USE_CELLS="$(call dont_use,$(1))" $(if $(filter pdcch_top,$(1)),PART_VIEWS=$(TOP_PART_VIEWS)) $(2)
 results = $(FLOW_OUT)/$(1)/results/asap7/$(1)/base
+reports = $(FLOW_OUT)/$(1)/reports/asap7/$(1)/base
+logs    = $(FLOW_OUT)/$(1)/logs/asap7/$(1)/base
 
-PART_NETLIST   = $(FLOW_OUT)/pdcch_part/synth/pdcch_part.v
-PART_FLOORPLAN = $(call results,pdcch_part)/2_floorplan.def
-PART_PLACED    = $(FLOW_OUT)/pdcch_part/placed.def
-PART_VIEWS     = $(FLOW_OUT)/pdcch_part/views/pdcch_part_slow.lib
-TOP_NETLIST    = $(FLOW_OUT)/pdcch_top/synth/pdcch_top.v
-TOP_FLOORPLAN  = $(call results,pdcch_top)/2_floorplan.def
-TOP_PLACED     = $(FLOW_OUT)/pdcch_top/placed.def
+# STAGE STAMPS
+# A stage runs again only when the content of its inputs changes. Its hash file holds a hash of the
+# hash file before it, of the settings in its own sections of config.mk (comments aside), of its
+# scripts and constraints, and of the barred cells. The file is rewritten only when that hash changes,
+# so make's times follow content. The done file is touched when the stage has finished. Hash files are
+# made before the files that hash them.
+# $(call hash_rule,LEVEL,STAGE,PREVIOUS STAGE,FILES,CONFIG HEADINGS)
+define hash_rule
+$(FLOW_OUT)/$(1)/stamps/$(2).hash: FORCE $(if $(3),$(FLOW_OUT)/$(1)/stamps/$(3).hash) $(filter %.hash,$(4))
+	@mkdir -p $$(dir $$@)
+	@{ echo '$(call dont_use,$(1))'; $(if $(3),cat $(FLOW_OUT)/$(1)/stamps/$(3).hash;) \
+	   $(if $(4),for file in $(sort $(4)); do echo "$$$$file"; cat "$$$$file"; done;) \
+	   $(if $(5),awk '/^# [A-Z0-9 ]+$$$$/ { on = ($$$$0 ~ /^# ($(strip $(5)))$$$$/) } on && !/^#/' $(PROJECT_DIR)/flow/$(1)/config.mk;) \
+	 } | sha256sum | cut -c1-64 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+stamp = $(FLOW_OUT)/$(1)/stamps/$(2)
+.PHONY: FORCE
+FORCE:
 
-.PHONY: synth-part floorplan-part place-part views-part synth-top floorplan-top place-top check-floorplan
+# SYNTHESIS
+# $(call synthesize,LEVEL,RTL,MACRO LIBS)
+define synthesize
+	mkdir -p $(FLOW_OUT)/$(1)/synth
+	cd $(FLOW_OUT)/$(1)/synth && \
+	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(PROJECT_DIR)/constraints/$(1)/func.sdc \
+	SYNTH_NETLIST=$(FLOW_OUT)/$(1)/synth/$(1).v SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACRO_LIBS="$(3)" \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_CMD) > synth.log 2>&1 || (tail -30 synth.log; false)
+	grep -E "FLOW-04|^cells|^area|^registers|^thresholds" $(FLOW_OUT)/$(1)/synth/synth.log
+endef
 
-synth-part: $(PART_NETLIST)
-floorplan-part: $(PART_FLOORPLAN)
-place-part: $(PART_PLACED)
-views-part: $(PART_VIEWS)
-synth-top: $(TOP_NETLIST)
-floorplan-top: $(TOP_FLOORPLAN)
-place-top: $(TOP_PLACED)
+# FLOORPLAN
+# The netlist goes in as the flow's synthesis result.
+define floorplan
+	rm -rf $(FLOW_OUT)/$(1)/results $(FLOW_OUT)/$(1)/logs $(FLOW_OUT)/$(1)/reports
+	mkdir -p $(call results,$(1))
+	cp $(FLOW_OUT)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp $(PROJECT_DIR)/flow/$(1)/flow.sdc $(call results,$(1))/1_2_yosys.sdc
+	$(call orfs,$(1),do-1_synth do-floorplan) > $(FLOW_OUT)/$(1)/floorplan.log 2>&1 || \
+	  { tail -40 $(FLOW_OUT)/$(1)/floorplan.log; exit 1; }
+	grep -h "^floorplan:\|^scan:" $(FLOW_OUT)/$(1)/floorplan.log || true
+endef
+
+# Steps of the stock flow in each stage.
+STEPS_place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+              do-3_place do-3_place.sdc
+STEPS_cts   = do-4_1_cts do-4_cts
+STEPS_grt   = do-5_1_grt
+STEPS_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+STEPS_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# $(call stage_rules,LEVEL,SUFFIX)
+# Targets STAGE-SUFFIX for the stages after the floorplan; each writes its figures and runtime.
+define stage_rules
+$(call hash_rule,$(1),place,floorplan,$(COMMON)/global_place.tcl $(COMMON)/scan_stitch.tcl \
+    $(COMMON)/detail_place.tcl $(COMMON)/stage_report.tcl,PLACEMENT)
+$(call hash_rule,$(1),cts,place,$(COMMON)/cts_pre.tcl $(COMMON)/cts_post.tcl $(COMMON)/stage_report.tcl \
+    $(PROJECT_DIR)/tools/tools.mk,CLOCK TREE)
+$(call hash_rule,$(1),grt,cts,$(COMMON)/global_route.tcl $(COMMON)/stage_report.tcl,GLOBAL ROUTE)
+$(call hash_rule,$(1),route,grt,$(COMMON)/detail_route.tcl $(COMMON)/stage_report.tcl,DETAILED ROUTE)
+$(call hash_rule,$(1),final,route,$(COMMON)/final_report.tcl $(COMMON)/stage_report.tcl \
+    $(wildcard $(PROJECT_DIR)/flow/$(1)/final_*.tcl),FINISH)
+
+.PHONY: place-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2)
+place-$(2): $(call stamp,$(1),place.done)
+cts-$(2): $(call stamp,$(1),cts.done)
+grt-$(2): $(call stamp,$(1),grt.done)
+route-$(2): $(call stamp,$(1),route.done)
+final-$(2): $(call stamp,$(1),final.done)
+
+$(call stamp,$(1),place.done): $(call stamp,$(1),place.hash) $(call stamp,$(1),floorplan.done)
+	$$(call run_steps,$(1),place)
+	cp $(call results,$(1))/3_5_place_dp.def $(FLOW_OUT)/$(1)/placed.def
+	touch $$@
+
+$(call stamp,$(1),cts.done): $(call stamp,$(1),cts.hash) $(call stamp,$(1),place.done)
+	$$(call run_steps,$(1),cts)
+	touch $$@
+
+$(call stamp,$(1),grt.done): $(call stamp,$(1),grt.hash) $(call stamp,$(1),cts.done)
+	$$(call run_steps,$(1),grt)
+	touch $$@
+
+$(call stamp,$(1),route.done): $(call stamp,$(1),route.hash) $(call stamp,$(1),grt.done)
+	$$(call run_steps,$(1),route)
+	touch $$@
+
+$(call stamp,$(1),final.done): $(call stamp,$(1),final.hash) $(call stamp,$(1),route.done)
+	$$(call run_steps,$(1),final)
+	cp $(call results,$(1))/6_final.def $(call results,$(1))/final.def
+	touch $$@
+endef
+
+# $(call run_steps,LEVEL,STAGE): the stage's steps; then its runtime, figures, routing overflow and
+# router violations
+define run_steps
+	rm -f $(call stamp,$(1),$(2).done)
+	start=$$(date +%s); \
+	$(call orfs,$(1),$(STEPS_$(2))) > $(FLOW_OUT)/$(1)/$(2).log 2>&1 || { tail -40 $(FLOW_OUT)/$(1)/$(2).log; exit 1; }; \
+	echo "$(1) $(2) runtime_s $$(( $$(date +%s) - start ))" > $(FLOW_OUT)/$(1)/$(2).runtime
+	cat $(FLOW_OUT)/$(1)/$(2).runtime $(call reports,$(1))/*.figures.txt 2>/dev/null || true
+	grep -h "GRT-9010\|GRT-9011\|Number of violations" $(FLOW_OUT)/$(1)/$(2).log | tail -2 || true
+endef
 
 # PARTITION
-$(PART_NETLIST): $(PART_RTL) $(PROJECT_DIR)/constraints/pdcch_part/func.sdc $(PROJECT_DIR)/tools/synth.tcl
-	mkdir -p $(dir $@)
-	cd $(dir $@) && \
-	SYNTH_TOP=pdcch_part SYNTH_FILES="$(PART_RTL)" SYNTH_SDC=$(PROJECT_DIR)/constraints/pdcch_part/func.sdc \
-	SYNTH_NETLIST=$@ SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACRO_LIBS="$(MACRO_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(SYNTH_CMD) > synth.log 2>&1 || (tail -30 synth.log; false)
-	grep -E "FLOW-04|^cells|^area|^registers|^thresholds" $(dir $@)synth.log
+PART_NETLIST = $(FLOW_OUT)/pdcch_part/synth/pdcch_part.v
+PART_PLACED  = $(FLOW_OUT)/pdcch_part/placed.def
+PART_VIEWS   = $(FLOW_OUT)/pdcch_part/views
+PART_EARLY_VIEWS = $(FLOW_OUT)/pdcch_part/views_placed
 
-$(PART_FLOORPLAN): $(PART_NETLIST) $(FLOW_SCRIPTS) $(wildcard $(PROJECT_DIR)/flow/pdcch_part/*) \
-                   $(PROJECT_DIR)/constraints/pdcch_part/func.sdc
-	rm -rf $(FLOW_OUT)/pdcch_part/results $(FLOW_OUT)/pdcch_part/logs $(FLOW_OUT)/pdcch_part/reports
-	mkdir -p $(call results,pdcch_part)
-	cp $(PART_NETLIST) $(call results,pdcch_part)/1_2_yosys.v
-	cp $(PROJECT_DIR)/flow/pdcch_part/flow.sdc $(call results,pdcch_part)/1_2_yosys.sdc
-	$(call orfs,pdcch_part,do-1_synth do-floorplan)
-	cd $(call results,pdcch_part) && echo 'read_db 2_floorplan.odb; write_def 2_floorplan.def' > write_def.tcl && \
-	$(PNR_CMD) write_def.tcl > write_def.log
+.PHONY: synth-part floorplan-part views-part early-views-part
+synth-part: $(call stamp,pdcch_part,synth.done)
+floorplan-part: $(call stamp,pdcch_part,floorplan.done)
+views-part: $(call stamp,pdcch_part,views.done)
+early-views-part: $(call stamp,pdcch_part,early_views.done)
 
-$(PART_PLACED): $(PART_FLOORPLAN)
-	$(call orfs,pdcch_part,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	cp $(call results,pdcch_part)/3_3_place_gp.def $@
-	cat $(FLOW_OUT)/pdcch_part/reports/asap7/pdcch_part/base/3_3_place_gp.slack.txt
+$(eval $(call hash_rule,pdcch_part,synth,,$(PART_RTL) $(PROJECT_DIR)/constraints/pdcch_part/func.sdc \
+    $(PROJECT_DIR)/tools/synth.tcl))
+$(eval $(call hash_rule,pdcch_part,floorplan,synth,$(COMMON)/dont_use.tcl $(COMMON)/scan_swap.tcl \
+    $(PROJECT_DIR)/tools/hooks/pnr_settings.tcl $(PROJECT_DIR)/constraints/pdcch_part/func.sdc \
+    $(addprefix $(PROJECT_DIR)/flow/pdcch_part/,flow.sdc floorplan.tcl macro_place.tcl pdn.tcl), \
+    DESIGN|SYNTHESIS|LIBRARIES|FLOORPLAN|SCAN))
+$(eval $(call stage_rules,pdcch_part,part))
+$(eval $(call hash_rule,pdcch_part,views,final,$(PROJECT_DIR)/flow/pdcch_part/views.tcl \
+    $(PROJECT_DIR)/constraints/pdcch_part/func.sdc))
+$(eval $(call hash_rule,pdcch_part,early_views,place,$(PROJECT_DIR)/flow/pdcch_part/views.tcl \
+    $(PROJECT_DIR)/constraints/pdcch_part/func.sdc))
 
-# Timing views of the placed partition for the top, one corner a session. The constraints go in
-# without their driving cells, which the timing model would count into every arc.
-$(PART_VIEWS): $(PART_PLACED) $(PROJECT_DIR)/flow/pdcch_part/views.tcl
-	mkdir -p $(dir $@)
-	grep -v set_driving_cell $(PROJECT_DIR)/constraints/pdcch_part/func.sdc > $(dir $@)views.sdc
+$(call stamp,pdcch_part,synth.done): $(call stamp,pdcch_part,synth.hash)
+	$(call synthesize,pdcch_part,$(PART_RTL),$(MACRO_LIBS))
+	touch $@
+
+$(call stamp,pdcch_part,floorplan.done): $(call stamp,pdcch_part,floorplan.hash) $(call stamp,pdcch_part,synth.done)
+	$(call floorplan,pdcch_part)
+	touch $@
+
+# Timing views for the top, one corner a session, from constraints without their driving cells, which
+# the timing model would count into every arc. The routed partition gives the views of record; the
+# placed one gives early views, which are enough for the top's synthesis.
+# $(call write_views,DATABASE,FOLDER,PARASITICS)
+define write_views
+	rm -rf $(2) && mkdir -p $(2)
+	grep -v set_driving_cell $(PROJECT_DIR)/constraints/pdcch_part/func.sdc > $(2)/views.sdc
 	for corner in slow fast typical; do \
-	  (cd $(dir $@) && VIEW_CORNER=$$corner VIEW_SDC=$(dir $@)views.sdc \
-	   VIEW_DB=$(call results,pdcch_part)/3_3_place_gp.odb VIEW_OUT=$(dir $@) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  (cd $(2) && VIEW_CORNER=$$corner VIEW_SDC=$(2)/views.sdc VIEW_DB=$(1) VIEW_OUT=$(2) \
+	   VIEW_PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 	   $(PNR_CMD) $(PROJECT_DIR)/flow/pdcch_part/views.tcl > view_$$corner.log 2>&1) || exit 1; \
 	done
+endef
+
+$(call stamp,pdcch_part,views.done): $(call stamp,pdcch_part,views.hash) $(call stamp,pdcch_part,final.done)
+	$(call write_views,$(call results,pdcch_part)/6_final.odb,$(PART_VIEWS),$(call results,pdcch_part)/6_final.spef)
+	touch $@
+
+$(call stamp,pdcch_part,early_views.done): $(call stamp,pdcch_part,early_views.hash) $(call stamp,pdcch_part,place.done)
+	$(call write_views,$(call results,pdcch_part)/3_place.odb,$(PART_EARLY_VIEWS),placement)
+	touch $@
 
 # TOP
-# The partitions come in as the placed partition's slow timing view.
-$(TOP_NETLIST): $(TOP_RTL) $(PART_VIEWS) $(PROJECT_DIR)/constraints/pdcch_top/func.sdc $(PROJECT_DIR)/tools/synth.tcl
-	mkdir -p $(dir $@)
-	cd $(dir $@) && \
-	SYNTH_TOP=pdcch_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(PROJECT_DIR)/constraints/pdcch_top/func.sdc \
-	SYNTH_NETLIST=$@ SYNTH_THREADS=$(FLOW_THREADS) SYNTH_MACRO_LIBS="$(PART_VIEWS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(SYNTH_CMD) > synth.log 2>&1 || (tail -30 synth.log; false)
-	grep -E "FLOW-04|^cells|^area|^registers|^thresholds" $(dir $@)synth.log
+# The partitions are hardened blocks: the top's synthesis reads the early views, and the layout from
+# the floorplan on reads the views of the routed partition. PART_VIEW_SET=views_placed starts the
+# top's layout on the early views instead.
+TOP_NETLIST = $(FLOW_OUT)/pdcch_top/synth/pdcch_top.v
+TOP_PLACED  = $(FLOW_OUT)/pdcch_top/placed.def
+PART_VIEW_SET  ?= views
+TOP_PART_VIEWS  = $(FLOW_OUT)/pdcch_part/$(PART_VIEW_SET)
+PART_VIEW_STAMP = $(if $(filter views_placed,$(PART_VIEW_SET)),early_views,views)
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(FLOW_SCRIPTS) $(wildcard $(PROJECT_DIR)/flow/pdcch_top/*) \
-                  $(PROJECT_DIR)/constraints/pdcch_top/func.sdc
-	rm -rf $(FLOW_OUT)/pdcch_top/results $(FLOW_OUT)/pdcch_top/logs $(FLOW_OUT)/pdcch_top/reports
-	mkdir -p $(call results,pdcch_top)
-	cp $(TOP_NETLIST) $(call results,pdcch_top)/1_2_yosys.v
-	cp $(PROJECT_DIR)/flow/pdcch_top/flow.sdc $(call results,pdcch_top)/1_2_yosys.sdc
-	$(call orfs,pdcch_top,do-1_synth do-floorplan)
-	cd $(call results,pdcch_top) && echo 'read_db 2_floorplan.odb; write_def 2_floorplan.def' > write_def.tcl && \
-	$(PNR_CMD) write_def.tcl > write_def.log
+.PHONY: synth-top floorplan-top
+synth-top: $(call stamp,pdcch_top,synth.done)
+floorplan-top: $(call stamp,pdcch_top,floorplan.done)
 
-$(TOP_PLACED): $(TOP_FLOORPLAN)
-	$(call orfs,pdcch_top,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	cp $(call results,pdcch_top)/3_3_place_gp.def $@
-	cat $(FLOW_OUT)/pdcch_top/reports/asap7/pdcch_top/base/3_3_place_gp.slack.txt
+$(eval $(call hash_rule,pdcch_top,synth,,$(TOP_RTL) $(PROJECT_DIR)/constraints/pdcch_top/func.sdc \
+    $(PROJECT_DIR)/tools/synth.tcl $(call stamp,pdcch_part,early_views.hash)))
+$(eval $(call hash_rule,pdcch_top,floorplan,synth,$(COMMON)/dont_use.tcl $(COMMON)/scan_swap.tcl \
+    $(PROJECT_DIR)/tools/hooks/pnr_settings.tcl $(PROJECT_DIR)/constraints/pdcch_top/func.sdc \
+    $(call stamp,pdcch_part,$(PART_VIEW_STAMP).hash) \
+    $(addprefix $(PROJECT_DIR)/flow/pdcch_top/,flow.sdc floorplan.tcl macro_place.tcl pdn.tcl), \
+    DESIGN|SYNTHESIS|LIBRARIES|FLOORPLAN|SCAN))
+$(eval $(call stage_rules,pdcch_top,top))
+
+$(call stamp,pdcch_top,synth.done): $(call stamp,pdcch_top,synth.hash) $(call stamp,pdcch_part,early_views.done)
+	$(call synthesize,pdcch_top,$(TOP_RTL),$(PART_EARLY_VIEWS)/pdcch_part_slow.lib)
+	touch $@
+
+$(call stamp,pdcch_top,floorplan.done): $(call stamp,pdcch_top,floorplan.hash) $(call stamp,pdcch_top,synth.done) \
+                                        $(call stamp,pdcch_part,$(PART_VIEW_STAMP).done)
+	$(call floorplan,pdcch_top)
+	touch $@
+
+# SIGN-OFF INPUTS
+# Every level from a clean checkout to its GDS and final DEF, the partition's views included.
+.PHONY: signoff
+signoff: final-part views-part final-top
+
+# PICTURES
+# $(call picture,LEVEL,DEF,NAME)
+PICTURES = $(PROJECT_DIR)/runs/pictures
+define picture
+	mkdir -p $(PICTURES) && cd $(FLOW_OUT)/$(1) && PICTURE_DEF=$(2) PICTURE_PNG=$(PICTURES)/$(3).png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PICTURE_LEFS="$(if $(filter pdcch_top,$(1)),$(TOP_PART_VIEWS)/pdcch_part.lef)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(COMMON)/picture.tcl > picture_$(3).log 2>&1 || (tail -5 picture_$(3).log; false)
+endef
+# The placed picture always, the routed one once the level is routed.
+.PHONY: pictures-part pictures-top
+pictures-part:
+	$(call picture,pdcch_part,$(PART_PLACED),pdcch_part_placed)
+	if [ -f $(call results,pdcch_part)/final.def ]; then \
+	  $(call picture,pdcch_part,$(call results,pdcch_part)/final.def,pdcch_part_routed); fi
+pictures-top:
+	$(call picture,pdcch_top,$(TOP_PLACED),pdcch_top_placed)
+	if [ -f $(call results,pdcch_top)/final.def ]; then \
+	  $(call picture,pdcch_top,$(call results,pdcch_top)/final.def,pdcch_top_routed); fi
 
 # CHECKS
-# The partition always; the top once it is placed.
-check-floorplan: $(PART_PLACED)
-	cd $(FLOW_OUT) && CHECK_LEVEL=pdcch_part CHECK_DEF=$(PART_PLACED) PROJECT_DIR=$(PROJECT_DIR) \
+# The partition always; the top once it is placed. The floorplan targets hold at global placement,
+# before repairs add cells.
+.PHONY: check-floorplan
+check-floorplan: place-part
+	cd $(FLOW_OUT) && CHECK_LEVEL=pdcch_part CHECK_DEF=$(call results,pdcch_part)/3_3_place_gp.def PROJECT_DIR=$(PROJECT_DIR) \
 	$(PNR_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > check_part.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|INFO)|check_floorplan" check_part.log; exit $$status
-	if [ -f $(TOP_PLACED) ]; then \
-	  cd $(FLOW_OUT) && CHECK_LEVEL=pdcch_top CHECK_DEF=$(TOP_PLACED) \
-	  CHECK_PART_LEF=$(FLOW_OUT)/pdcch_part/views/pdcch_part.lef PROJECT_DIR=$(PROJECT_DIR) \
+	if [ -f $(call results,pdcch_top)/3_3_place_gp.def ]; then \
+	  cd $(FLOW_OUT) && CHECK_LEVEL=pdcch_top CHECK_DEF=$(call results,pdcch_top)/3_3_place_gp.def \
+	  CHECK_PART_LEF=$(TOP_PART_VIEWS)/pdcch_part.lef PROJECT_DIR=$(PROJECT_DIR) \
 	  $(PNR_CMD) $(PROJECT_DIR)/scripts/check_floorplan.tcl > check_top.log 2>&1; status=$$?; \
 	  grep -E "^(PASS|FAIL|INFO)|check_floorplan" check_top.log; exit $$status; \
 	fi
+
+# Constraints of every mode, macros and supplies of the placed partition. Each mode is read in a
+# session of its own. CHECK_PLACED_DEF and CHECK_SDC_DIR point the check at other inputs.
+.PHONY: check-placed-part check-placed-bad
+PART_MODES        = func shift capture mbist
+CHECK_PLACED_DEF ?= $(PART_PLACED)
+CHECK_SDC_DIR    ?= $(PROJECT_DIR)/constraints/pdcch_part
+CHECK_PLACED_LOG ?= $(FLOW_OUT)/checks/placed
+check_placed = CHECK_LEVEL=pdcch_part CHECK_DEF=$(CHECK_PLACED_DEF) PROJECT_DIR=$(PROJECT_DIR) \
+               PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_CMD) $(COMMON)/check_placed.tcl
+
+check-placed-part:
+	test -f $(CHECK_PLACED_DEF) || (echo "FAIL no placed partition: make place-part"; false)
+	mkdir -p $(CHECK_PLACED_LOG)
+	status=0; \
+	for mode in $(PART_MODES); do \
+	  CHECK_MODE=$$mode CHECK_SDC=$(CHECK_SDC_DIR)/$$mode.sdc $(check_placed) > $(CHECK_PLACED_LOG)/$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(CHECK_PLACED_LOG)/$$mode.log; \
+	  grep -q "^check_placed: all passed" $(CHECK_PLACED_LOG)/$$mode.log || status=1; \
+	done; \
+	CHECK_LAYOUT=1 $(check_placed) > $(CHECK_PLACED_LOG)/layout.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL)" $(CHECK_PLACED_LOG)/layout.log; \
+	grep -q "^check_placed: all passed" $(CHECK_PLACED_LOG)/layout.log || status=1; \
+	exit $$status
+
+# The same check on broken copies must fail: an SDC with a name that matches nothing and outputs
+# without a delay, and a DEF from break_placed.tcl with an overlapping, an off-track, a turned and an
+# outside macro, a macro's VDD pin off its net, and VDD's M5 straps removed.
+BAD_DIR = $(FLOW_OUT)/checks/bad
+check-placed-bad:
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/sdc
+	for mode in $(PART_MODES); do cp $(PROJECT_DIR)/constraints/pdcch_part/$$mode.sdc $(BAD_DIR)/sdc/; done
+	sed -i -e '/set_output_delay .*\$$results_out/d' $(BAD_DIR)/sdc/func.sdc
+	echo 'set_false_path -to [get_ports no_such_port]' >> $(BAD_DIR)/sdc/func.sdc
+	BREAK_DEF=$(PART_PLACED) BREAK_OUT=$(BAD_DIR)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_CMD) $(COMMON)/break_placed.tcl > $(BAD_DIR)/break.log 2>&1 || (tail -5 $(BAD_DIR)/break.log; false)
+	! $(MAKE) --no-print-directory check-placed-part CHECK_PLACED_DEF=$(BAD_DIR)/placed.def \
+	  CHECK_SDC_DIR=$(BAD_DIR)/sdc CHECK_PLACED_LOG=$(BAD_DIR)/logs > $(BAD_DIR)/check.log 2>&1
+	grep "^FAIL" $(BAD_DIR)/check.log
+	for fault in "func: every name" "func: check_setup" "macros inside" "macros on the" "macros apart" \
+	             "macro orientations" "every supply pin" "check_power_grid"; do \
+	  grep -q "^FAIL $$fault" $(BAD_DIR)/check.log || { echo "FAIL no failure for: $$fault"; exit 1; }; \
+	done
+	echo "check-placed-bad: every fault was found"

@@ -87,9 +87,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # RESETS
 # The three resets assert asynchronously and are released through two-flop synchronizers in their
-# own domains, so their port paths are bounded rather than timed against a clock.
-set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival pclk] 0 [get_ports presetn]
-set_input_delay {*}[at_mean_arrival tck] 0 [get_ports trst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
-set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
+# own domains. rst_n also pulls s_axis_tready and dci_valid low through a gate, so that both fall
+# without a clock edge. Every path from a reset pin, to the synchronizers and to those two outputs, is
+# bounded by its wire and cell delay rather than timed against a clock, and hold does not apply to it.
+# The pins have no budget, so their delay counts from the clock's source, not from the registers' mean
+# arrival, which the bound would otherwise take in as part of the path.
+set resets [get_ports {rst_n presetn trst_n}]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
+set_input_delay -clock tck 0 [get_ports trst_n]
+set_max_delay 1000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

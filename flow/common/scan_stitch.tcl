@@ -102,19 +102,34 @@ proc port_net {block name} {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} { error "scan: no port $name" }
     set net [$port getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 1 || [llength [$net getITerms]] > 0} {
-        if {$net ne "NULL"} { $port disconnect }
-        set net [odb::dbNet_create $block scan_port_$name]
-        $port connect $net
-    }
+    if {$net ne "NULL"} { $port disconnect }
+    set net [odb::dbNet_create $block scan_port_$name]
+    $port connect $net
     return $net
 }
+
+# Each scan port gets a buffer of its own beside the pin, since the chain replaces the net that the
+# flow's port buffer stood on.
+proc port_buffer {block master name port_name input output} {
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, [$pin_box xMin]))}] \
+                        [expr {max([$core yMin], min([$core yMax] - 2000, [$pin_box yMin]))}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
 set lengths {}
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set port [expr {$first_port + $chain}]
-    set previous [port_net $block "scan_in\[$port\]"]
+    set in_name "scan_in\[$port\]"
+    set previous [odb::dbNet_create $block scan_in_buffered_$port]
+    port_buffer $block $buffer_master scan_in_buffer_$port $in_name [port_net $block $in_name] $previous
     set previous_domain ""
     set previous_inst ""
     foreach flop [lindex $ordered $chain] {
@@ -141,21 +156,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set core [$block getCoreArea]
     set at [list [expr {max([$core xMin], min([$core xMax] - 2000, [$pin_box xMin]))}] \
                  [expr {max([$core yMin], min([$core yMax] - 2000, [$pin_box yMin]))}]]
-    lockup $block $latch_master scan_lockup_${chain}_exit $clock $previous $at [port_net $block "scan_out\[$port\]"]
+    set out_name "scan_out\[$port\]"
+    set latched [lockup $block $latch_master scan_lockup_${chain}_exit $clock $previous $at]
+    port_buffer $block $buffer_master scan_out_buffer_$port $out_name $latched [port_net $block $out_name]
     lappend lengths [llength [lindex $ordered $chain]]
 }
 
 # TIES
-# The scan outputs were tied low in the netlist: remove the tie cells that now drive nothing.
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set used 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set used 1 }
+# The scan outputs were tied low in the netlist, through the flow's port buffers: remove the ties and
+# buffers that now drive nothing, and put the new cells on the supplies.
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set used 1 }
+        }
+        if {!$used} { odb::dbInst_destroy $inst; incr removed }
     }
-    if {!$used} { odb::dbInst_destroy $inst }
 }
+global_connect
 
 set mean [expr {double($total) / $chains}]
 puts [format "scan: %d flops in %d chains, lengths %s (mean %.1f), %d lockup latches at clock crossings" \

@@ -52,7 +52,35 @@ export SCAN_CHAINS        = 12
 export SCAN_PORT_EDGE     = south
 
 # PLACEMENT
+# Ports get buffers before global placement, repair_design then fixes slew, capacitance and fanout
+# (the scan_en tree among them), and detailed placement legalizes.
 export PLACE_DENSITY      = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place.tcl
-export HOLD_SLACK_MARGIN  = 20
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# A tree of LVT BUFx12 cells priced on M5 wires (cts_pre.tcl), which keeps short the latency that the
+# top must allow for. The register files come off the clock net for the build and hang on the register
+# tree after it. Timing is repaired after the tree with the constraints read again (cts_post.tcl), at
+# both corners, with a hold margin that the macro inputs' hold buffers have room for along the pin
+# edges. The hold margin leaves room for the 4 to 6 ps that hold inside a block reads worse at the top.
+export CTS_DETACHED_MACROS = fakeregfile_64x64 fakeregfile_128x64
+export CTS_MACRO_BUFFER   = BUFx12f_ASAP7_75t_L
+export CTS_ARGS           = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L $(PNR_CTS_ARGS)
+export PRE_CTS_TCL        = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export POST_CTS_TCL       = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC           = $(PROJECT_DIR)/flow/pdcch_part/flow.sdc
+export HOLD_SLACK_MARGIN  = 10
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route.tcl
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route.tcl
+
+# FINISH
+# The register files have no layout of their own in the platform.
+export GDS_ALLOW_EMPTY    = fake.*
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/final_report.tcl

@@ -82,7 +82,8 @@ foreach row [$block getRows] {
 
 # PORTS
 # All ports lie on the south edge on M5. Reset, test, MBIST and configuration ports, which switch
-# rarely, sit next to the keep-out; the clock comes in near the middle.
+# rarely, sit next to the keep-out; the clock comes in near the middle. The chains are stitched in
+# stripes from west to east (scan_stitch.tcl), so each chain's scan ports stand below its stripe.
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
@@ -90,12 +91,17 @@ proc port_names {patterns} {
     }
     return $names
 }
-set order [port_names {rst_n test_mode scan_en scan_in[*] scan_out[*] bist_* cfg_*}]
+set order [port_names {rst_n test_mode scan_en bist_* cfg_*}]
 lappend order {*}[port_names {ds_valid ds_data[*] ds_engine_release[*] ds_half_release[*]}]
 lappend order {*}[port_names {sb_abort sb_valid sb_first sb_data[*]}]
 lappend order clk
 lappend order {*}[port_names {res_in_valid res_in_data[*] res_in_ready}]
 lappend order {*}[port_names {res_out_valid res_out_data[*] res_out_ready}]
+set chains $::env(SCAN_CHAINS)
+for {set chain [expr {$chains - 1}]} {$chain >= 0} {incr chain -1} {
+    set at [expr {round(($chain + 0.5) / $chains * [llength $order])}]
+    set order [linsert $order $at "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
 
 set missing {}
 foreach port [get_ports *] {

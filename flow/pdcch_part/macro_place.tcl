@@ -32,12 +32,24 @@ if {[llength $survivors] != 4 || [llength $buffers] != 4} {
 set channel 10.0
 set hold_strip 3.0
 
+# The M4 pins are 24 nm long at the edge. An M5 track must cross each pin 18 nm in from the edge, so
+# that the next track inward lies 42 nm past the pin's inner end. Where that gap was 36 nm or less,
+# the router dropped vias there and their M4 ends came too near the macro's own M4 rails.
+lassign [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count step
+set ::track_origin [ord::dbu_to_microns $origin]
+set ::track_step [ord::dbu_to_microns $step]
+proc on_track {x pin} {
+    return [expr {$::track_origin + round(($x + $pin - $::track_origin) / $::track_step) * $::track_step - $pin}]
+}
+
 proc place_pair {left right centre top channel} {
     set width [ord::dbu_to_microns [[$left getMaster] getWidth]]
     set height [ord::dbu_to_microns [[$left getMaster] getHeight]]
     set y [expr {$::core_bottom + floor(($top - $height - $::core_bottom) / $::row_height) * $::row_height}]
-    place_macro -macro_name [$left getName] -location [list [expr {$centre - $channel / 2 - $width}] $y] -orientation MY
-    place_macro -macro_name [$right getName] -location [list [expr {$centre + $channel / 2}] $y] -orientation R0
+    set left_x [on_track [expr {$centre - $channel / 2 - $width}] [expr {$width - 0.018}]]
+    set right_x [on_track [expr {$centre + $channel / 2}] 0.018]
+    place_macro -macro_name [$left getName] -location [list $left_x $y] -orientation MY
+    place_macro -macro_name [$right getName] -location [list $right_x $y] -orientation R0
     return $y
 }
 

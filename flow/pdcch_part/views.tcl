@@ -1,5 +1,6 @@
-# Timing view of the placed partition for one corner (VIEW_CORNER), and its abstract LEF. Each corner
-# runs in a session of its own: with several loaded, every view takes the slow clock-to-output.
+# Timing view of the partition for one corner (VIEW_CORNER), and its abstract LEF. Each corner runs in a
+# session of its own: with several loaded, every view takes the slow clock-to-output. VIEW_PARASITICS is
+# placement (an early view) or the routed partition's SPEF, whose clock tree is then propagated.
 
 set corner $::env(VIEW_CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -14,9 +15,16 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 
 read_db $::env(VIEW_DB)
-read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_PARASITICS) ne "placement"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_PARASITICS)
+} else {
+    read_sdc $::env(VIEW_SDC)
+    estimate_parasitics -placement
+}
 
 # The top's tree drives the partition's clock pin, so the view starts at that pin.
 set_clock_latency -source 0 [all_clocks]

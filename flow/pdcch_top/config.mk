@@ -6,7 +6,7 @@ export PLATFORM         = asap7
 export DESIGN_NAME      = pdcch_top
 export DESIGN_NICKNAME  = pdcch_top
 export FLOW_BUILD       = $(PROJECT_DIR)/build/flow/pdcch_top
-export PART_VIEWS       = $(PROJECT_DIR)/build/flow/pdcch_part/views
+export PART_VIEWS      ?= $(PROJECT_DIR)/build/flow/pdcch_part/views
 export OPENROAD_EXE     = $(PNR_EXE)
 export NUM_CORES       ?= 4
 
@@ -50,7 +50,37 @@ export SCAN_PORT_EDGE     = west
 export SCAN_SYNC_FIRST    = *meta*
 
 # PLACEMENT
-export PLACE_DENSITY      = 0.60
+# Ports get buffers before global placement, repair_design then fixes slew, capacitance and fanout
+# (the scan_en tree among them), and detailed placement legalizes. The spine's logic is spread thin:
+# at a density of 0.60 half of it sat in the middle 150 um, and detailed routing did not close there
+# (global route: 3.5% of the die over what detailed routing can fill, 2.0% at 0.25).
+export PLACE_DENSITY      = 0.25
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place.tcl
-export HOLD_SLACK_MARGIN  = 20
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# A tree of LVT BUFx12 cells priced on M5 wires (cts_pre.tcl). The partitions' clock pins are sinks whose
+# latency inside comes from their views. Timing is repaired after the tree with the constraints read
+# again (cts_post.tcl), at both corners. The top is timed by the partitions' views alone, so its hold
+# margin covers only the extraction, which read 1 to 2 ps below the estimate.
+export CTS_ARGS           = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L $(PNR_CTS_ARGS)
+export PRE_CTS_TCL        = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export POST_CTS_TCL       = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC           = $(PROJECT_DIR)/flow/pdcch_top/flow.sdc
+export HOLD_SLACK_MARGIN  = 5
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route.tcl
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route.tcl
+
+# FINISH
+# The partitions' layout goes into the top's GDS. The platform gives M8 and M9 no resistance, which stops
+# the drop analysis of the final report.
+export ADDITIONAL_GDS     = $(PROJECT_DIR)/build/flow/pdcch_part/results/asap7/pdcch_part/base/6_final.gds
+export GDS_ALLOW_EMPTY    = fake.*
+export PRE_FINAL_REPORT_TCL  = $(PROJECT_DIR)/flow/pdcch_top/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/common/final_report.tcl

@@ -48,16 +48,19 @@ if {[llength $missing]} { error "floorplan: ports without a place on the edge: $
 
 set band_low [expr {$channel + $part_height + 1.0}]
 set band_high [expr {$channel + $part_height + $spine - 1.0}]
-set grid {M4 {0.012 0.048} M6 {0.016 0.064}}
+# Each pin is as wide as a wire of its layer and lies on a track. Wider M4 pins left the router's stubs
+# of another width at the edge, which failed the width table and minimum area once the pins were taken
+# away.
+set grid {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032}}
 foreach {side names x} [list west $west 0 east $east $die_width] {
     set pitch [expr {($band_high - $band_low) / ([llength $names] - 1)}]
     set index 0
     foreach name $names {
         set layer [expr {$index % 2 ? "M6" : "M4"}]
-        lassign [dict get $grid $layer] offset track
+        lassign [dict get $grid $layer] offset track width
         set y [expr {$band_low + $index * $pitch}]
         set y [expr {$offset + round(($y - $offset) / $track) * $track}]
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.3 0.032} -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list 0.3 $width] -force_to_die_boundary
         incr index
     }
     puts [format "floorplan: %d ports on the %s edge at a pitch of %.3f um" [llength $names] $side $pitch]

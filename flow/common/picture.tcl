@@ -1,0 +1,20 @@
+# A picture of a level's layout (PICTURE_DEF) as PICTURE_PNG, 800 pixels wide, by the GUI's renderer.
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
+read_def $::env(PICTURE_DEF)
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set resolution [expr {[$die dx] / $um / 800.0}]
+# The supply grid would hide the cells, so its wires are dropped from the loaded copy.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
+    }
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)
