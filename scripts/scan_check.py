@@ -71,7 +71,7 @@ def trace(cells, sinks, aliases, chain):
                     targets.append((name, inverted))
                 elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
                     frontier.append((pins.get("Y", ""), inverted + (1 if INVERTER.match(master) else 0)))
-            if aliases.get(current) == f"scan_out[{chain}]":
+            if aliases.get(current) == f"scan_out[{chain}]" or current == f"scan_out[{chain}]":
                 return flops, (inversions + inverted) % 2
         if len(targets) != 1:
             raise ValueError(f"chain {chain}: {len(targets)} scan successors of net {net}")

@@ -98,12 +98,19 @@ proc lockup {block master name clock data location {out ""}} {
     return $out
 }
 
+# Each port gets a net of its own name, so that a netlist written from the layout names the port's
+# net after the port. The netlist tied all scan outputs to one net, which is taken apart here.
 proc port_net {block name} {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} { error "scan: no port $name" }
-    set net [$port getNet]
-    if {$net ne "NULL"} { $port disconnect }
-    set net [odb::dbNet_create $block scan_port_$name]
+    if {[$port getNet] ne "NULL"} { $port disconnect }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    } else {
+        foreach iterm [$net getITerms] { $iterm disconnect }
+        foreach other [$net getBTerms] { $other disconnect }
+    }
     $port connect $net
     return $net
 }
