@@ -71,3 +71,8 @@ load_ff = 4
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) at each chain's exit and where a chain changes clock tree hold scan data for half a cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset arrives synchronous from the top, whose synchronizer test_mode bypasses, so nothing in the partition is selected by it; the port stays in the scan interface that the top drives to every partition"
