@@ -88,7 +88,8 @@ STEPS_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 # Targets STAGE-SUFFIX for the stages after the floorplan; each writes its figures and runtime.
 define stage_rules
 $(call hash_rule,$(1),place,floorplan,$(COMMON)/global_place.tcl $(COMMON)/scan_stitch.tcl \
-    $(COMMON)/detail_place.tcl $(COMMON)/stage_report.tcl,PLACEMENT)
+    $(COMMON)/detail_place.tcl $(COMMON)/stage_report.tcl \
+    $(wildcard $(PROJECT_DIR)/flow/$(1)/global_place.tcl $(PROJECT_DIR)/flow/$(1)/scan_stitch.tcl),PLACEMENT)
 $(call hash_rule,$(1),cts,place,$(COMMON)/cts_pre.tcl $(COMMON)/cts_post.tcl $(COMMON)/stage_report.tcl \
     $(PROJECT_DIR)/tools/tools.mk,CLOCK TREE)
 $(call hash_rule,$(1),grt,cts,$(COMMON)/global_route.tcl $(COMMON)/stage_report.tcl,GLOBAL ROUTE)

@@ -31,7 +31,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/pdcch_part_fast.lib
 export CORE_UTILIZATION   = 40
 export CORE_ASPECT_RATIO  = 0.42
 export CORE_MARGIN        = 1.08
-export SPINE_HEIGHT       = 50
+# The spine is 64 um tall. At 50 the detailed router did not settle at the control pins of the partitions
+# beside the die's centre, where the carrier table and dispatcher sit (global route had 2.8% of the die
+# over what detailed routing can fill; at 64 none, and routing is clean).
+export SPINE_HEIGHT       = 64
 export PART_CHANNEL       = 5
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
@@ -55,7 +58,9 @@ export SCAN_SYNC_FIRST    = *meta*
 # at a density of 0.60 half of it sat in the middle 150 um, and detailed routing did not close there
 # (global route: 3.5% of the die over what detailed routing can fill, 2.0% at 0.25).
 export PLACE_DENSITY      = 0.25
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place.tcl
+# The top stitches its chains with its own copy of the stitch, which keeps the tie cell's other loads
+# when the tied scan outputs share its net.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pdcch_top/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 

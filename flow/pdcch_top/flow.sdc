@@ -11,7 +11,12 @@ set_input_delay {*}[at_mean_arrival clk] -min 0 $test_pins
 set_false_path -setup -from $test_pins
 
 # The partitions' scan data passes the top's ports only with scan_en high, which sign-off times in
-# shift mode at 10 ns. Inputs then have 6 ns and keep their hold checks alone here. Outputs leave from
-# latches that open on the falling edge and keep 4 ns outside, so they get only 1 ns in shift: they are
-# timed at the mission clock, which asks more of them.
+# shift mode at 10 ns. Inputs then have 6 ns and keep their hold checks alone here.
 set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_pins {u_part*/scan_in[*]}]
+
+# The partitions' scan outputs leave from latches that open on the falling edge, and the tester keeps
+# 4 ns of the shift cycle, so 1 ns is left to cross the die. A delay of -500 ps gives them that window
+# at the mission clock, so that repair buffers them to their shift requirement and no further.
+set part_scan_out {}
+for {set bit 8} {$bit < 104} {incr bit} { lappend part_scan_out "scan_out\[$bit\]" }
+set_output_delay {*}[at_mean_arrival clk] -max -500 [get_ports $part_scan_out]
