@@ -1,9 +1,10 @@
 Runs
 ====
 
-One line for each run that reached a stage. Timing is at the slow corner with
-OCV derates and uncertainty; hold at the fast corner. Records of the runs that
-decided something are beside this file.
+One line for each run that reached a stage. Setup is at the slow corner (SS) and hold at the fast
+corner (FF), with 5% OCV and the 30/10 ps uncertainty; the flow's own figures (rows without
+sign-off) are at its single SDC, with scan_en and test_mode free. Records of the runs that decided
+something are beside this file, and ``signoff.csv`` holds the sign-off command's recorded figures.
 
 .. list-table::
    :header-rows: 1
@@ -17,27 +18,104 @@ decided something are beside this file.
      - Hold WNS (ps)
      - Overflow
      - DRC
-     - Area (um2)
+     - Cell area (um2)
      - Record
    * - 1
      - 32a3774
      - pdcch_part
      - synthesis
-     -
-     -
-     -
-     -
-     -
-     - 8,690 (cells)
-     - ``001-first-synthesis.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 8,690 (45,579 cells)
+     - 001-first-synthesis.rst
    * - 1
      - 32a3774
      - pdcch_top
      - synthesis
-     -
-     -
-     -
-     -
-     -
-     -
-     - ``001-first-synthesis.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - (18,061 cells)
+     - 001-first-synthesis.rst
+   * - 2
+     - 2fdd069
+     - pdcch_part
+     - global placement
+     - -15.1
+     - -0.07
+     - -0.7
+     - 0.10
+     - 
+     - 7,576
+     - 003-partition-first-full-signoff.rst
+   * - 2
+     - 2fdd069
+     - pdcch_top
+     - global placement
+     - -737
+     - -33.1
+     - 
+     - 0.10
+     - 
+     - 
+     - 004-both-levels-routed.rst
+   * - 3
+     - a287892
+     - pdcch_part
+     - GDS, full sign-off (25 of 28 pass)
+     - +24.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 7,934
+     - 003-partition-first-full-signoff.rst
+   * - 4
+     - b502864
+     - pdcch_part
+     - detailed placement
+     - +56.0
+     - 0
+     - -1.6
+     - 
+     - 
+     - 7,608
+     - 004-both-levels-routed.rst
+   * - 4
+     - b502864
+     - pdcch_part
+     - GDS
+     - +14.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 7,844
+     - 004-both-levels-routed.rst
+   * - 5
+     - f35a497
+     - pdcch_top
+     - detailed placement
+     - -106.7
+     - -0.34
+     - +4.6
+     - 
+     - 
+     - 4,878
+     - 004-both-levels-routed.rst
+   * - 5
+     - f35a497
+     - pdcch_top
+     - GDS
+     - +59.4
+     - 0
+     - +8.3
+     - 0 over 100%
+     - 0
+     - 5,742
+     - 004-both-levels-routed.rst

@@ -4,30 +4,56 @@ Sunbittern-PDCCH is the LTE PDCCH blind decoder of a 5G handset modem, in
 ASAP7 at 1.0 GHz. For each of up to 32 EN-DC anchor carriers it hashes the
 search spaces, de-matches every candidate from its CCE soft bits, decodes it
 with a 64-state tail-biting Viterbi decoder and checks the CRC against eight
-RNTIs. The design has two levels: `pdcch_top`, the spine with the APB, TAP,
-MBIST controller, dispatcher and DCI queue, and `pdcch_part`, a hardened
+RNTIs. The design has two levels: `pdcch_top`, the spine with the APB slave,
+TAP, MBIST controller, dispatcher and DCI queue, and `pdcch_part`, a hardened
 partition placed eight times, each with two de-matching engines, four
-candidate buffers, two ACS arrays and eight SRAM macros.
+candidate buffers, two ACS arrays and eight SRAM macros (64 in all).
 
-![Placed partition](runs/pictures/pdcch_part_placed.png)
+![Routed partition](runs/pictures/pdcch_part_routed.png)
 
 ## Status
 
-The design is at the trial-netlist stage: RTL, testbench, constraints and
-both levels through global placement. Nothing is routed, and nothing is
-signed off. Figures below come from commit 32a3774 unless a row says
-otherwise; `runs/` has the records.
+The partition `pdcch_part` is signed off: its whole sign-off run gives
+SIGNOFF PASS (commit f40f254, recorded in `runs/signoff.csv`). The top
+`pdcch_top` is routed to GDS with clean timing, but it is **not signed off**:
+its clock-domain crossings are not yet listed, and its power and IR checks
+stop on the locked limits (see Open items). The RTL is not frozen yet.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Decode throughput (`bench_decode_cycles`) | at most 23,000 | 18,292 | bench, workload run |
-| MBIST cycles, default algorithm | at most 15,000 | 9,101 | bench, mbist run (RTL) |
-| Partition cells | about 27,000 (bar 81,000) | 45,579 | first synthesis |
-| Top cells (own logic) | about 16,000 (bar 48,000) | 18,061 with the 8 boxes | first synthesis |
-| SLVT share | at most 25% | 6.1% partition, 1.3% top | synthesis netlists |
-| Setup, hold in four modes | met at SS and FF | not yet measured | |
-| Static IR | 0.5% partition, 1.9% top | not yet measured | |
-| Scan chains | within 2% of the mean | 12 of 797 to 798 flops (0.11%) | partition after placement |
+| Decode throughput (`bench_decode_cycles`) | at most 23,000 | 18,296 | bench workload run, commit 23fdce9 |
+| MBIST cycles, default algorithm | at most 15,000 | 9,101 (RTL and final netlists, all 64 macros pass) | bench mbist run; `make mbist-netlist` |
+| Setup and hold, four modes, SS and FF, partition | met | setup +26.8 ps, hold +7.9 ps | sign-off, commit f40f254 |
+| Setup and hold, four modes, top | met | setup +79.5 ps, hold +7.3 ps (layout of commit f35a497) | sign-off `--only slack` |
+| Flat timing of the hierarchy | met | -57.1 ps found, cured in the RTL by a skid buffer (commit 23fdce9); not rerun on the new layout | `make flat-timing` |
+| SLVT share | at most 25% | 9.5% partition (placed) | `make slvt-check` |
+| Static IR, partition share | 0.5% | 0.488% (estimate: typical-only macro views) | sign-off, partition |
+| Static IR, top share | 1.9% | not judged (power check stops on the locked limits) | |
+| IR power case | higher of decode and MBIST | decode: MBIST draws 0.61 of it | `make mbist-power` |
+| Scan chains | within 2% of the mean | partition 12 of 797 to 798 (0.11%), top 8 of 957 to 958 (0.08%) | `make check-floorplan` |
+| Partition cells | about 27,000 (sign-off bar 81,000) | 45,571 synthesized, 51,551 placed | synthesis, flow |
+| Top cells | about 16,000 (sign-off bar 48,000) | 18,456 synthesized, 37,114 placed | synthesis, flow |
+
+Figures that rest on the register files' typical-only views (paths through
+them, power, IR drop) are estimates.
+
+## Open items
+
+- `pdcch_top:crossings`: the top's configuration lists no clock-domain
+  crossing yet. The sign-off search found 1,153 crossings in func mode (the APB
+  and MBIST handshakes, their held data, the reset synchronizers, and `rst_n`
+  reaching registers through the reset bypass).
+- `pdcch_top:power`, `pdcch_top:ir`: the locked limits give `[power]
+  macro_mw` for the two register files, which sit inside the partitions and
+  are not macros of the top's layout, so both checks stop. The partition's
+  own run carries those figures.
+- The top floorplan does not follow the RTL's pairing of partitions on the
+  spine (p and p + 4 on stage p mod 4), which costs long-wire buffers; see
+  `runs/004-both-levels-routed.rst`.
+- The top's clock tree reaches the partitions from 177 ps and its own
+  registers up to 621 ps.
+- The de-matching engine is 8,436 cells against about 3,500 planned; see
+  `runs/002-engine-area.rst`.
 
 ## Layout of the repository
 
@@ -38,22 +64,25 @@ otherwise; `runs/` has the records.
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model; `make model` writes `tests/cases/` |
 | `constraints/` | one SDC per level and mode |
-| `flow/` | floorplan, power grid, pin and macro placement, scan and placement scripts for each level |
+| `flow/` | floorplan, power grid, pin and macro placement, scan, placement, clock tree, routing and view scripts of each level |
 | `tools/` | the synthesis script and the tool-specific make include, hooks and versions (`tools/README.rst`) |
-| `scripts/` | the project's own checks (floorplan and scan targets, and others) |
+| `scripts/` | the project's own checks (floorplan and scan, unknowns after reset, SLVT share, scan shift, MBIST on netlists, MBIST power, clock report, flat timing) |
 | `signoff/` | sign-off configurations and the locked limits |
-| `runs/` | run table, run records and pictures |
+| `runs/` | run table, run records, pictures and `signoff.csv` |
 
 ## Building and testing
 
-The project needs the installed tools named in `tools/README.rst`, the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off
-command `signoff`, which is the project's sign-off: only its SIGNOFF PASS
-counts as signed off.
+The project needs the installed tools named in `tools/README.rst`, the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command
+`signoff`, which is the project's sign-off: only its SIGNOFF PASS counts as
+signed off.
 
-    make test        # CI: model checks, bench at both levels, partition through global placement,
-                     # equivalence, top synthesis, early sign-off of both levels
+    make test        # CI: model checks, bench and mutants at both levels, unknowns after reset,
+                     # partition through placement with its checks, equivalence, SLVT share,
+                     # scan shift, top synthesis, early sign-off of both levels (about 40 minutes)
+    make signoff     # every level from synthesis to GDS
     make model       # regenerate tests/cases from the reference model
-    make mutants     # mutation runs of the bench at both levels
 
-`build/` holds all results and is never committed.
+A level is signed off with `signoff run signoff/pdcch_part.toml`, then
+`signoff run signoff/pdcch_top.toml`. `build/` holds all results and is
+never committed.
