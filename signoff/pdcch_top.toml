@@ -71,3 +71,36 @@ driver = "BUFx2_ASAP7_75t_R"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) at each chain's exit and where a chain changes clock tree hold scan data for half a cycle"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_apb_crossing.ack", "u_apb_crossing.active", "u_apb_crossing.clk_ready", "u_regs.apb_error", "u_regs.carrier_error", "u_tap.ctrl_selected", "u_tap.ctrl_toggle", "u_tap.prog_selected", "u_tap.prog_toggle", "u_tap.status_ack", "u_mbist_crossing.status_req"]
+reason = "request and acknowledge toggles and status levels of the APB and MBIST handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write", "u_apb.req_refuse", "u_apb_crossing.rdata_hold", "u_tap.prog_data", "u_tap.ctrl_data", "u_mbist_crossing.status_held"]
+reason = "command, read data, MBIST program and status words are held stable while their request toggle crosses, and are taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "APB reset, asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "decode reset, asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous reset of the TAP state machine, instruction register and the tck side of the MBIST crossing; it asserts with tck stopped, and the TAP leaves Test-Logic-Reset only on TMS"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in test modes the reset synchronizer is bypassed and the tester drives rst_n as a data input, held during shift"

@@ -44,17 +44,20 @@ module fakeregfile_128x64 (
   // A netlist writes the generate scopes as escaped names, which the simulator may print with a
   // leading backslash or a u_ prefix, so both paths drop backslashes, spaces and a u_ after a dot.
   function automatic string plain_path(string path);
+    string bare;
     string out;
+    bare = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path.substr(i, i) != "\\" && path.substr(i, i) != " ")
+        bare = {bare, path.substr(i, i)};
     out = "";
-    for (int i = 0; i < path.len(); i++) begin
-      if (path.substr(i, i) == "\\" || path.substr(i, i) == " ")
-        continue;
-      if (i + 2 < path.len() && path.substr(i, i + 2) == ".u_") begin
+    for (int i = 0; i < bare.len(); i++) begin
+      if (i + 2 < bare.len() && bare.substr(i, i + 2) == ".u_") begin
         out = {out, "."};
         i += 2;
         continue;
       end
-      out = {out, path.substr(i, i)};
+      out = {out, bare.substr(i, i)};
     end
     return out;
   endfunction
