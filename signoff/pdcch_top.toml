@@ -84,8 +84,15 @@ from = ["u_apb.req_addr", "u_apb.req_wdata", "u_apb.req_write", "u_apb.req_refus
 reason = "command, read data, MBIST program and status words are held stable while their request toggle crosses, and are taken on the synchronized toggle"
 
 [[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["capture", "shift"]
+reason = "in test modes the APB reset synchronizer is bypassed and the tester drives presetn as a data input, held during shift"
+
+[[crossing]]
 scheme = "reset"
 from = ["presetn"]
+modes = ["func", "mbist"]
 reason = "APB reset, asserted at once and released through its own synchronizer"
 
 [[crossing]]
