@@ -42,7 +42,8 @@ module fakeregfile_128x64 (
   real  fault_to     [FAULTS_MAX];
 
   // A netlist writes the generate scopes as escaped names, which the simulator may print with a
-  // leading backslash or a u_ prefix, so both paths drop backslashes, spaces and a u_ after a dot.
+  // leading backslash or a u_ prefix, so both paths drop backslashes, spaces and every u_ that
+  // follows a dot.
   function automatic string plain_path(string path);
     string bare;
     string out;
@@ -55,6 +56,8 @@ module fakeregfile_128x64 (
       if (i + 2 < bare.len() && bare.substr(i, i + 2) == ".u_") begin
         out = {out, "."};
         i += 2;
+        while (i + 2 < bare.len() && bare.substr(i + 1, i + 2) == "u_")
+          i += 2;
         continue;
       end
       out = {out, bare.substr(i, i)};
