@@ -130,7 +130,11 @@ simulation models with the LEF's pins. What follows for integration:
 Status
 ------
 
-The design is at the trial netlist stage. Nothing is routed yet, none of the
-views above has been built from a routed database, and neither level has
-passed sign-off. The outline, die size, bump sites and power figures here are
-estimates and will change with the first placed run.
+Both levels are routed to GDS. The partition passes its whole sign-off run,
+and its views (LEF, and Liberty for the slow, fast and typical corners, each
+written in a session of its own) come from that routed database. The top is
+not signed off: its crossing, power and IR checks are open and its DRC run
+has not finished, as the README lists. Its bump sites are not yet given to
+sign-off as power sources. The measured outlines are a partition die of
+175.2 x 117.5 um and a top die of 725.9 x 309.2 um; they become final at RTL
+freeze, which has not been declared.

@@ -395,16 +395,19 @@ design review case has a covering run in ``design_review.rst``.
 Open points
 -----------
 
-- The partition outline (140 x 93 um) and the die (610 x 256 um) are
-  estimates, to be set from the first placed run.
+- The first placed run set the partition die to 175.2 x 117.5 um (core
+  173.1 x 115.3 um at 48.8%), larger than the estimate because the partition
+  has 45,571 cells against 27,000 planned. The top die is 725.9 x 309.2 um,
+  with a 64 um spine: at 50 um the router did not settle at the control pins
+  beside the die's centre. Both become final at RTL freeze.
 - The spine count uses 80 release wires, which can be encoded per partition
   if the spine is tight.
-- A project script must still show which of decode and MBIST sets the IR
-  power, from the workload's activity.
+- ``make mbist-power`` shows that MBIST draws 0.61 of the decode workload's
+  power, so the workload sets the IR power.
 - Macro timing and power rest on typical-only views with a 10% derate.
 - The number of hold buffers at the macro inputs is an estimate until the
   first routed run.
 - A loaded MBIST program of more than 16 operations runs past 15,000 cycles.
   This is allowed for diagnosis, and the target applies to the default.
-- The design is at the trial netlist stage. Nothing is routed yet, and no
-  sign-off figure exists.
+- Both levels are routed. The partition passes sign-off; the top does not
+  yet (README, open items).

@@ -119,3 +119,25 @@ something are beside this file, and ``signoff.csv`` holds the sign-off command's
      - 0
      - 5,742
      - 004-both-levels-routed.rst
+   * - 6
+     - f35a497
+     - pdcch_top
+     - sign-off, stopped in DRC (see record)
+     - +71.9
+     - 0
+     - +8.2
+     - 0 over 100%
+     - not finished
+     - 5,742
+     - 005-top-first-signoff.rst
+   * - 6
+     - f40f254
+     - pdcch_part
+     - full sign-off, SIGNOFF PASS
+     - +26.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,844
+     - ``signoff.csv``
