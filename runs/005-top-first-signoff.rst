@@ -33,10 +33,12 @@ check folders and from runs of single checks.
        selection of ``reset_ctrl`` (OA222, with test_mode at 0 functionally
        off)
    * - gatesim
-     - fail, cause found
-     - only the MBIST fault run: sign-off's flattened netlist names the
-       partitions ``u_u_part0`` and so on, and the models' fault paths did
-       not match them; the models now drop every ``u_`` after a dot
+     - fail, then pass
+     - only the MBIST fault run failed: sign-off's flattened netlist names
+       the partitions ``u_u_part0`` and so on, and the models' fault paths
+       did not match them. The models now drop every ``u_`` after a dot, and
+       ``--only gatesim`` then passed 24 of 24 on the synthesis and final
+       netlists
    * - power, ir
      - error
      - the locked ``[power] macro_mw`` names the two register files, which
