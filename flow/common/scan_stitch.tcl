@@ -57,6 +57,29 @@ proc matches_any {patterns name} {
     return 0
 }
 
+# A synchronizer's first stage must not end a chain, nor a run of one clock that a lockup latch ends,
+# since its output would then reach another clock or a port: within each run of one clock, such a flop
+# moves to the front of the run.
+proc sync_last {order patterns} {
+    set result {}
+    set start 0
+    set count [llength $order]
+    for {set i 0} {$i < $count} {incr i} {
+        if {$i + 1 < $count && [lindex $order $i+1 3] eq [lindex $order $i 3]} continue
+        set run [lrange $order $start $i]
+        set turns 0
+        while {[matches_any $patterns [[lindex $run end 0] getName]]} {
+            if {[incr turns] > [llength $run]} {
+                error "scan: a run of clock [lindex $run 0 3] holds only synchronizer first stages"
+            }
+            set run [linsert [lrange $run 0 end-1] 0 [lindex $run end]]
+        }
+        lappend result {*}$run
+        set start [expr {$i + 1}]
+    }
+    return $result
+}
+
 # ORDER
 set flops [lsort -integer -index $across $flops]
 set ordered {}
@@ -79,11 +102,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend order {*}[lsort -integer -increasing -index $along $others]
     }
     lappend order {*}[lsort -integer -decreasing -index $along [lrange $members $half end]]
-    # A chain must not end on the first stage of a synchronizer: move such a flop to the front.
-    while {[matches_any $sync_first [[lindex $order end 0] getName]]} {
-        set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
-    }
-    lappend ordered $order
+    lappend ordered [sync_last $order $sync_first]
 }
 
 # STITCH
@@ -99,17 +118,35 @@ proc lockup {block master name clock data location {out ""}} {
 }
 
 # Each port gets a net of its own name, so that a netlist written from the layout names the port's
-# net after the port. The netlist tied all scan outputs to one net, which is taken apart here.
+# net after the port. The netlist ties scan outputs low, and the flow's buffer removal can join them to
+# a tie cell's net with every other constant-low pin (at the top: the first partition's result inputs
+# and unused queue bits). Such a net keeps its constant loads under another name, and only the output
+# drivers and the ports come off it.
 proc port_net {block name} {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} { error "scan: no port $name" }
     if {[$port getNet] ne "NULL"} { $port disconnect }
     set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        foreach other [$net getBTerms] { $other disconnect }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                $iterm disconnect
+            }
+        }
+        if {$loads} {
+            $net rename [string map {[ _ ] {}} $name]_tie
+            puts "scan: $name shared its net with $loads constant pins, which keep it"
+            set net "NULL"
+        }
+    }
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $name]
     } else {
         foreach iterm [$net getITerms] { $iterm disconnect }
-        foreach other [$net getBTerms] { $other disconnect }
     }
     $port connect $net
     return $net

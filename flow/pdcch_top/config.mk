@@ -60,7 +60,7 @@ export SCAN_SYNC_FIRST    = *meta*
 export PLACE_DENSITY      = 0.25
 # The top stitches its chains with its own copy of the stitch, which keeps the tie cell's other loads
 # when the tied scan outputs share its net.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/pdcch_top/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
