@@ -33,8 +33,11 @@ module reset_ctrl (
     end
   end
 
-  // Scan capture takes the reset straight from the port.
-  assign rst_int_n = test_mode ? rst_sync_n : held_n;
+  // The stretch flop is a scan flop, so the tester sets the internal reset through the chains; only
+  // the synchronizer, whose stages are not scan flops, is bypassed in test mode. A test-mode selection
+  // here let synthesis join rst_n to held_n in a redundant consensus term, which carried rst_n to the
+  // registers in func mode.
+  assign rst_int_n = held_n;
 
   // PORT ENABLE
   // held_n only falls at the first edge after a pulse that saw no edge, so the
