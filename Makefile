@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 JOBS    ?= 4
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 
-.PHONY: all test model check-model bench mutants coverage early ci-flow clean
+.PHONY: all test model check-model bench mutants coverage early ci-flow signoff signoff-checks clean
 
 all: test
 
@@ -40,6 +40,20 @@ ci-flow: synth-part floorplan-part place-part
 early:
 	$(SIGNOFF) run signoff/pdcch_part.toml --early build/flow/pdcch_part/placed.def -j $(JOBS) --out $(SIGNOFF_OUT)/early_part
 	$(SIGNOFF) run signoff/pdcch_top.toml --early build/flow/pdcch_top/synth/pdcch_top.v -j $(JOBS) --out $(SIGNOFF_OUT)/early_top
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS and its hand-off views, then the sign-off command on the
+# partition and on the top, whose levels check reads the partition's run, then the project's own
+# checks of the layouts. Each part runs even if one before it failed, and any failure fails the target.
+signoff: layouts handoff
+	status=0; \
+	$(SIGNOFF) run signoff/pdcch_part.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pdcch_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: bump-check x-check-netlist slvt-check scan-check scan-check-top mbist-netlist mbist-power \
+                flat-timing clock-report
 
 # CONTINUOUS INTEGRATION
 test: check-model bench mutants x-check ci-flow equiv-part slvt-check scan-check synth-top early

@@ -157,9 +157,9 @@ $(eval $(call hash_rule,pdcch_part,floorplan,synth,$(COMMON)/dont_use.tcl $(COMM
     $(addprefix $(PROJECT_DIR)/flow/pdcch_part/,flow.sdc floorplan.tcl macro_place.tcl pdn.tcl), \
     DESIGN|SYNTHESIS|LIBRARIES|FLOORPLAN|SCAN))
 $(eval $(call stage_rules,pdcch_part,part))
-$(eval $(call hash_rule,pdcch_part,views,final,$(PROJECT_DIR)/flow/pdcch_part/views.tcl \
+$(eval $(call hash_rule,pdcch_part,views,final,$(COMMON)/views.tcl \
     $(PROJECT_DIR)/constraints/pdcch_part/func.sdc))
-$(eval $(call hash_rule,pdcch_part,early_views,place,$(PROJECT_DIR)/flow/pdcch_part/views.tcl \
+$(eval $(call hash_rule,pdcch_part,early_views,place,$(COMMON)/views.tcl \
     $(PROJECT_DIR)/constraints/pdcch_part/func.sdc))
 
 $(call stamp,pdcch_part,synth.done): $(call stamp,pdcch_part,synth.hash)
@@ -170,26 +170,26 @@ $(call stamp,pdcch_part,floorplan.done): $(call stamp,pdcch_part,floorplan.hash)
 	$(call floorplan,pdcch_part)
 	touch $@
 
-# Timing views for the top, one corner a session, from constraints without their driving cells, which
-# the timing model would count into every arc. The routed partition gives the views of record; the
-# placed one gives early views, which are enough for the top's synthesis.
-# $(call write_views,DATABASE,FOLDER,PARASITICS)
+# Timing views, one corner a session, from constraints without their driving cells, which the timing
+# model would count into every arc. The routed partition gives the views of record; the placed one
+# gives early views, which are enough for the top's synthesis.
+# $(call write_views,LEVEL,DATABASE,FOLDER,PARASITICS,BLOCK VIEWS)
 define write_views
-	rm -rf $(2) && mkdir -p $(2)
-	grep -v set_driving_cell $(PROJECT_DIR)/constraints/pdcch_part/func.sdc > $(2)/views.sdc
+	rm -rf $(3) && mkdir -p $(3)
+	grep -v set_driving_cell $(PROJECT_DIR)/constraints/$(1)/func.sdc > $(3)/views.sdc
 	for corner in slow fast typical; do \
-	  (cd $(2) && VIEW_CORNER=$$corner VIEW_SDC=$(2)/views.sdc VIEW_DB=$(1) VIEW_OUT=$(2) \
-	   VIEW_PARASITICS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
-	   $(PNR_CMD) $(PROJECT_DIR)/flow/pdcch_part/views.tcl > view_$$corner.log 2>&1) || exit 1; \
+	  (cd $(3) && VIEW_LEVEL=$(1) VIEW_CORNER=$$corner VIEW_SDC=$(3)/views.sdc VIEW_DB=$(2) VIEW_OUT=$(3) \
+	   VIEW_PARASITICS=$(4) PLATFORM_DIR=$(PLATFORM_DIR) $(if $(5),VIEW_BLOCK_VIEWS=$(5)) \
+	   $(PNR_CMD) $(COMMON)/views.tcl > view_$$corner.log 2>&1) || exit 1; \
 	done
 endef
 
 $(call stamp,pdcch_part,views.done): $(call stamp,pdcch_part,views.hash) $(call stamp,pdcch_part,final.done)
-	$(call write_views,$(call results,pdcch_part)/6_final.odb,$(PART_VIEWS),$(call results,pdcch_part)/6_final.spef)
+	$(call write_views,pdcch_part,$(call results,pdcch_part)/6_final.odb,$(PART_VIEWS),$(call results,pdcch_part)/6_final.spef)
 	touch $@
 
 $(call stamp,pdcch_part,early_views.done): $(call stamp,pdcch_part,early_views.hash) $(call stamp,pdcch_part,place.done)
-	$(call write_views,$(call results,pdcch_part)/3_place.odb,$(PART_EARLY_VIEWS),placement)
+	$(call write_views,pdcch_part,$(call results,pdcch_part)/3_place.odb,$(PART_EARLY_VIEWS),placement)
 	touch $@
 
 # TOP
@@ -214,6 +214,17 @@ $(eval $(call hash_rule,pdcch_top,floorplan,synth,$(COMMON)/dont_use.tcl $(COMMO
     $(addprefix $(PROJECT_DIR)/flow/pdcch_top/,flow.sdc floorplan.tcl macro_place.tcl pdn.tcl), \
     DESIGN|SYNTHESIS|LIBRARIES|FLOORPLAN|SCAN))
 $(eval $(call stage_rules,pdcch_top,top))
+$(eval $(call hash_rule,pdcch_top,views,final,$(COMMON)/views.tcl $(PROJECT_DIR)/constraints/pdcch_top/func.sdc \
+    $(call stamp,pdcch_part,views.hash)))
+
+TOP_VIEWS = $(FLOW_OUT)/pdcch_top/views
+.PHONY: views-top
+views-top: $(call stamp,pdcch_top,views.done)
+
+$(call stamp,pdcch_top,views.done): $(call stamp,pdcch_top,views.hash) $(call stamp,pdcch_top,final.done) \
+                                    $(call stamp,pdcch_part,views.done)
+	$(call write_views,pdcch_top,$(call results,pdcch_top)/6_final.odb,$(TOP_VIEWS),$(call results,pdcch_top)/6_final.spef,$(PART_VIEWS))
+	touch $@
 
 $(call stamp,pdcch_top,synth.done): $(call stamp,pdcch_top,synth.hash) $(call stamp,pdcch_part,early_views.done)
 	$(call synthesize,pdcch_top,$(TOP_RTL),$(PART_EARLY_VIEWS)/pdcch_part_slow.lib)
@@ -224,10 +235,29 @@ $(call stamp,pdcch_top,floorplan.done): $(call stamp,pdcch_top,floorplan.hash) $
 	$(call floorplan,pdcch_top)
 	touch $@
 
-# SIGN-OFF INPUTS
-# Every level from a clean checkout to its GDS and final DEF, the partition's views included.
-.PHONY: signoff
-signoff: final-part views-part final-top
+# SIGN-OFF INPUTS AND HAND-OFF
+# Every level from a clean checkout to its GDS and final DEF, the partition's views included. The
+# hand-off folder holds each level's GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the
+# constraints of every mode.
+.PHONY: layouts handoff
+layouts: final-part views-part final-top
+
+HANDOFF = $(PROJECT_DIR)/build/handoff
+# $(call handoff_level,LEVEL,VIEWS)
+define handoff_level
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/constraints
+	cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_fast.lib $(2)/$(1)_typical.lib $(HANDOFF)/$(1)/
+	cp $(PROJECT_DIR)/constraints/$(1)/*.sdc $(HANDOFF)/$(1)/constraints/
+endef
+
+handoff: views-part views-top
+	$(call handoff_level,pdcch_part,$(PART_VIEWS))
+	$(call handoff_level,pdcch_top,$(TOP_VIEWS))
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "hand-off views in $(HANDOFF)"
 
 # PICTURES
 # $(call picture,LEVEL,DEF,NAME)

@@ -1,6 +1,6 @@
-# Timing view of the partition for one corner (VIEW_CORNER), and its abstract LEF. Each corner runs in a
-# session of its own: with several loaded, every view takes the slow clock-to-output. VIEW_PARASITICS is
-# placement (an early view) or the routed partition's SPEF, whose clock tree is then propagated.
+# Timing view of a level (VIEW_LEVEL) for one corner (VIEW_CORNER), and its abstract LEF. Each corner runs
+# in a session of its own: with several loaded, every view takes the slow clock-to-output. VIEW_PARASITICS
+# is placement (an early view) or the routed level's SPEF, whose clock tree is then propagated.
 
 set corner $::env(VIEW_CORNER)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
@@ -13,6 +13,9 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeregfile_64x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
+if {[info exists ::env(VIEW_BLOCK_VIEWS)]} {
+    read_liberty $::env(VIEW_BLOCK_VIEWS)/pdcch_part_$corner.lib
+}
 
 read_db $::env(VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -26,9 +29,10 @@ if {$::env(VIEW_PARASITICS) ne "placement"} {
     estimate_parasitics -placement
 }
 
-# The top's tree drives the partition's clock pin, so the view starts at that pin.
+# The driver of the level's clock pin sits outside it, so the view starts at that pin.
+set level $::env(VIEW_LEVEL)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pdcch_part_$corner $::env(VIEW_OUT)/pdcch_part_$corner.lib
+write_timing_model -library_name ${level}_$corner $::env(VIEW_OUT)/${level}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/pdcch_part.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/$level.lef
 }
