@@ -170,3 +170,13 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# BUMP SOURCES
+# The power source points in the top's configuration against the bump array over the top's final
+# layout; bump-sources rewrites them.
+BUMP_DEF ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/base/final.def
+.PHONY: bump-check bump-sources
+bump-check:
+	python3 $(CHECKS_DIR)/bump_sources.py $(BUMP_DEF) $(PROJECT_DIR)/signoff/pdcch_top.toml --check
+bump-sources:
+	python3 $(CHECKS_DIR)/bump_sources.py $(BUMP_DEF) $(PROJECT_DIR)/signoff/pdcch_top.toml --write
