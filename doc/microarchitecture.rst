@@ -42,7 +42,8 @@ Common wrappers (``rtl/common``)
   As ``cand_buf_ram`` with 7-bit addresses.
 
 ``rtl/models/fakeregfile_64x64.sv``, ``fakeregfile_128x64.sv``
-  Simulation models with the LEF's pins (``rclk``, ``ren_in``,
+  Simulation models, each a wrapper of ``regfile_model.sv`` (depth and
+  address width as parameters, with the fault hook), with the LEF's pins (``rclk``, ``ren_in``,
   ``raddr_in``, ``rdata_out``, ``wclk``, ``wen_in``, ``waddr_in``,
   ``wdata_in``, ``wmask_in``). A write with ``wen_in`` high writes the bits
   whose ``wmask_in`` bit is 1. A read with ``ren_in`` high returns the word

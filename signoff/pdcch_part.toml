@@ -27,11 +27,11 @@ sdc = ["constraints/pdcch_part/mbist.sdc"]
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.sv"]
+model = ["rtl/models/fakeregfile_64x64.sv", "rtl/models/regfile_model.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["rtl/models/fakeregfile_128x64.sv"]
+model = ["rtl/models/fakeregfile_128x64.sv", "rtl/models/regfile_model.sv"]
 
 # SCAN
 [[inserted]]
