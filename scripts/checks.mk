@@ -15,7 +15,7 @@ CHECK_TOP_NETLIST  = $(CHECK_FLOW)/pdcch_top/synth/pdcch_top.v
 CHECK_PART_DEF     = $(CHECK_FLOW)/pdcch_part/placed.def
 CHECK_PART_DB      = $(CHECK_FLOW)/pdcch_part/results/asap7/pdcch_part/base/3_3_place_gp.odb
 
-.PHONY: x-check x-check-netlist slvt-check scan-check
+.PHONY: x-check x-check-netlist slvt-check scan-check scan-check-top scan-check-top-bad
 
 # UNKNOWNS AFTER RESET
 x-check:
@@ -41,6 +41,50 @@ scan-check:
 	  $(PNR_CMD) $(CHECKS_DIR)/write_netlist.tcl > write_netlist.log 2>&1 || \
 	  (tail -5 write_netlist.log; echo "FAIL scan-check: netlist not written"; false)
 	$(CHECK_ENV) python3 $(CHECKS_DIR)/scan_check.py $(CHECK_OUT)/scan/pdcch_part_placed.v --out $(CHECK_OUT)/scan
+
+# The top's eight chains and the partitions' 96 through it, with the eight partitions as their netlist,
+# from each level's latest database (the final one once routed, with its hold buffers).
+SCAN_TOP_OUT  = $(CHECK_OUT)/scan_top
+CHECK_TOP_DB ?= $(call flow_db,pdcch_top)
+SCAN_PART_DB ?= $(call flow_db,pdcch_part)
+scan-check-top:
+	test -n "$(CHECK_TOP_DB)" -a -f "$(CHECK_TOP_DB)" || (echo "FAIL scan-check-top: no database of the top"; false)
+	test -n "$(SCAN_PART_DB)" -a -f "$(SCAN_PART_DB)" || (echo "FAIL scan-check-top: no database of the partition"; false)
+	@echo "scan-check-top: $(CHECK_TOP_DB) and $(SCAN_PART_DB)"
+	$(call db_netlist,$(CHECK_TOP_DB),$(SCAN_TOP_OUT)/pdcch_top.v,$(SCAN_TOP_OUT)/netlist_top.log)
+	$(call db_netlist,$(SCAN_PART_DB),$(SCAN_TOP_OUT)/pdcch_part.v,$(SCAN_TOP_OUT)/netlist_part.log)
+	$(CHECK_ENV) python3 $(CHECKS_DIR)/scan_check.py --level pdcch_top $(SCAN_TOP_OUT)/pdcch_top.v \
+	  --part-netlist $(SCAN_TOP_OUT)/pdcch_part.v --out $(SCAN_TOP_OUT)
+
+# The same check on netlists with one fault each (break_scan.tcl) must fail, and on the fault: two
+# partition chains crossed at the top's ports and a top flop's scan enable tied low, which only the
+# shift shows, a top flop's scan input cut, and two partition flops that exchange scan inputs.
+SCAN_BAD_OUT = $(CHECK_OUT)/scan_top_bad
+SCAN_FAULTS  = cross:pdcch_top enable:pdcch_top cut:pdcch_top swap:pdcch_part
+scan_found   = grep -q "$(2)" $(SCAN_BAD_OUT)/$(1)/check.log || { echo "FAIL scan-check-top-bad: $(1) not found"; exit 1; }
+scan-check-top-bad:
+	rm -rf $(SCAN_BAD_OUT)
+	$(call db_netlist,$(CHECK_TOP_DB),$(SCAN_BAD_OUT)/pdcch_top.v,$(SCAN_BAD_OUT)/netlist_top.log)
+	$(call db_netlist,$(SCAN_PART_DB),$(SCAN_BAD_OUT)/pdcch_part.v,$(SCAN_BAD_OUT)/netlist_part.log)
+	for fault in $(SCAN_FAULTS); do \
+	  name=$${fault%:*}; level=$${fault#*:}; dir=$(SCAN_BAD_OUT)/$$name; \
+	  db=$(CHECK_TOP_DB); [ $$level = pdcch_top ] || db=$(SCAN_PART_DB); \
+	  mkdir -p $$dir && cp $(SCAN_BAD_OUT)/pdcch_top.v $(SCAN_BAD_OUT)/pdcch_part.v $$dir/; \
+	  BREAK_FAULT=$$name BREAK_DB=$$db BREAK_OUT=$$dir/$$level.v $(PNR_CMD) $(CHECKS_DIR)/break_scan.tcl \
+	    > $$dir/break.log 2>&1 || { tail -5 $$dir/break.log; exit 1; }; \
+	  grep "^break:" $$dir/break.log; \
+	  $(CHECK_ENV) python3 $(CHECKS_DIR)/scan_check.py --level pdcch_top $$dir/pdcch_top.v \
+	    --part-netlist $$dir/pdcch_part.v --out $$dir > $$dir/check.log 2>&1 && \
+	    { echo "FAIL scan-check-top-bad: $$name passed"; exit 1; }; \
+	  grep -E "^FAIL|MISMATCH|not come out" $$dir/check.log || true; \
+	done
+	$(call scan_found,cross,^FAIL scan-check-top: 2 of 104 chains wrong)
+	$(call scan_found,cross,^chain 44 (u_part3 chain 0): netlist)
+	$(call scan_found,cross,^chain 45 (u_part3 chain 1): netlist)
+	$(call scan_found,enable,^FAIL scan-check-top: 1 of 104 chains wrong)
+	$(call scan_found,cut,^FAIL scan-check-top: pdcch_top netlist: chain)
+	$(call scan_found,swap,^FAIL scan-check-top: .*pdcch_part netlist)
+	@echo "scan-check-top-bad: every fault was found"
 
 # LATEST LAYOUT
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7

@@ -12,15 +12,20 @@ from pathlib import Path
 from cell_models import cell_models
 
 PROJECT = Path(__file__).resolve().parent.parent
-CHAINS = 12
+PART_CHAINS = 12
+PARTS = 8
+TOP_CHAINS = 8
 SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^DLL\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w+_ASAP7_75t_\w+$")
 
 
+check = "scan-check"
+
+
 def fail(reason):
-    print(f"FAIL scan-check: {reason}")
+    print(f"FAIL {check}: {reason}")
     sys.exit(1)
 
 
@@ -92,13 +97,13 @@ def trace(cells, sinks, aliases, chain):
 
 
 # SIMULATION TRACE
-def read_trace(log):
+def read_trace(log, chains):
     inputs, outputs = [], []
     done = False
     for line in Path(log).read_text(errors="replace").splitlines():
         match = re.match(r"scan (\d+) ([01xzXZ]+) ([01xzXZ]+)$", line)
         if match:
-            if int(match.group(1)) != len(inputs) or len(match.group(2)) != CHAINS or len(match.group(3)) != CHAINS:
+            if int(match.group(1)) != len(inputs) or len(match.group(2)) != chains or len(match.group(3)) != chains:
                 raise ValueError(f"trace line not understood: {line}")
             # Bit strings print the highest chain first.
             inputs.append(match.group(2)[::-1].lower())
@@ -121,9 +126,19 @@ def measure(inputs, outputs, chain, minimum_bits):
     return None
 
 
+def chain_name(level, chain):
+    if level == "pdcch_top" and chain >= TOP_CHAINS:
+        part, inner = divmod(chain - TOP_CHAINS, PART_CHAINS)
+        return f"chain {chain} (u_part{part} chain {inner})"
+    return f"chain {chain}"
+
+
 def main():
+    global check
     parser = argparse.ArgumentParser()
-    parser.add_argument("netlist", help="flat Verilog netlist of the stitched partition")
+    parser.add_argument("netlist", help="flat Verilog netlist of the stitched level")
+    parser.add_argument("--level", choices=("pdcch_part", "pdcch_top"), default="pdcch_part")
+    parser.add_argument("--part-netlist", help="netlist of the stitched partition, for the top")
     parser.add_argument("--sim", default=os.environ.get("SIM_CMD", ""))
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                         "platforms/asap7/verilog/stdcell"))
@@ -131,40 +146,68 @@ def main():
     parser.add_argument("--bits", type=int, default=600, help="pattern bits that must come out of every chain")
     args = parser.parse_args()
 
+    top = args.level == "pdcch_top"
+    if top:
+        check = "scan-check-top"
+    chains = TOP_CHAINS + PARTS * PART_CHAINS if top else PART_CHAINS
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     netlist = Path(args.netlist).resolve()
+    netlists = [netlist]
+    if top:
+        if not args.part_netlist:
+            fail("no partition netlist (--part-netlist)")
+        netlists.insert(0, Path(args.part_netlist).resolve())
     if not args.sim:
         fail("no simulator command (SIM_CMD)")
-    if not netlist.is_file():
-        fail(f"missing netlist {netlist}")
+    for path in netlists:
+        if not path.is_file():
+            fail(f"missing netlist {path}")
 
     # STRUCTURE
-    try:
-        cells, sinks, aliases = read_netlist(netlist)
-        structure = [trace(cells, sinks, aliases, chain) for chain in range(CHAINS)]
-    except ValueError as error:
-        fail(f"netlist: {error}")
-    scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
+    # At the top, chains 0 to 7 are traced in the top netlist. Each partition chain's length and
+    # inversion come from the partition netlist alone, because the top's gating of its ports with
+    # scan_en is an AND in the RTL and adds neither a flop nor an inversion.
+    levels = [("pdcch_part", netlists[0], PART_CHAINS)] if top else []
+    levels.append((args.level, netlist, TOP_CHAINS if top else PART_CHAINS))
+    traced = {}
+    for level, path, count in levels:
+        label = f"{level} netlist" if top else "netlist"
+        try:
+            cells, sinks, aliases = read_netlist(path)
+            lengths = [trace(cells, sinks, aliases, chain) for chain in range(count)]
+        except ValueError as error:
+            fail(f"{label}: {error}")
+        scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
+        chained = sum(length for length, _ in lengths)
+        if scan_flops == 0 or chained != scan_flops:
+            fail(f"{chained} flops in chains, {scan_flops} scan flops in the {label}")
+        traced[level] = lengths
+    if top:
+        parts = sorted(name for name, (master, _) in cells.items() if master == "pdcch_part")
+        if parts != sorted(f"u_part{part}" for part in range(PARTS)):
+            fail(f"partitions in the top netlist: {' '.join(parts) or 'none'}")
+        structure = traced["pdcch_top"] + traced["pdcch_part"] * PARTS
+    else:
+        structure = traced["pdcch_part"]
     chained = sum(length for length, _ in structure)
-    if scan_flops == 0 or chained != scan_flops:
-        fail(f"{chained} flops in chains, {scan_flops} scan flops in the netlist")
 
     # SIMULATION
     models = cell_models(args.cells, out)
     if not models:
         fail(f"no cell models in {args.cells}")
-    files = [*models, *sorted((PROJECT / "rtl/models").glob("*.sv")), netlist, PROJECT / "tests/scan/scan_shift_tb.sv"]
+    bench = "scan_shift_top_tb" if top else "scan_shift_tb"
+    files = [*models, *sorted((PROJECT / "rtl/models").glob("*.sv")), *netlists, PROJECT / f"tests/scan/{bench}.sv"]
     (out / "files.f").write_text("".join(f"{f}\n" for f in files))
     cycles = max(length for length, _ in structure) + args.bits + 10
-    command = shlex.split(args.sim) + ["--netlist", "-f", str(out / "files.f"), "--top", "scan_shift_tb",
+    command = shlex.split(args.sim) + ["--netlist", "-f", str(out / "files.f"), "--top", bench,
                                        "--seed", "1", f"+cycles={cycles}"]
     log = out / "sim.log"
     start = time.time()
     try:
         with log.open("w") as handle:
             status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=out).returncode
-        inputs, outputs = read_trace(log)
+        inputs, outputs = read_trace(log, chains)
     except (OSError, ValueError) as error:
         fail(f"simulation: {error} (see {log})")
     seconds = time.time() - start
@@ -173,23 +216,30 @@ def main():
 
     # COMPARE
     faults = 0
-    for chain in range(CHAINS):
+    for chain in range(chains):
         length, parity = structure[chain]
+        name = chain_name(args.level, chain)
         found = measure(inputs, outputs, chain, args.bits)
         if found is None:
-            print(f"chain {chain}: netlist {length} flops; the pattern did not come out intact")
+            print(f"{name}: netlist {length} flops; the pattern did not come out intact")
             faults += 1
             continue
         measured, invert, bits = found
         verdict = "ok" if (measured, invert) == (length, parity) else "MISMATCH"
         faults += verdict != "ok"
-        print(f"chain {chain}: {measured} flops, {'inverted' if invert else 'true'}, {bits} bits intact "
+        print(f"{name}: {measured} flops, {'inverted' if invert else 'true'}, {bits} bits intact "
               f"(netlist {length}, {'inverted' if parity else 'true'}) {verdict}")
     lengths = [length for length, _ in structure]
-    summary = f"{CHAINS} chains, {chained} flops, lengths {min(lengths)} to {max(lengths)}, {cycles} shift cycles, {seconds:.0f} s"
+    if top:
+        own = lengths[:TOP_CHAINS]
+        inner = lengths[TOP_CHAINS:]
+        summary = (f"{chains} chains, {chained} flops, top {TOP_CHAINS} of {min(own)} to {max(own)}, "
+                   f"partitions {len(inner)} of {min(inner)} to {max(inner)}, {cycles} shift cycles, {seconds:.0f} s")
+    else:
+        summary = f"{chains} chains, {chained} flops, lengths {min(lengths)} to {max(lengths)}, {cycles} shift cycles, {seconds:.0f} s"
     if faults:
-        fail(f"{faults} of {CHAINS} chains wrong; {summary}")
-    print(f"PASS scan-check: {summary}")
+        fail(f"{faults} of {chains} chains wrong; {summary}")
+    print(f"PASS {check}: {summary}")
 
 
 if __name__ == "__main__":

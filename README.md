@@ -56,8 +56,6 @@ The sign-off command's open items stand in `signoff/pending`.
 - The top floorplan does not follow the RTL's pairing of partitions on the
   spine (p and p + 4 on stage p mod 4), which costs long-wire buffers; see
   `runs/004-both-levels-routed.rst`.
-- The scan-shift simulation covers the partition's chains only, not the
-  top's eight.
 - The de-matching engine is 8,436 cells against about 3,500 planned; see
   `runs/002-engine-area.rst`.
 
