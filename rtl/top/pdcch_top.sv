@@ -47,7 +47,6 @@ module pdcch_top (
   reset_ctrl u_reset (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .rst_int_n (rst_int_n),
     .ports_on  (ports_on)
   );

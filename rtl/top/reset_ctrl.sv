@@ -2,7 +2,6 @@
 module reset_ctrl (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic rst_int_n,
   output logic ports_on
 );
@@ -12,10 +11,14 @@ module reset_ctrl (
   logic [4:0] count;
   logic       held_n;
 
+  // The decode reset feeds only synchronous resets, so its synchronizer keeps its stages in test mode:
+  // the tester holds rst_n and sets the internal reset through the stretch flop, which is a scan flop.
+  // A test-mode bypass here let synthesis map the selection with a redundant consensus term, which
+  // carried rst_n to the stretch counter in func mode.
   reset_sync u_sync (
     .clk        (clk),
     .rst_async_n(rst_n),
-    .test_mode  (test_mode),
+    .test_mode  (1'b0),
     .rst_sync_n (rst_sync_n)
   );
 
@@ -33,10 +36,6 @@ module reset_ctrl (
     end
   end
 
-  // The stretch flop is a scan flop, so the tester sets the internal reset through the chains; only
-  // the synchronizer, whose stages are not scan flops, is bypassed in test mode. A test-mode selection
-  // here let synthesis join rst_n to held_n in a redundant consensus term, which carried rst_n to the
-  // registers in func mode.
   assign rst_int_n = held_n;
 
   // PORT ENABLE
