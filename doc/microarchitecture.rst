@@ -22,7 +22,10 @@ Common wrappers (``rtl/common``)
 ``reset_sync``
   ``clk``, ``rst_async_n``, ``test_mode``, ``rst_sync_n``. Asserted at once,
   released after two clock edges. In test mode the output is
-  ``rst_async_n`` itself.
+  ``rst_async_n`` itself. The decode reset's copy in ``reset_ctrl`` has
+  ``test_mode`` tied to 0, since its output only feeds synchronous resets
+  (a bypass there was mapped with a consensus term that carried ``rst_n``
+  into the stretch counter in func mode).
 
 ``mbist_collar``
   Parameters ``DEPTH`` (64 or 128) and ``ADDR_W``. Muxes a macro's write and

@@ -338,8 +338,11 @@ Scan is full scan with mux-D flops (SDFHx1, whose QN output inverts along the
 chain). The partition has 12 chains and the top 8, each within 2% of its
 level's mean length and ordered by placement. A lockup latch (DLLx1) sits
 where a chain moves from one clock tree to another and at every chain's exit
-from a partition. In test mode the reset synchronizers pass the reset port
-through and the clock gates are enabled by ``scan_en``. The TAP's state and
+from a partition. In test mode the APB reset synchronizer passes ``presetn``
+through, and the clock gates are enabled by ``scan_en``. The decode reset
+feeds only synchronous resets, so its synchronizer is not bypassed: the tester
+holds ``rst_n`` high and sets the internal reset through the stretch flop,
+which is on the chains. The TAP's state and
 instruction registers stay off the chains so that test mode is stable during
 shift. Each partition's chains come out to their own top ports
 (``scan_in[12p+19:12p+8]``).
