@@ -4,7 +4,8 @@ FLAVOURS = ("R", "L", "SL")
 
 
 # The kit's behavioural cell models come in the regular threshold only, so the other two are
-# renamed copies written into the scratch folder.
+# renamed copies written into the scratch folder. Fill, decap and tap cells of a routed netlist
+# come in every threshold too, so the empty models are copied as well.
 def cell_models(cell_dir, out):
     sources = sorted(p for p in Path(cell_dir).glob("*.v") if p.name != "dff.v")
     if not sources:
@@ -12,8 +13,6 @@ def cell_models(cell_dir, out):
     models = []
     for flavour in FLAVOURS:
         for source in sources:
-            if flavour != "R" and source.name == "empty.v":
-                continue
             text = source.read_text()
             if flavour != "R":
                 text = text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}")

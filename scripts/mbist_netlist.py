@@ -35,6 +35,12 @@ def fail(reason):
     sys.exit(1)
 
 
+# The models print the macro's path as the simulator gives it, with netlist scopes as escaped names
+# and u_ prefixes kept or dropped, so both sides are compared without backslashes or u_ prefixes.
+def plain_path(path):
+    return re.sub(r"(^|\.)(u_)+", r"\1", path.replace("\\", "").replace(" ", ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", required=True, help="the top's netlist, or rtl")
@@ -88,14 +94,6 @@ def main():
     models = cell_models(args.cells, out)
     if not models:
         fail(f"no cell models in {args.cells}")
-    # Fill, decap and tap cells of a routed netlist come in every threshold, and the kit's empty
-    # models in the regular one only.
-    empty = Path(args.cells) / "empty.v"
-    if empty.is_file():
-        for flavour in ("L", "SL"):
-            target = out / "cells" / f"{flavour}_empty.v"
-            target.write_text(empty.read_text().replace("_ASAP7_75t_R", f"_ASAP7_75t_{flavour}"))
-            models.append(target)
     files = [PROJECT / "rtl/pdcch_pkg.sv", *models, *sorted((PROJECT / "rtl/models").glob("*.sv")),
              *top_rtl, *netlists.values(), BENCH]
     missing = [str(f) for f in files if not Path(f).is_file()]
@@ -136,7 +134,7 @@ def main():
     if "mbist: bench finished, no error" not in text:
         faults.append("the bench reported errors or did not finish")
     armed = re.findall(r"^ram_fault: (\S+) address (\d+) bit (\d+)", text, re.M)
-    if len(armed) != 1 or not armed[0][0].endswith(fault_path):
+    if len(armed) != 1 or not plain_path(armed[0][0]).endswith(plain_path(fault_path)):
         faults.append(f"the fault armed {len(armed)} macros, expected {fault_path} alone")
     if not re.search(r"^mbist: IDCODE 0d0cc0c1$", text, re.M):
         faults.append("IDCODE not read")

@@ -107,7 +107,14 @@ module regfile_model #(
     string here;
     string part;
     real   window_ns;
+    // The macro's path is the wrapper's, one scope above this model.
     here = $sformatf("%m");
+    for (int i = here.len() - 1; i > 0; i--) begin
+      if (here.substr(i, i) == ".") begin
+        here = here.substr(0, i - 1);
+        break;
+      end
+    end
     window_ns = 10000.0;
     void'($value$plusargs("ram_fault_window_ns=%f", window_ns));
     if ($value$plusargs("ram_fault=%s", spec)) begin
