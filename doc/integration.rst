@@ -130,11 +130,18 @@ simulation models with the LEF's pins. What follows for integration:
 Status
 ------
 
-Both levels are routed to GDS. The partition passes its whole sign-off run,
-and its views (LEF, and Liberty for the slow, fast and typical corners, each
-written in a session of its own) come from that routed database. The top is
-not signed off: its crossing, power and IR checks are open and its DRC run
-has not finished, as the README lists. Its bump sites are not yet given to
-sign-off as power sources. The measured outlines are a partition die of
-175.2 x 117.5 um and a top die of 725.9 x 309.2 um; they become final at RTL
-freeze, which has not been declared.
+Both levels are routed to GDS from the frozen RTL (commit 84ade32). The
+partition passes its whole sign-off run, and its views (LEF, and Liberty for
+the slow, fast and typical corners, each written in a session of its own)
+come from that routed database. ``make handoff`` collects the GDS, abstract
+LEF, Liberty of each corner, netlist, SPEF and the constraints of every mode
+for both levels in ``build/handoff``, with a SHA-256 manifest. The top's
+views come from its routed database in the same way, with the partition's
+views of the same corner read for its eight blocks.
+
+The top's bump array is given to sign-off as power sources: 90 bumps on the
+50 um grid, VDD and VSS alternating, with points every 4 um on the M9 straps
+under each 16 um pad (``scripts/bump_sources.py``; the pad size is our
+assumption). The top is not signed off while its power and IR checks stop on
+the locked limits, as the README lists. The outlines at RTL freeze are a
+partition die of 175.23 x 117.45 um and a top die of 725.92 x 309.15 um.

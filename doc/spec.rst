@@ -34,8 +34,10 @@ Macros              64, each partition 4 fakeregfile_64x64 and
                     4 fakeregfile_128x64
 Cells (plan)        top 16,000, partition 27,000 (arrays 16,000, engines
                     7,000, collars 2,000, the rest 2,000)
-Partition outline   about 140 x 93 um, set from the first placed run
-Die                 about 610 x 256 um
+Partition outline   175.23 x 117.45 um at RTL freeze (planned about
+                    140 x 93 um)
+Die                 725.92 x 309.15 um at RTL freeze (planned about
+                    610 x 256 um)
 Path metrics        12 bits, compared modulo 4096
 Decode goal         1,408 decodes in at most 23,000 ``clk`` cycles
 MBIST               8,960 cycles plus fewer than 100 of start and drain
@@ -395,14 +397,36 @@ no control output is unknown after reset, flat timing across the hierarchy,
 the SLVT share, chain balance, and the MBIST run on the final netlist. Every
 design review case has a covering run in ``design_review.rst``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 84ade32 (design files last changed in c846b7e,
+the macro simulation models in 84ade32). From there on, an RTL change needs a
+reason from a report, a review or a failing test, and its run record names
+that reason. The outlines below were measured on the frozen netlists and are
+the ones for the limits:
+
+=========  ==================  ==================  ===================================
+Level      Die (um)            Core (um)           Basis
+=========  ==================  ==================  ===================================
+Partition  175.23 x 117.45     173.07 x 115.29     48.9% at global placement (cells,
+                                                   taps and macros over the core),
+                                                   aspect 1.50
+Top        725.92 x 309.15     723.8 x 307.0       two rows of four partitions, 5 um
+                                                   channels, 64 um spine
+=========  ==================  ==================  ===================================
+
+The partition's core is sized at 48% from the synthesized area (7,407 um2 of
+cells with port buffers, 2,060 um2 of macros and about 112 um2 of taps), and
+the die adds the 1.08 um margin on each side.
+
 Open points
 -----------
 
-- The first placed run set the partition die to 175.2 x 117.5 um (core
-  173.1 x 115.3 um at 48.8%), larger than the estimate because the partition
-  has 45,571 cells against 27,000 planned. The top die is 725.9 x 309.2 um,
-  with a 64 um spine: at 50 um the router did not settle at the control pins
-  beside the die's centre. Both become final at RTL freeze.
+- The partition has 45,571 cells against 27,000 planned, which makes its die
+  larger than the first estimate of 140 x 93 um. The top's 64 um spine is
+  wider than the planned 50 um because at 50 um the router did not settle at
+  the control pins beside the die's centre.
 - The spine count uses 80 release wires, which can be encoded per partition
   if the spine is tight.
 - ``make mbist-power`` shows that MBIST draws 0.61 of the decode workload's
@@ -412,5 +436,4 @@ Open points
   first routed run.
 - A loaded MBIST program of more than 16 operations runs past 15,000 cycles.
   This is allowed for diagnosis, and the target applies to the default.
-- Both levels are routed. The partition passes sign-off; the top does not
-  yet (README, open items).
+- The sign-off state of both levels is in the README.

@@ -141,3 +141,25 @@ something are beside this file, and ``signoff.csv`` holds the sign-off command's
      - 0
      - 7,844
      - ``signoff.csv``
+   * - 7
+     - 7655e09
+     - pdcch_part
+     - full sign-off, SIGNOFF PASS (one stitch script for both levels)
+     - +26.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 7,844
+     - ``signoff.csv``
+   * - 7
+     - c846b7e
+     - pdcch_top
+     - GDS; sign-off crossings, slack, electrical, clocks
+     - +55.1
+     - 0
+     - +7.5
+     - 1 edge over by 1 track
+     - 0
+     - 4,800
+     - 006-top-pairs-and-crossings.rst
