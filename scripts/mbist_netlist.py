@@ -13,6 +13,7 @@ from cell_models import cell_models
 
 PROJECT = Path(__file__).resolve().parent.parent
 BENCH = PROJECT / "scripts/mbist_netlist.sv"
+INCLUDES = PROJECT / "tests/common"
 PARTS = 8
 LIMIT = 15000
 BACKGROUNDS = 7
@@ -99,7 +100,7 @@ def main():
     missing = [str(f) for f in files if not Path(f).is_file()]
     if missing:
         fail(f"missing input {missing[0]}")
-    (out / "files.f").write_text("".join(f"{f}\n" for f in files))
+    (out / "files.f").write_text(f"+incdir+{INCLUDES}\n" + "".join(f"{f}\n" for f in files))
 
     # RUN
     # The fault is armed in the second window only, so that one run gives both results.

@@ -12,6 +12,7 @@ from pathlib import Path
 from cell_models import cell_models
 
 PROJECT = Path(__file__).resolve().parent.parent
+INCLUDES = PROJECT / "tests/common"
 PART_CHAINS = 12
 PARTS = 8
 TOP_CHAINS = 8
@@ -197,8 +198,9 @@ def main():
     if not models:
         fail(f"no cell models in {args.cells}")
     bench = "scan_shift_top_tb" if top else "scan_shift_tb"
-    files = [*models, *sorted((PROJECT / "rtl/models").glob("*.sv")), *netlists, PROJECT / f"tests/scan/{bench}.sv"]
-    (out / "files.f").write_text("".join(f"{f}\n" for f in files))
+    files = [PROJECT / "rtl/pdcch_pkg.sv", *models, *sorted((PROJECT / "rtl/models").glob("*.sv")), *netlists,
+             PROJECT / f"tests/scan/{bench}.sv"]
+    (out / "files.f").write_text(f"+incdir+{INCLUDES}\n" + "".join(f"{f}\n" for f in files))
     cycles = max(length for length, _ in structure) + args.bits + 10
     command = shlex.split(args.sim) + ["--netlist", "-f", str(out / "files.f"), "--top", bench,
                                        "--seed", "1", f"+cycles={cycles}"]

@@ -12,6 +12,7 @@ from pathlib import Path
 from cell_models import cell_models
 
 PROJECT = Path(__file__).resolve().parent.parent
+INCLUDES = PROJECT / "tests/common"
 LEVELS = {
     "pdcch_top": ("design.json", "tests/xcheck/xcheck_top_tb.sv", "xcheck_top_tb"),
     "pdcch_part": ("designs/pdcch_part.json", "tests/xcheck/xcheck_part_tb.sv", "xcheck_part_tb"),
@@ -79,7 +80,8 @@ def main():
     if missing:
         fail(level, f"missing input {missing[0]}")
     file_list = out / "files.f"
-    file_list.write_text("".join(f"{f}\n" for f in files) + "".join(f"-v {m}\n" for m in libraries))
+    file_list.write_text(f"+incdir+{INCLUDES}\n" + "".join(f"{f}\n" for f in files)
+                         + "".join(f"-v {m}\n" for m in libraries))
 
     # RUN
     command = shlex.split(args.sim) + (["--netlist"] if args.netlist else [])

@@ -10,36 +10,7 @@ module xcheck_top_tb;
   localparam int WATCH_CYCLES  = 400;  // clk cycles checked
 
   // DUT PORTS
-  logic         clk = 1'b0;
-  logic         rst_n;
-  logic         pclk = 1'b0;
-  logic         presetn;
-  logic         tck = 1'b0;
-  logic         trst_n;
-  logic [127:0] s_axis_tdata;
-  logic         s_axis_tvalid;
-  logic         s_axis_tready;
-  logic         s_axis_tlast;
-  logic [5:0]   s_axis_tuser;
-  logic [127:0] dci_data;
-  logic         dci_valid;
-  logic         dci_ready;
-  logic [11:0]  apb_paddr;
-  logic         apb_psel;
-  logic         apb_penable;
-  logic         apb_pwrite;
-  logic [31:0]  apb_pwdata;
-  logic [31:0]  apb_prdata;
-  logic         apb_pready;
-  logic         apb_pslverr;
-  logic         irq;
-  logic         tms;
-  logic         tdi;
-  logic         tdo;
-  logic         scan_en;
-  logic         test_mode;
-  logic [SCAN_PORTS-1:0] scan_in;
-  logic [SCAN_PORTS-1:0] scan_out;
+  `include "pdcch_top_ports.svh"
 
   pdcch_top dut (.*);
 
@@ -47,20 +18,9 @@ module xcheck_top_tb;
   always #5 pclk = ~pclk;
   always #10 tck = ~tck;
 
-  int unknown_count = 0;
-  int samples = 0;
-  int shift_samples = 0;
-
-  task automatic note(input string name);
-    if (unknown_count < 10) begin
-      $display("xcheck: %s unknown at %0t", name, $time);
-    end
-    unknown_count++;
-  endtask
+  `include "unknown_watch.svh"
 
   // CONTROL OUTPUTS ON CLK
-  bit watching = 1'b0;
-
   always @(posedge clk) begin
     if (watching) begin
       samples++;
@@ -74,6 +34,7 @@ module xcheck_top_tb;
 
   // TDO IN SHIFT-IR AND SHIFT-DR
   bit shifting = 1'b0;
+  int shift_samples = 0;
 
   always @(posedge tck) begin
     if (shifting) begin
@@ -88,24 +49,10 @@ module xcheck_top_tb;
   endtask
 
   initial begin
-    rst_n         = 1'b0;
-    presetn       = 1'b0;
-    trst_n        = 1'b0;
-    s_axis_tdata  = '0;
-    s_axis_tvalid = 1'b0;
-    s_axis_tlast  = 1'b0;
-    s_axis_tuser  = '0;
-    dci_ready     = 1'b1;
-    apb_paddr     = '0;
-    apb_psel      = 1'b0;
-    apb_penable   = 1'b0;
-    apb_pwrite    = 1'b0;
-    apb_pwdata    = '0;
-    tms           = 1'b1;
-    tdi           = 1'b0;
-    scan_en       = 1'b0;
-    test_mode     = 1'b0;
-    scan_in       = '0;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    trst_n  = 1'b0;
+    quiet_inputs();
 
     // RESETS
     repeat (RESET_CYCLES) @(posedge clk);

@@ -1,0 +1,50 @@
+// Signals for every port of pdcch_top and a task that holds all inputs but clocks and resets quiet.
+logic         clk = 1'b0;
+logic         rst_n;
+logic         pclk = 1'b0;
+logic         presetn;
+logic         tck = 1'b0;
+logic         trst_n;
+logic [127:0] s_axis_tdata;
+logic         s_axis_tvalid;
+logic         s_axis_tready;
+logic         s_axis_tlast;
+logic [5:0]   s_axis_tuser;
+logic [127:0] dci_data;
+logic         dci_valid;
+logic         dci_ready;
+logic [11:0]  apb_paddr;
+logic         apb_psel;
+logic         apb_penable;
+logic         apb_pwrite;
+logic [31:0]  apb_pwdata;
+logic [31:0]  apb_prdata;
+logic         apb_pready;
+logic         apb_pslverr;
+logic         irq;
+logic         tms;
+logic         tdi;
+logic         tdo;
+logic         scan_en;
+logic         test_mode;
+logic [SCAN_PORTS-1:0] scan_in;
+logic [SCAN_PORTS-1:0] scan_out;
+
+// QUIET INPUTS
+task automatic quiet_inputs();
+  s_axis_tdata  = '0;
+  s_axis_tvalid = 1'b0;
+  s_axis_tlast  = 1'b0;
+  s_axis_tuser  = '0;
+  dci_ready     = 1'b1;
+  apb_paddr     = '0;
+  apb_psel      = 1'b0;
+  apb_penable   = 1'b0;
+  apb_pwrite    = 1'b0;
+  apb_pwdata    = '0;
+  tms           = 1'b1;
+  tdi           = 1'b0;
+  scan_en       = 1'b0;
+  test_mode     = 1'b0;
+  scan_in       = '0;
+endtask
