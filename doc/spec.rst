@@ -429,7 +429,7 @@ Open points
   the control pins beside the die's centre.
 - The spine count uses 80 release wires, which can be encoded per partition
   if the spine is tight.
-- ``make mbist-power`` shows that MBIST draws 0.61 of the decode workload's
+- ``make mbist-power`` shows that MBIST draws 0.62 of the decode workload's
   power, so the workload sets the IR power.
 - Macro timing and power rest on typical-only views with a 10% derate.
 - The number of hold buffers at the macro inputs is an estimate until the

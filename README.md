@@ -30,7 +30,7 @@ locked limits (see Open items and `runs/006-top-pairs-and-crossings.rst`).
 | SLVT share | at most 25% | 9.5% (placed partition), 1.0% (top synthesis) | `make slvt-check`, synthesis |
 | Static IR, partition share | at most 0.5% | 0.488% (estimate: typical-only macro views) | partition sign-off |
 | Static IR, top share | at most 1.9% | not judged: the power check stops on the locked limits | |
-| IR power case | higher of decode and MBIST | decode (MBIST draws 0.61 of it) | `make mbist-power` |
+| IR power case | higher of decode and MBIST | decode (MBIST draws 0.62 of it) | `make mbist-power`, layout of c846b7e |
 | Scan chains | within 2% of the mean | partition 12 of 797 to 798 flops (0.11%), top 8 of 957 to 958 (0.08%); all 104 shift on the final netlists | `make check-floorplan`, `make scan-check-top` |
 | Partition cells | about 27,000 (sign-off bar 81,000) | 45,571 synthesized, 51,551 routed | synthesis, flow |
 | Top cells | about 16,000 (sign-off bar 48,000) | 18,913 synthesized, 29,756 routed | synthesis, flow |
