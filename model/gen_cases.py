@@ -53,6 +53,13 @@ def size_word(sizes):
     return sizes[0] | (sizes[1] << 8) | (sizes[2] << 16) | (sizes[3] << 24)
 
 
+def decodes(soft, k, payload, rnti):
+    """True where the model decodes the payload from soft with a matching CRC."""
+    decoded = model.viterbi(model.dematch(soft, k))
+    size = len(payload)
+    return decoded[:size] == payload and model.check_crc(decoded, size, [rnti] * 8, 0xFF) is not None
+
+
 def clip(value, limit=127):
     return max(-limit, min(limit, value))
 
@@ -105,6 +112,13 @@ class Case:
     def noise(self, count, sigma=40.0):
         return [clip(int(round(self.rng.gauss(0.0, sigma)))) for _ in range(count)]
 
+    def store(self, carrier, llrs, cce, level, size, rnti, payload, soft, expect):
+        start = model.LLRS_PER_CCE * cce
+        llrs[start:start + len(soft)] = soft
+        self.planned.append({"send": self.carriers, "carrier": carrier, "cce": cce, "level": level,
+                             "size": size, "rnti": rnti, "payload": tuple(payload),
+                             "expect": expect})
+
     def place(self, carrier, llrs, cce, level, size, rnti, amplitude=40, sigma=20.0,
               expect=True, flip=0.0, tries=20):
         """Puts one DCI on the carrier's LLRs and records it as planned.
@@ -121,18 +135,12 @@ class Case:
                 if flip and self.rng.random() < flip:
                     value = -value
                 soft.append(clip(int(round(value + self.rng.gauss(0.0, sigma)))))
-            decoded = model.viterbi(model.dematch(soft, size + 16))
-            if decoded[:size] == payload and model.check_crc(
-                    decoded, size, [rnti] * 8, 0xFF) is not None:
+            if decodes(soft, size + 16, payload, rnti):
                 break
         else:
             raise AssertionError("%s: DCI at CCE %d L%d A%d never decodes"
                                  % (self.name, cce, level, size))
-        start = model.LLRS_PER_CCE * cce
-        llrs[start:start + len(soft)] = soft
-        self.planned.append({"send": self.carriers, "carrier": carrier, "cce": cce, "level": level,
-                             "size": size, "rnti": rnti, "payload": tuple(payload),
-                             "expect": expect})
+        self.store(carrier, llrs, cce, level, size, rnti, payload, soft, expect)
 
     def place_marginal(self, carrier, llrs, cce, level, size, rnti, sigma, amplitude=40):
         """Puts one DCI with noise near the decoding threshold, in a single draw.
@@ -144,11 +152,7 @@ class Case:
         bits = model.transmit_bits(payload, rnti, level)
         soft = [clip(int(round(amplitude * (1 - 2 * bit) + self.rng.gauss(0.0, sigma))))
                 for bit in bits]
-        start = model.LLRS_PER_CCE * cce
-        llrs[start:start + len(soft)] = soft
-        self.planned.append({"send": self.carriers, "carrier": carrier, "cce": cce, "level": level,
-                             "size": size, "rnti": rnti, "payload": tuple(payload),
-                             "expect": None})
+        self.store(carrier, llrs, cce, level, size, rnti, payload, soft, None)
 
     def place_tie(self, carrier, llrs, cce, level, size, rnti, states, amplitude=40, tries=20):
         """Puts one DCI whose single-bit detours tie with it at the given merge states.
@@ -179,18 +183,12 @@ class Case:
             for j, (stream, t) in enumerate(buffer):
                 if (stream, t) not in quiet:
                     soft[j] = amplitude * (1 - 2 * streams[stream][t])
-            decoded = model.viterbi(model.dematch(soft, k))
-            if decoded[:size] == payload and model.check_crc(
-                    decoded, size, [rnti] * 8, 0xFF) is not None:
+            if decodes(soft, k, payload, rnti):
                 break
         else:
             raise AssertionError("%s: tie DCI at CCE %d L%d A%d never decodes"
                                  % (self.name, cce, level, size))
-        start = model.LLRS_PER_CCE * cce
-        llrs[start:start + len(soft)] = soft
-        self.planned.append({"send": self.carriers, "carrier": carrier, "cce": cce, "level": level,
-                             "size": size, "rnti": rnti, "payload": tuple(payload),
-                             "expect": True})
+        self.store(carrier, llrs, cce, level, size, rnti, payload, soft, True)
 
     def place_runner_up(self, carrier, llrs, cce, level, size, rnti, amplitude=40, tries=50):
         """Puts one DCI with a second path that ends with the same metric.
@@ -227,18 +225,12 @@ class Case:
             for j, (stream, t) in enumerate(buffer):
                 if not differs[stream][t]:
                     soft[j] = amplitude * (1 - 2 * streams[stream][t])
-            decoded = model.viterbi(model.dematch(soft, k))
-            if decoded[:size] == payload and model.check_crc(
-                    decoded, size, [rnti] * 8, 0xFF) is not None:
+            if decodes(soft, k, payload, rnti):
                 break
         else:
             raise AssertionError("%s: runner-up DCI at CCE %d L%d A%d never decodes"
                                  % (self.name, cce, level, size))
-        start = model.LLRS_PER_CCE * cce
-        llrs[start:start + len(soft)] = soft
-        self.planned.append({"send": self.carriers, "carrier": carrier, "cce": cce,
-                             "level": level, "size": size, "rnti": rnti,
-                             "payload": tuple(payload), "expect": True})
+        self.store(carrier, llrs, cce, level, size, rnti, payload, soft, True)
         return True
 
     def send(self, carrier, llrs, ncce=None, tlast_beat=None, extra_beats=0,
