@@ -142,6 +142,7 @@ views of the same corner read for its eight blocks.
 The top's bump array is given to sign-off as power sources: 90 bumps on the
 50 um grid, VDD and VSS alternating, with points every 4 um on the M9 straps
 under each 16 um pad (``scripts/bump_sources.py``; the pad size is our
-assumption). The top is not signed off while its power and IR checks stop on
-the locked limits, as the README lists. The outlines at RTL freeze are a
+assumption). The top's whole sign-off run passes every check but power and
+IR, which stop on the locked limits, as the README lists, so the top is not
+signed off. The outlines at RTL freeze are a
 partition die of 175.23 x 117.45 um and a top die of 725.92 x 309.15 um.

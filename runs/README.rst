@@ -163,3 +163,14 @@ something are beside this file, and ``signoff.csv`` holds the sign-off command's
      - 0
      - 4,800
      - 006-top-pairs-and-crossings.rst
+   * - 8
+     - c846b7e
+     - pdcch_top
+     - full sign-off, SIGNOFF OPEN (power and IR on the locked limits)
+     - +55.1
+     - 0
+     - +7.5
+     - 1 edge over by 1 track
+     - 0
+     - 4,800
+     - 007-top-full-signoff.rst

@@ -15,17 +15,19 @@ candidate buffers, two ACS arrays and eight SRAM macros (64 in all).
 
 The RTL is frozen at commit 84ade32 (`doc/spec.rst`, RTL freeze). The
 partition `pdcch_part` is signed off: its whole sign-off run gives SIGNOFF
-PASS on the layout of that RTL (figures in `runs/signoff.csv`). The top
-`pdcch_top` is routed to GDS with clean timing, crossings and DRC checks
-under way, but it is **not signed off**: its power and IR checks stop on the
-locked limits (see Open items and `runs/006-top-pairs-and-crossings.rst`).
+PASS on the layout of that RTL. The top `pdcch_top` is routed to GDS and its
+whole run gives **SIGNOFF OPEN**, so it is **not signed off**: 27 checks pass
+(timing in every mode, crossings, DRC, LVS, bench, coverage, mutants, levels),
+and power and IR stop on the locked limits (see Open items,
+`runs/007-top-full-signoff.rst`, and `runs/signoff.csv` for both levels'
+figures).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Decode throughput (`bench_decode_cycles`) | at most 23,000 | 18,296 | sign-off bench, both levels |
 | MBIST cycles, default algorithm | at most 15,000 | 9,101; all 64 macros pass on the final netlists | bench mbist run; `make mbist-netlist` |
 | Setup and hold, four modes, partition | met at SS and FF | setup +26.8 ps, hold +7.9 ps | partition sign-off, RTL 84ade32 |
-| Setup and hold, four modes, top | met at SS and FF | setup +55.1 ps, hold +7.5 ps | top sign-off `--only crossings,slack,electrical,clocks`, layout of c846b7e |
+| Setup and hold, four modes, top | met at SS and FF | setup +55.1 ps, hold +7.5 ps | top sign-off, layout of c846b7e |
 | Flat timing of the hierarchy | met | setup +14.9 ps, hold +8.2 ps, four modes at SS and FF | `make flat-timing`, layout of c846b7e |
 | SLVT share | at most 25% | 9.5% (placed partition), 1.0% (top synthesis) | `make slvt-check`, synthesis |
 | Static IR, partition share | at most 0.5% | 0.488% (estimate: typical-only macro views) | partition sign-off |
@@ -33,7 +35,7 @@ locked limits (see Open items and `runs/006-top-pairs-and-crossings.rst`).
 | IR power case | higher of decode and MBIST | decode (MBIST draws 0.62 of it) | `make mbist-power`, layout of c846b7e |
 | Scan chains | within 2% of the mean | partition 12 of 797 to 798 flops (0.11%), top 8 of 957 to 958 (0.08%); all 104 shift on the final netlists | `make check-floorplan`, `make scan-check-top` |
 | Partition cells | about 27,000 (sign-off bar 81,000) | 45,571 synthesized, 51,551 routed | synthesis, flow |
-| Top cells | about 16,000 (sign-off bar 48,000) | 18,913 synthesized, 29,756 routed | synthesis, flow |
+| Top cells | about 16,000 (sign-off bar 48,000) | 18,905 synthesized, 29,756 routed | synthesis, flow |
 | Outline | partition 1.5:1 at 48% | partition die 175.23 x 117.45 um (48.9% at placement), top die 725.92 x 309.15 um | flow, at RTL freeze |
 
 Figures that rest on the register files' typical-only views (paths through
@@ -54,6 +56,10 @@ The sign-off command's open items stand in `signoff/pending`.
   output ports, unlike the partitions' 96.
 - The de-matching engine is 8,436 cells against about 3,500 planned; see
   `runs/002-engine-area.rst`.
+- `make signoff` has not been run as one command from a clean checkout. Its
+  parts were run one after another on one build folder: `make layouts`,
+  `make handoff`, the sign-off command on each level, and each project check
+  of `signoff-checks`.
 
 ## Layout of the repository
 
