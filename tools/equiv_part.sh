@@ -60,6 +60,22 @@ EOF
   "$pnr_exe" -exit synth/write_netlist.tcl > write_netlist.log 2>&1 || fail "netlist not written, see $work/write_netlist.log"
 fi
 
+# BROKEN CANDIDATE
+# EQUIV_BREAK_PORT names an output whose driving cell becomes an inverter, for the run that must fail.
+if [ -n "${EQUIV_BREAK_PORT:-}" ]; then
+  python3 - "$work/in/net.v" "$EQUIV_BREAK_PORT" <<'EOF' || fail "no cell drives $EQUIV_BREAK_PORT"
+import re, sys
+path, port = sys.argv[1], sys.argv[2]
+text = open(path).read()
+pattern = re.compile(r"\b\w+_ASAP7_75t_(\w+)(\s+\S+\s*\(\.A\([^()]*\),\s*\.Y\(" + re.escape(port) + r"\)\);)")
+text, count = pattern.subn(lambda m: "INVx2_ASAP7_75t_" + m.group(1) + m.group(2), text, count=1)
+if count != 1:
+    sys.exit(1)
+open(path, "w").write(text)
+print(f"equiv-part: the driver of {port} is now an inverter")
+EOF
+fi
+
 # REFERENCE
 # Library cells (clock gates, register files) stay instances and are compared at their pins.
 lib_flags=()
