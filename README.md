@@ -85,7 +85,7 @@ signed off.
 
     make test        # CI: model checks, bench and mutants at both levels, unknowns after reset,
                      # partition through placement with its checks, equivalence, SLVT share,
-                     # scan shift, top synthesis, early sign-off of both levels (about 40 minutes)
+                     # scan shift, top synthesis, early sign-off of both levels (about 45 minutes)
     make signoff     # every level from synthesis to GDS and its hand-off views (build/handoff),
                      # the sign-off command on both levels, and the project's checks of the layouts
     make model       # regenerate tests/cases from the reference model
