@@ -56,10 +56,13 @@ The sign-off command's open items stand in `signoff/pending`.
   output ports, unlike the partitions' 96.
 - The de-matching engine is 8,436 cells against about 3,500 planned; see
   `runs/002-engine-area.rst`.
-- `make signoff` has not been run as one command from a clean checkout. Its
-  parts were run one after another on one build folder: `make layouts`,
-  `make handoff`, the sign-off command on each level, and each project check
-  of `signoff-checks`.
+- `make signoff` was run on a clean clone of commit 79fdfd3: it rebuilt both
+  levels (the partition's final DEF byte for byte the same as before), and
+  gave SIGNOFF PASS for the partition (its recorded figures compared equal)
+  and SIGNOFF OPEN for the top, as above. Its project checks were run beside
+  it with `make -k signoff-checks` on the same build folder and all passed;
+  the target's own second pass of them was stopped, so the target as a whole
+  did not run to its end.
 
 ## Layout of the repository
 
