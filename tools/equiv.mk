@@ -19,6 +19,7 @@ equiv-part:
 
 # The same proof with res_out_valid inverted in the candidate must end in a counterexample.
 equiv-part-bad:
+	mkdir -p $(EQUIV_PROJECT)/build/equiv
 	$(equiv_env) EQUIV_WORK=$(EQUIV_PROJECT)/build/equiv/pdcch_part_bad EQUIV_BREAK_PORT=res_out_valid \
 	  $(TOOLS_DIR)/equiv_part.sh > $(EQUIV_PROJECT)/build/equiv/bad.log 2>&1; \
 	cat $(EQUIV_PROJECT)/build/equiv/bad.log; \
