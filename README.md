@@ -15,7 +15,9 @@ candidate buffers, two ACS arrays and eight SRAM macros (64 in all).
 
 The RTL is frozen at commit 84ade32 (`doc/spec.rst`, RTL freeze). The
 partition `pdcch_part` is signed off: its whole sign-off run gives SIGNOFF
-PASS on the layout of that RTL. The top `pdcch_top` is routed to GDS and its
+PASS (commit 7655e09, and again on a clean clone of 79fdfd3, whose rebuilt
+layout is identical). The top's figures below come from its layout of commit
+c846b7e, which later commits leave unchanged. The top `pdcch_top` is routed to GDS and its
 whole run gives **SIGNOFF OPEN**, so it is **not signed off**: 27 checks pass
 (timing in every mode, crossings, DRC, LVS, bench, coverage, mutants, levels),
 and power and IR stop on the locked limits (see Open items,
@@ -26,7 +28,7 @@ figures).
 |---|---|---|---|
 | Decode throughput (`bench_decode_cycles`) | at most 23,000 | 18,296 | sign-off bench, both levels |
 | MBIST cycles, default algorithm | at most 15,000 | 9,101; all 64 macros pass on the final netlists | bench mbist run; `make mbist-netlist` |
-| Setup and hold, four modes, partition | met at SS and FF | setup +26.8 ps, hold +7.9 ps | partition sign-off, RTL 84ade32 |
+| Setup and hold, four modes, partition | met at SS and FF | setup +26.8 ps, hold +7.9 ps | partition sign-off at commit 7655e09, repeated with equal figures on a clean clone of 79fdfd3 |
 | Setup and hold, four modes, top | met at SS and FF | setup +55.1 ps, hold +7.5 ps | top sign-off, layout of c846b7e |
 | Flat timing of the hierarchy | met | setup +14.9 ps, hold +8.2 ps, four modes at SS and FF | `make flat-timing`, layout of c846b7e |
 | SLVT share | at most 25% | 9.5% (placed partition), 1.0% (top synthesis) | `make slvt-check`, synthesis |
