@@ -28,3 +28,9 @@ name = "clk"
 modes = ["func", "capture", "mbist"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE
+# The 1.5:1 rectangle at 48% utilization of the frozen netlist (175.23 x 117.45 um).
+[[goal]]
+figure = "die_area_um2"
+max = 20600

@@ -10,10 +10,6 @@ ir_drop_pct = 1.9              # top share of 3% at 1.25x power: top 1.9 + parti
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_64x64 = 1.5
-macro_mw.fakeregfile_128x64 = 2.0
-
 [timing]
 max_delay_ns = 1.0             # crossings and asynchronous inputs
 
@@ -103,3 +99,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_decode_cycles"
 max = 23000
+
+# OUTLINE
+# Two rows of four partitions about the spine at the RTL freeze outline (725.92 x 309.15 um).
+[[goal]]
+figure = "die_area_um2"
+max = 224500
