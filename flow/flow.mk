@@ -82,6 +82,7 @@ STEPS_place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_pl
 STEPS_cts   = do-4_1_cts do-4_cts
 STEPS_grt   = do-5_1_grt
 STEPS_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+STEPS_eco   = run RUN_SCRIPT=$(COMMON)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 STEPS_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # $(call stage_rules,LEVEL,SUFFIX)
@@ -94,14 +95,16 @@ $(call hash_rule,$(1),cts,place,$(COMMON)/cts_pre.tcl $(COMMON)/cts_post.tcl $(C
     $(PROJECT_DIR)/tools/tools.mk,CLOCK TREE)
 $(call hash_rule,$(1),grt,cts,$(COMMON)/global_route.tcl $(COMMON)/stage_report.tcl,GLOBAL ROUTE)
 $(call hash_rule,$(1),route,grt,$(COMMON)/detail_route.tcl $(COMMON)/stage_report.tcl,DETAILED ROUTE)
-$(call hash_rule,$(1),final,route,$(COMMON)/final_report.tcl $(COMMON)/stage_report.tcl \
+$(call hash_rule,$(1),eco,route,$(COMMON)/eco.tcl $(wildcard $(PROJECT_DIR)/flow/$(1)/final_*.tcl),ECO)
+$(call hash_rule,$(1),final,eco,$(COMMON)/final_report.tcl $(COMMON)/stage_report.tcl \
     $(wildcard $(PROJECT_DIR)/flow/$(1)/final_*.tcl),FINISH)
 
-.PHONY: place-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2)
+.PHONY: place-$(2) cts-$(2) grt-$(2) route-$(2) eco-$(2) final-$(2)
 place-$(2): $(call stamp,$(1),place.done)
 cts-$(2): $(call stamp,$(1),cts.done)
 grt-$(2): $(call stamp,$(1),grt.done)
 route-$(2): $(call stamp,$(1),route.done)
+eco-$(2): $(call stamp,$(1),eco.done)
 final-$(2): $(call stamp,$(1),final.done)
 
 $(call stamp,$(1),place.done): $(call stamp,$(1),place.hash) $(call stamp,$(1),floorplan.done)
@@ -119,9 +122,18 @@ $(call stamp,$(1),grt.done): $(call stamp,$(1),grt.hash) $(call stamp,$(1),cts.d
 
 $(call stamp,$(1),route.done): $(call stamp,$(1),route.hash) $(call stamp,$(1),grt.done)
 	$$(call run_steps,$(1),route)
+	cp $(call results,$(1))/5_route.odb $(FLOW_OUT)/$(1)/routed.odb
 	touch $$@
 
-$(call stamp,$(1),final.done): $(call stamp,$(1),final.hash) $(call stamp,$(1),route.done)
+# The ECO starts from the routed database each time and writes its result as the route's.
+$(call stamp,$(1),eco.done): $(call stamp,$(1),eco.hash) $(call stamp,$(1),route.done)
+	cp $(FLOW_OUT)/$(1)/routed.odb $(call results,$(1))/5_route.odb
+	$$(call run_steps,$(1),eco)
+	grep "^eco: " $(FLOW_OUT)/$(1)/eco.log
+	cat $(call reports,$(1))/5_4_eco.changes.txt
+	touch $$@
+
+$(call stamp,$(1),final.done): $(call stamp,$(1),final.hash) $(call stamp,$(1),eco.done)
 	$$(call run_steps,$(1),final)
 	cp $(call results,$(1))/6_final.def $(call results,$(1))/final.def
 	touch $$@

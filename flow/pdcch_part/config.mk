@@ -80,6 +80,14 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route.tcl
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route.tcl
 
+# ECO
+# The routed database is timed on its extracted wires at both corners; any setup or hold slack under
+# these margins (ps), and any slew or capacitance violation, is repaired by sizing and buffering with
+# incremental routing (flow/common/eco.tcl). Hold keeps 5 ps, which
+# a partition loses when timed flat at the top.
+export ECO_SETUP_MARGIN   = 0
+export ECO_HOLD_MARGIN    = 5
+
 # FINISH
 # The register files have no layout of their own in the platform.
 export GDS_ALLOW_EMPTY    = fake.*
