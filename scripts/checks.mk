@@ -22,10 +22,19 @@ x-check:
 	$(CHECK_ENV) python3 $(CHECKS_DIR)/xcheck.py pdcch_part --out $(CHECK_OUT)/xcheck
 	$(CHECK_ENV) python3 $(CHECKS_DIR)/xcheck.py pdcch_top --out $(CHECK_OUT)/xcheck
 
+# The netlists come from each level's latest database, or from synthesis before the flow has placed it.
+XCHECK_TOP_DB   ?= $(call flow_db,pdcch_top)
+XCHECK_PART_DB  ?= $(call flow_db,pdcch_part)
+XCHECK_NETLISTS  = $(CHECK_OUT)/xcheck/netlists
+XCHECK_TOP_NETLIST  = $(if $(XCHECK_TOP_DB),$(XCHECK_NETLISTS)/pdcch_top.v,$(CHECK_TOP_NETLIST))
+XCHECK_PART_NETLIST = $(if $(XCHECK_PART_DB),$(XCHECK_NETLISTS)/pdcch_part.v,$(CHECK_PART_NETLIST))
 x-check-netlist:
-	$(CHECK_ENV) python3 $(CHECKS_DIR)/xcheck.py pdcch_part --netlist $(CHECK_PART_NETLIST) --out $(CHECK_OUT)/xcheck
-	$(CHECK_ENV) python3 $(CHECKS_DIR)/xcheck.py pdcch_top --netlist $(CHECK_TOP_NETLIST) \
-	  --netlist $(CHECK_PART_NETLIST) --out $(CHECK_OUT)/xcheck
+	@echo "x-check-netlist: $(or $(XCHECK_TOP_DB),$(CHECK_TOP_NETLIST)) and $(or $(XCHECK_PART_DB),$(CHECK_PART_NETLIST))"
+	$(if $(XCHECK_TOP_DB),$(call db_netlist,$(XCHECK_TOP_DB),$(XCHECK_TOP_NETLIST),$(XCHECK_NETLISTS)/netlist_top.log))
+	$(if $(XCHECK_PART_DB),$(call db_netlist,$(XCHECK_PART_DB),$(XCHECK_PART_NETLIST),$(XCHECK_NETLISTS)/netlist_part.log))
+	$(CHECK_ENV) python3 $(CHECKS_DIR)/xcheck.py pdcch_part --netlist $(XCHECK_PART_NETLIST) --out $(CHECK_OUT)/xcheck
+	$(CHECK_ENV) python3 $(CHECKS_DIR)/xcheck.py pdcch_top --netlist $(XCHECK_TOP_NETLIST) \
+	  --netlist $(XCHECK_PART_NETLIST) --out $(CHECK_OUT)/xcheck
 
 # THRESHOLD MIX
 slvt-check:

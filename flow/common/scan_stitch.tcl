@@ -167,6 +167,16 @@ proc port_buffer {block master name port_name input output} {
 }
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 
+# SCAN_OUT_GATE names the enable port that gates every chain's output, so that scan outputs hold low
+# in functional mode.
+set gate_net ""
+if {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) ne ""} {
+    set gate_port [$block findBTerm $::env(SCAN_OUT_GATE)]
+    if {$gate_port eq "NULL" || [$gate_port getNet] eq "NULL"} { error "scan: no net on port $::env(SCAN_OUT_GATE)" }
+    set gate_net [$gate_port getNet]
+}
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+
 set lengths {}
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -202,6 +212,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
                  [expr {max([$core yMin], min([$core yMax] - 2000, [$pin_box yMin]))}]]
     set out_name "scan_out\[$port\]"
     set latched [lockup $block $latch_master scan_lockup_${chain}_exit $clock $previous $at]
+    if {$gate_net ne ""} {
+        set gated [odb::dbNet_create $block scan_out_gated_$port]
+        set gate [odb::dbInst_create $block $gate_master scan_out_gate_$port]
+        [$gate findITerm A] connect $latched
+        [$gate findITerm B] connect $gate_net
+        [$gate findITerm Y] connect $gated
+        $gate setLocation {*}$at
+        $gate setPlacementStatus PLACED
+        set latched $gated
+    }
     port_buffer $block $buffer_master scan_out_buffer_$port $out_name $latched [port_net $block $out_name]
     lappend lengths [llength [lindex $ordered $chain]]
 }
@@ -227,3 +247,4 @@ global_connect
 set mean [expr {double($total) / $chains}]
 puts [format "scan: %d flops in %d chains, lengths %s (mean %.1f), %d lockup latches at clock crossings" \
     $total $chains [lsort -integer -unique $lengths] $mean $latches]
+if {$gate_net ne ""} { puts "scan: chain outputs gated with [$gate_net getName]" }

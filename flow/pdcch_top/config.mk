@@ -51,6 +51,9 @@ export PDN_TCL            = $(PROJECT_DIR)/flow/pdcch_top/pdn.tcl
 export SCAN_CHAINS        = 8
 export SCAN_PORT_EDGE     = west
 export SCAN_SYNC_FIRST    = *meta*
+# The top's own chains leave through a gate on scan_en, as the partitions' chains do in the RTL, so
+# that no scan output toggles in functional mode.
+export SCAN_OUT_GATE      = scan_en
 
 # PLACEMENT
 # Ports get buffers before global placement, repair_design then fixes slew, capacitance and fanout
@@ -58,8 +61,6 @@ export SCAN_SYNC_FIRST    = *meta*
 # at a density of 0.60 half of it sat in the middle 150 um, and detailed routing did not close there
 # (global route: 3.5% of the die over what detailed routing can fill, 2.0% at 0.25).
 export PLACE_DENSITY      = 0.25
-# The top stitches its chains with its own copy of the stitch, which keeps the tie cell's other loads
-# when the tied scan outputs share its net.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
@@ -81,6 +82,13 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route.tcl
 
 # DETAILED ROUTE
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route.tcl
+
+# ECO
+# The routed database is timed on its extracted wires at both corners; any setup or hold slack under
+# these margins (ps), and any slew or capacitance violation, is repaired by sizing and buffering with
+# incremental routing (flow/common/eco.tcl).
+export ECO_SETUP_MARGIN   = 0
+export ECO_HOLD_MARGIN    = 0
 
 # FINISH
 # The partitions' layout goes into the top's GDS. The platform gives M8 and M9 no resistance, which stops

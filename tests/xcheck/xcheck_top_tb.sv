@@ -32,6 +32,17 @@ module xcheck_top_tb;
     end
   end
 
+  // SCAN OUTPUTS IN FUNCTIONAL MODE
+  // With scan_en low every chain's output is gated, so each scan_out bit must hold low.
+  int scan_out_faults = 0;
+
+  always @(posedge clk) begin
+    if (watching && scan_out !== '0) begin
+      if (scan_out_faults < 10) $display("xcheck: scan_out %h not low in functional mode at %0t", scan_out, $time);
+      scan_out_faults++;
+    end
+  end
+
   // TDO IN SHIFT-IR AND SHIFT-DR
   bit shifting = 1'b0;
   int shift_samples = 0;
@@ -89,13 +100,13 @@ module xcheck_top_tb;
     tms = 1'b1;
 
     repeat (WATCH_CYCLES) @(posedge clk);
-    if (unknown_count == 0 && samples > 0 && shift_samples > 0) begin
-      $display("PASS xcheck pdcch_top: %0d clk samples, %0d tck samples in Shift, no unknown control output",
+    if (unknown_count == 0 && scan_out_faults == 0 && samples > 0 && shift_samples > 0) begin
+      $display("PASS xcheck pdcch_top: %0d clk samples, %0d tck samples in Shift, no unknown control output, scan_out low",
                samples, shift_samples);
     end else begin
-      $display("FAIL xcheck pdcch_top: %0d unknown samples in %0d clk and %0d tck samples",
-               unknown_count, samples, shift_samples);
-      $error("control output unknown after reset");
+      $display("FAIL xcheck pdcch_top: %0d unknown samples in %0d clk and %0d tck samples, %0d samples with scan_out not low",
+               unknown_count, samples, shift_samples, scan_out_faults);
+      $error("control output unknown or scan output active after reset");
     end
     $finish;
   end
