@@ -1,13 +1,222 @@
 MBIST and TAP programming
 =========================
 
-One controller at the top (``mbist_ctrl``, on ``clk``) broadcasts March
-operations along the spine, and a collar on each of the 64 macros applies them.
-A collar maps the broadcast index to an address in its own range, writes the
-background or its inverse, and compares read data one cycle after the read.
-Reads go through the macro's read port and writes through its write port, one
-operation a cycle, on all 64 macros at once. What is seen at the TAP and in
-the status is specified in ``interface.rst`` (TAP, MBIST).
+One controller at the top (``u_mbist``, module ``mbist_ctrl``, on ``clk``)
+broadcasts March operations along the spine to the eight partitions, and a
+collar on each of the 64 macros applies them. A collar maps the broadcast
+index to an address in its own range, writes the background or its inverse,
+and compares read data one cycle after the read. Reads go through the macro's
+read port and writes through its write port, one operation a cycle, on all 64
+macros at once. The controller is reached only through the TAP (``u_tap``,
+module ``tap_ctrl``, on ``tck``), whose commands and status cross to ``clk``
+in ``u_mbist_crossing``. ``STATUS`` over APB shows running, done and fail as
+well. The port-level behaviour is specified in ``interface.rst`` (TAP, MBIST).
+
+Macros
+------
+
+Each partition has eight macros, numbered as MBIST reports them. The candidate
+buffers are 64 words by 64 bits (``fakeregfile_64x64``) and the survivor
+memories 128 by 64 (``fakeregfile_128x64``).
+
+.. list-table::
+   :name: mbist-macros
+   :header-rows: 1
+
+   * - Index
+     - Macro
+     - Words
+     - Instance in pdcch_part
+   * - 0
+     - Candidate buffer 0
+     - 64
+     - ``g_buffer[0].u_buffer.u_macro``
+   * - 1
+     - Candidate buffer 1
+     - 64
+     - ``g_buffer[1].u_buffer.u_macro``
+   * - 2
+     - Candidate buffer 2
+     - 64
+     - ``g_buffer[2].u_buffer.u_macro``
+   * - 3
+     - Candidate buffer 3
+     - 64
+     - ``g_buffer[3].u_buffer.u_macro``
+   * - 4
+     - Survivor memory 0 of ACS array 0
+     - 128
+     - ``g_array[0].u_array.g_surv[0].u_surv_ram.u_macro``
+   * - 5
+     - Survivor memory 1 of ACS array 0
+     - 128
+     - ``g_array[0].u_array.g_surv[1].u_surv_ram.u_macro``
+   * - 6
+     - Survivor memory 0 of ACS array 1
+     - 128
+     - ``g_array[1].u_array.g_surv[0].u_surv_ram.u_macro``
+   * - 7
+     - Survivor memory 1 of ACS array 1
+     - 128
+     - ``g_array[1].u_array.g_surv[1].u_surv_ram.u_macro``
+
+In general, macro 4 + 2\ *a* + *m* is survivor memory *m* of array *a*. At
+the top, partition *p* is instance ``u_part``\ *p* (``u_part0`` to
+``u_part7``), so macro 1 of partition 3 is ``pdcch_top.u_part3.g_buffer[1].u_buffer.u_macro``
+in the RTL. The final partition netlist keeps the generate scopes in one
+escaped name per macro (``\g_buffer[1].u_buffer.u_macro``), and the final top
+netlist instantiates ``pdcch_part`` as ``u_part0`` to ``u_part7``, so the same
+macro is ``u_part3/\g_buffer[1].u_buffer.u_macro`` there. Both were read off
+``6_final.v`` of each level.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, ``tck`` at
+50 MHz and an asynchronous ``trst_n``. There are no boundary-scan cells, so
+there is no EXTEST, SAMPLE or PRELOAD. The instruction register captures
+``0001`` at Capture-IR. Bits shift in on ``tdi`` and out on ``tdo``, least
+significant bit first. ``tdo`` changes on the falling edge of ``tck`` and is
+taken on the rising edge. ``trst_n`` low, or five ``tck`` with TMS 1, puts the
+state machine in Test-Logic-Reset and selects ``IDCODE``.
+
+.. list-table::
+   :name: mbist-instructions
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Length
+     - Data register
+   * - 0x1
+     - ``IDCODE``
+     - 32
+     - Captures 0x0D0CC0C1 (bit 0 is 1, as the standard requires)
+   * - 0x8
+     - ``MBIST_CTRL``
+     - 3
+     - Command, taken at Update-DR, captures 0
+   * - 0x9
+     - ``MBIST_PROG``
+     - 18
+     - One March element, taken at Update-DR, captures 0
+   * - 0xA
+     - ``MBIST_STATUS``
+     - 24
+     - Result, captured at Capture-DR
+   * - 0x0, 0x2 to 0x7, 0xB to 0xF
+     - ``BYPASS``
+     - 1
+     - Captures 0
+
+From Run-Test/Idle, an instruction scan is TMS 1, 1, 0, 0 (to Shift-IR), the
+four bits with TMS 1 on the last, then TMS 1 (Update-IR) and 0. A data scan
+is TMS 1, 0, 0 (to Shift-DR), the *n* bits with TMS 1 on the last, then TMS 1
+(Update-DR) and 0. Both end in Run-Test/Idle. The MBIST registers are loaded
+on the falling edge of ``tck`` in Update-DR.
+
+Data registers
+~~~~~~~~~~~~~~
+
+.. list-table:: ``MBIST_CTRL`` (3 bits)
+   :name: mbist-ctrl
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - start
+     - Start a run, taken only while the controller is idle and the abort bit is 0
+   * - [1]
+     - abort
+     - Stop a run at the next operation, no effect while idle
+   * - [2]
+     - program
+     - 1 runs the loaded program, 0 the built-in default algorithm
+
+So 0x1 starts the default algorithm, 0x5 the loaded program and 0x2 aborts.
+
+.. list-table:: ``MBIST_PROG`` (18 bits), one March element
+   :name: mbist-prog
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [17:14]
+     - element
+     - Element index 0 to 11; 12 to 15 are ignored
+   * - [13]
+     - last
+     - 1 on the last element; element 11 is always the last
+   * - [12]
+     - order
+     - Address order, 0 up and 1 down
+   * - [11:9], [8:6], [5:3], [2:0]
+     - operations
+     - Operations 3, 2, 1 and 0, each coded as below
+
+An element runs its valid operations in the order 0 to 3 on one address
+before it moves to the next address. An operation is three bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Operation
+   * - 0xx
+     - None, skipped
+   * - 100
+     - r0, read and compare with the background
+   * - 101
+     - r1, read and compare with the inverse background
+   * - 110
+     - w0, write the background
+   * - 111
+     - w1, write the inverse background
+
+The program registers are cleared by ``rst_n`` (not by ``trst_n``), and words
+are taken only while the controller is idle. A program that was never loaded
+is twelve empty elements, whose March takes 84 cycles and passes, so we load
+the program after every ``rst_n`` and before each start with [2] set.
+
+.. list-table:: ``MBIST_STATUS`` (24 bits)
+   :name: mbist-status
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - done
+     - The last run ended (not set by an abort)
+   * - [1]
+     - fail
+     - A compare of the last run failed
+   * - [2]
+     - running
+     - A run is in progress
+   * - [3]
+     - aborted
+     - The last run was aborted
+   * - [6:4]
+     - partition
+     - Partition of the first failing macro
+   * - [9:7]
+     - macro
+     - Index of the first failing macro (table in Macros)
+   * - [16:10]
+     - address
+     - First failing address in that macro
+   * - [23:17]
+     - reserved
+     - Read as 0
+
+The status is taken across to ``tck`` each time it changes, and Capture-DR
+loads the last value taken. After ``trst_n`` it reads 0 until the status next
+changes, so a ``trst_n`` must come before a start and never between a run and
+its read.
 
 Default algorithm
 -----------------
@@ -16,14 +225,92 @@ The default algorithm is March C- applied over seven data backgrounds:
 
   {⇕(w0); ⇑(r0,w1); ⇑(r1,w0); ⇓(r0,w1); ⇓(r1,w0); ⇕(r0)}
 
-Here 0 is the background, 1 its inverse, and ⇕ runs up.
+Here 0 is the background, 1 its inverse, and ⇕ runs up. It is built into the
+controller as constants and runs when ``MBIST_CTRL`` [2] is 0. Nothing is
+loaded at reset, since the program registers reset to zero. The same elements
+as ``MBIST_PROG`` words are the following, and loading them gives the same
+run.
+
+.. list-table::
+   :name: mbist-elements
+   :header-rows: 1
+
+   * - Element
+     - March
+     - Order
+     - Operations
+     - Last
+     - Word
+   * - 0
+     - ⇕(w0)
+     - up
+     - w0
+     - no
+     - 0x00006
+   * - 1
+     - ⇑(r0,w1)
+     - up
+     - r0, w1
+     - no
+     - 0x0403C
+   * - 2
+     - ⇑(r1,w0)
+     - up
+     - r1, w0
+     - no
+     - 0x08035
+   * - 3
+     - ⇓(r0,w1)
+     - down
+     - r0, w1
+     - no
+     - 0x0D03C
+   * - 4
+     - ⇓(r1,w0)
+     - down
+     - r1, w0
+     - no
+     - 0x11035
+   * - 5
+     - ⇕(r0)
+     - up
+     - r0
+     - yes
+     - 0x16004
+
+The whole March runs once for each background in turn, and a loaded program
+runs over the same seven backgrounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Background
+     - Word
+   * - 0
+     - 0x0000_0000_0000_0000
+   * - 1
+     - 0x5555_5555_5555_5555
+   * - 2
+     - 0x3333_3333_3333_3333
+   * - 3
+     - 0x0F0F_0F0F_0F0F_0F0F
+   * - 4
+     - 0x00FF_00FF_00FF_00FF
+   * - 5
+     - 0x0000_FFFF_0000_FFFF
+   * - 6
+     - 0x0000_0000_FFFF_FFFF
+
+Every macro runs the same 128 indices. A collar maps index *i* to address *i*
+up and depth - 1 - *i* down, and skips indices at or above its depth, so the
+64-word buffers idle for the second half of each element.
 
 Faults
 ~~~~~~
 
-We derive it from the following faults, where a word is taken as a cell. In
-the coupling faults, *a* is the aggressor word and *v* the victim, and <S;F>
-means that operation or state S of *a* forces *v* to F.
+We derive the algorithm from the following faults, where a word is taken as a
+cell. In the coupling faults, *a* is the aggressor word and *v* the victim,
+and <S;F> means that operation or state S of *a* forces *v* to F.
 
 - Stuck-at faults: <∀/0> and <∀/1>.
 - Transition faults: <↑/0> and <↓/1>.
@@ -104,13 +391,12 @@ Data backgrounds
 
 Within a word every bit is written at once, so a coupling fault between two
 bits is seen only if the pair takes both equal and opposite values. Bit *i* of
-background *k* (k = 1 to 6) is the inverse of bit k - 1 of *i* (0x5555... to
-0x0000_0000_FFFF_FFFF), and background 0 is all zeros. Two different bit
-positions differ in at least one bit of their index, so some background gives
-them opposite values, and background 0 gives them equal ones. With the
-background and its inverse both written, every pair sees 00, 01, 10 and 11,
-and rises and falls together and against each other. This needs
-log2(64) + 1 = 7 backgrounds, and we run the whole March over each.
+background *k* (k = 1 to 6) is the inverse of bit k - 1 of *i*, and background
+0 is all zeros. Two different bit positions differ in at least one bit of
+their index, so some background gives them opposite values, and background 0
+gives them equal ones. With the background and its inverse both written,
+every pair sees 00, 01, 10 and 11, and rises and falls together and against
+each other. This needs log2(64) + 1 = 7 backgrounds.
 
 Read and write in separate cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,76 +411,297 @@ because a victim just above its aggressor would be read in the cycle of the
 aggressor's write, and the derivation above needs the write first. So every
 operation has its own cycle.
 
+Running MBIST
+-------------
+
+Before the sequence, ``clk`` must run, ``rst_n`` must have been released for
+at least 32 ``clk`` cycles, and the soft-bit stream should be stopped. A start
+waits until the decoder is idle, and from then on ``s_axis_tready`` stays low
+until the run ends. ``pclk`` is not needed. The default algorithm is run and
+read by the following steps, where TDI and TDO are the words shifted in and
+out, least significant bit first. A TDO value is what a good device returns,
+and a step whose TDO differs has failed.
+
+.. list-table::
+   :name: mbist-run-default
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Length
+     - TDI
+     - TDO
+     - Purpose
+   * - 1
+     - Reset
+     - 1 tck
+     - 0
+     - not read
+     - ``trst_n`` low for one ``tck`` period, then one ``tck`` with TMS 0
+       into Run-Test/Idle
+   * - 2
+     - DR scan
+     - 32
+     - 0x00000000
+     - 0x0D0CC0C1
+     - Read ``IDCODE``, which the reset selected
+   * - 3
+     - IR scan
+     - 4
+     - 0x8
+     - 0x1
+     - Select ``MBIST_CTRL``
+   * - 4
+     - DR scan
+     - 3
+     - 0x1
+     - 0x0
+     - Start the default algorithm at Update-DR
+   * - 5
+     - Run-Test/Idle
+     - 500 tck
+     - 0
+     - not read
+     - Wait for the run to end and its status to reach the TAP
+   * - 6
+     - IR scan
+     - 4
+     - 0xA
+     - 0x1
+     - Select ``MBIST_STATUS``
+   * - 7
+     - DR scan
+     - 24
+     - 0x000000
+     - 0x000001
+     - Read the result. 0x000001 is done without a fail, a pass
+
+Any other value of step 7 is a fail. Done and fail both set ([3:0] = 0x3)
+give the first failing macro in the other fields: partition [6:4], macro
+index [9:7] and address [16:10]. The macro index is looked up in the table in
+Macros, and partition *p* is ``u_part``\ *p*. For example 0x00A8B3 is
+partition 3, macro 1 (``u_part3.g_buffer[1].u_buffer.u_macro``), address 42
+(0x2A). The address is the macro's own word address, 0 to 63 or 0 to 127,
+whichever order the failing element ran in.
+
+The first failing macro is the one whose compare failed earliest, with the
+lowest partition and then the lowest macro index on a tie. A collar keeps only
+its own first failing address, and only the first failing macro is reported,
+so further faults are found by repair and rerun, not in one run.
+
+Note that the wait of step 5 must let the run end before the instruction scan
+of step 6, because a new instruction aborts a run in progress, and step 7
+then reads running or aborted instead of done. ``STATUS`` over APB ([8]
+running, [9] done, [10] fail) can be polled meanwhile without effect on the
+run, and is the only way to watch a run without stopping it.
+
+Loaded program
+~~~~~~~~~~~~~~
+
+A program is one ``MBIST_PROG`` scan per element, followed by a start with
+[2] set. The following sequence loads March C- from the element table, which
+runs exactly as the default algorithm.
+
+.. list-table::
+   :name: mbist-run-program
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Length
+     - TDI
+     - TDO
+     - Purpose
+   * - 1
+     - Reset
+     - 1 tck
+     - 0
+     - not read
+     - As in the default run
+   * - 2
+     - IR scan
+     - 4
+     - 0x9
+     - 0x1
+     - Select ``MBIST_PROG``
+   * - 3
+     - DR scan
+     - 18
+     - 0x00006
+     - 0x00000
+     - Element 0
+   * - 4
+     - DR scan
+     - 18
+     - 0x0403C
+     - 0x00000
+     - Element 1
+   * - 5
+     - DR scan
+     - 18
+     - 0x08035
+     - 0x00000
+     - Element 2
+   * - 6
+     - DR scan
+     - 18
+     - 0x0D03C
+     - 0x00000
+     - Element 3
+   * - 7
+     - DR scan
+     - 18
+     - 0x11035
+     - 0x00000
+     - Element 4
+   * - 8
+     - DR scan
+     - 18
+     - 0x16004
+     - 0x00000
+     - Element 5, the last
+   * - 9
+     - IR scan
+     - 4
+     - 0x8
+     - 0x1
+     - Select ``MBIST_CTRL``
+   * - 10
+     - DR scan
+     - 3
+     - 0x5
+     - 0x0
+     - Start the loaded program
+   * - 11
+     - Run-Test/Idle
+     - 500 tck
+     - 0
+     - not read
+     - Wait as in the default run
+   * - 12
+     - IR scan
+     - 4
+     - 0xA
+     - 0x1
+     - Select ``MBIST_STATUS``
+   * - 13
+     - DR scan
+     - 24
+     - 0x000000
+     - 0x000001
+     - Read the result as in the default run
+
+A program with fewer valid operations needs a shorter wait (below).
+
+Abort
+~~~~~
+
+With ``MBIST_CTRL`` selected, a data scan of 0x2 stops a run at the next
+operation, and ``MBIST_STATUS`` then reads [3] set and [2] clear. A new
+instruction, ``trst_n`` or Test-Logic-Reset has the same effect on a run,
+since the ``clk`` side takes commands only while it sees ``MBIST_CTRL``
+selected. A scan of ``MBIST_CTRL`` again does not abort. ``rst_n`` ends a
+run, and ``STATUS`` over APB then reads idle. ``MBIST_STATUS`` reads idle only if the
+reset changes the status the ``tck`` side last took, which depends on how
+many changes it has taken, so it may keep showing the lost run as running.
+Step 1 of each sequence clears it. Candidate buffer and survivor contents are
+lost in every case.
+
 Run time
-~~~~~~~~
+--------
 
-Every macro runs the same 128 indices, and a collar skips indices at or above
-its depth, so the 64-word buffers idle for the second half of each element.
+The controller's cycles from the Update-DR of the start (step 4) to done are
+the following, for an idle decoder.
 
-  10 operations x 128 indices x 7 backgrounds = 8,960 cycles
+.. list-table::
+   :header-rows: 1
 
-Start (the command crossing from ``tck`` and the broadcast pipeline) and drain
-(last compare and the status return) add fewer than 100 cycles, so a run takes
-less than 9,060 cycles, about 9.1 us, against 15,000 allowed. A loaded program
-takes the number of valid operations x 896 cycles plus the same overhead, so
-it stays within 15,000 with up to 16 operations.
+   * - Phase
+     - ``clk`` cycles
+   * - Command crossing (two synchronizer stages, two more stages, the command register)
+     - 5
+   * - Start taken, wait for an idle decoder
+     - 2
+   * - Settle (``SETTLE`` = 24, counted down to 0)
+     - 25
+   * - March: 10 operations x 128 indices x 7 backgrounds
+     - 8,960
+   * - Drain, last compares and the partitions' reports (``DRAIN`` = 48)
+     - 49
+   * - Total
+     - 9,041
 
-Programming through the TAP
----------------------------
+That is 9.04 us at 1 GHz, against 15,000 cycles allowed. The 128 indices are
+the depth of the survivor memories, which every element steps through whatever
+the macro's own depth. The RTL run of ``make mbist-guide`` measured 9,041
+cycles from the Update-DR to the controller's done, and the done reached the
+``tck`` side 49 cycles later.
 
-The instruction register is 4 bits and captures ``0001``. Bits shift in on
-``tdi`` and out on ``tdo``, least significant bit first.
+The sign-off testbench (``+test=mbist +case=basic``, on the RTL) reports
+``mbist_cycles`` 9,101, and ``make mbist-netlist`` on the final netlists
+printed "done between 9031 and 9101 clk cycles" for its clean run. Both poll
+``STATUS`` over APB, one read in about 70 ``clk`` cycles, and count from the
+Update-DR to the first read that returns done. So 9,101 is the controller's
+9,041 plus the APB crossing, rounded up to the next poll, and the previous
+poll at 9,031 had not seen done yet.
 
-============  ==================  ==========================================
-Code          Instruction         Data register
-============  ==================  ==========================================
-0x1           ``IDCODE``          32 bits, 0x0D0C_C0C1
-0x8           ``MBIST_CTRL``      3 bits: [0] start, [1] abort,
-                                  [2] use the loaded program
-0x9           ``MBIST_PROG``      18 bits, one March element
-0xA           ``MBIST_STATUS``    24 bits, captured at Capture-DR
-0xF, others   ``BYPASS``          1 bit
-============  ==================  ==========================================
+A loaded program takes its number of valid operations x 896 cycles, one
+cycle per background for each empty element up to the last, and the same 81
+cycles of overhead. Up to 16 operations keep it within 15,000.
 
-From Run-Test/Idle, an instruction scan is TMS 1, 1, 0, 0, then the four bits
-with TMS 0, 0, 0, 1, then TMS 1, 0. A data scan is TMS 1, 0, 0, then the *n*
-bits with TMS 1 on the last, then TMS 1 (Update-DR), 0.
+The wait of step 5 must cover the run and the status crossing to ``tck``.
+The crossing takes up to three ``tck`` cycles, or six when a fail found at the
+end of the run is still crossing ahead of the done. So the wait is at least
+9,041 ``clk`` cycles plus six ``tck`` cycles, 459 ``tck`` at 1 GHz and 50 MHz.
+We wait 500 ``tck`` (10 us). With a slower ``clk`` the wait grows in
+proportion, for example to 911 ``tck`` at 500 MHz.
 
-Running the default algorithm:
+Checks
+------
 
-1. Hold ``trst_n`` low and release it, or clock five ``tck`` with TMS 1, then
-   TMS 0 to reach Run-Test/Idle.
-2. Instruction scan 0x8 (``tdi`` 0, 0, 0, 1). ``tdo`` gives 1, 0, 0, 0.
-3. Data scan 3'b001 (``tdi`` 1, 0, 0). The start takes effect at Update-DR.
-4. Stay in Run-Test/Idle for at least 500 ``tck`` cycles (10 us). The start
-   waits until the decoder is idle, so stop the stream before step 3.
-5. Instruction scan 0xA, then a 24-bit data scan with ``tdi`` at 0.
-   A pass reads 0x000001 (done, no fail).
+``tests/mbist/mbist_guide_tb.sv`` runs the two step tables above through the
+TAP of ``pdcch_top``. ``scripts/mbist_guide.py`` reads the tables named
+``mbist-run-default``, ``mbist-run-program``, ``mbist-instructions``,
+``mbist-status``, ``mbist-elements`` and ``mbist-macros`` from this file and
+writes the testbench's step files from them, so the testbench follows this
+guide as written. The script fails if a table is missing or not
+understood, if an element word differs from its operations, if the program run
+does not load the element table's words, or if a data scan's length differs
+from its instruction's. It then runs three sequences in one simulation:
 
-Note that changing the instruction while MBIST runs aborts the run, so step 5
-must not come early. ``STATUS`` over APB ([8] running, [9] done, [10] fail)
-can be polled meanwhile without effect on the run.
+- the default run with no fault, which must read the pass word,
+- the default run with one stuck bit injected through the register-file
+  model's fault hook (by default partition 3, macro 1, address 42, bit 9
+  stuck at 1), which must report exactly that partition, macro and address,
+- the loaded program with another stuck bit (partition 5, macro 4, address
+  100, bit 50 stuck at 0), with the same requirement.
 
-To load a program, we make an instruction scan of 0x9 and one 18-bit data
-scan for each element, and then an instruction scan of 0x8 and a data scan of
-3'b101. An element word is [17:14] index, [13] last, [12] order (0 up,
-1 down) and [11:0] four operations, operation *j* in [3j+2:3j] as valid,
-write, inverse. March C- as a program is the following.
+The fault paths come from the macro table, so a wrong index or path there
+fails too. The result is decoded with the field positions of the
+``MBIST_STATUS`` table. On the RTL a probe adds the controller's cycle count.
+The last runs of the three targets gave the following (times are the wall
+time of each target, with two simulator threads).
 
-=======  ==============  =========
-Element  Operations      Word
-=======  ==============  =========
-0        ⇕(w0)           0x00006
-1        ⇑(r0,w1)        0x0403C
-2        ⇑(r1,w0)        0x08035
-3        ⇓(r0,w1)        0x0D03C
-4        ⇓(r1,w0)        0x11035
-5        ⇕(r0), last     0x16004
-=======  ==============  =========
+.. list-table::
+   :header-rows: 1
 
-The status word holds [0] done, [1] fail, [2] running, [3] aborted, [6:4]
-failing partition, [9:7] failing macro and [16:10] first failing address. For
-example 0x008753 is done and failed in partition 5, macro 6 (survivor memory 0
-of array 1), at address 0x21. Macros 0 to 3 are the candidate buffers and
-4 + 2\ *a* + *m* is survivor memory *m* of array *a*. An abort is a data scan
-of 3'b010 under ``MBIST_CTRL``, and the status then shows [3] set.
+   * - Target
+     - Design
+     - Result
+   * - ``make mbist-guide``
+     - RTL of both levels
+     - Pass, both faults found at their partition, macro and address,
+       9,041 cycles, 13 s
+   * - ``make mbist-guide-netlist``
+     - Netlists written from each level's latest database, the final ones
+       (``6_final.odb``) when this was run
+     - Pass, both faults found, 26 s
+   * - ``make mbist-guide-bad``
+     - RTL, once expecting macro 2 where macro 1 fails, and once with a copy
+       of this guide whose wait is cut to 400 ``tck``
+     - Both fail as they must, the first on the macro and the second on a
+       status read of 0x000004 (running), 27 s
+
+The checks cover one stuck bit at a time in two of the 64 macros, and the
+loaded program only as March C-. Abort and the other ``MBIST_CTRL`` words are
+covered by the sign-off testbench (``+test=mbist``), not here.

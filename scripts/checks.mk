@@ -137,6 +137,49 @@ mbist-netlist-part:
 	$(MAKE) --no-print-directory -f $(CHECKS_DIR)/checks.mk mbist-netlist MBIST_TOP_DB= MBIST_TOP_NETLIST=rtl \
 	  MBIST_OUT=$(CHECK_OUT)/mbist_part
 
+# MBIST BY THE GUIDE
+# The step tables of doc/mbist.rst through the TAP, with a clean run and two injected faults, on the RTL
+# and on netlists written from each level's latest database.
+GUIDE_OUT     = $(CHECK_OUT)/mbist_guide
+GUIDE_ENV     = $(CHECK_ENV) SIM_THREADS=2
+GUIDE_ARGS   ?=
+GUIDE_TOP_DB  ?= $(call flow_db,pdcch_top)
+GUIDE_PART_DB ?= $(call flow_db,pdcch_part)
+
+.PHONY: mbist-guide mbist-guide-netlist mbist-guide-bad
+mbist-guide:
+	$(GUIDE_ENV) python3 $(CHECKS_DIR)/mbist_guide.py --out $(GUIDE_OUT)/rtl $(GUIDE_ARGS)
+
+mbist-guide-netlist:
+	test -n "$(GUIDE_TOP_DB)" -a -n "$(GUIDE_PART_DB)" || (echo "FAIL mbist-guide-netlist: no database of both levels"; false)
+	$(call db_netlist,$(GUIDE_TOP_DB),$(GUIDE_OUT)/netlists/pdcch_top.v,$(GUIDE_OUT)/netlist_top.log)
+	$(call db_netlist,$(GUIDE_PART_DB),$(GUIDE_OUT)/netlists/pdcch_part.v,$(GUIDE_OUT)/netlist_part.log)
+	@echo "mbist-guide-netlist: $(GUIDE_TOP_DB) and $(GUIDE_PART_DB)"
+	$(GUIDE_ENV) python3 $(CHECKS_DIR)/mbist_guide.py --top-netlist $(GUIDE_OUT)/netlists/pdcch_top.v \
+	  --part-netlist $(GUIDE_OUT)/netlists/pdcch_part.v --out $(GUIDE_OUT)/netlist $(GUIDE_ARGS)
+
+# Two bad inputs must fail, each for its own reason: the default run's fault in macro 1 of partition 3
+# expected in macro 2, and a copy of the guide whose wait is cut to 400 tck, so that its status read
+# comes before the run has ended.
+# $(call guide_refused,NAME,ARGUMENTS,LINE OF THE BENCH)
+define guide_refused
+	mkdir -p $(GUIDE_OUT)/$(1)
+	$(GUIDE_ENV) python3 $(CHECKS_DIR)/mbist_guide.py $(2) --out $(GUIDE_OUT)/$(1) > $(GUIDE_OUT)/$(1).log 2>&1 && \
+	  { cat $(GUIDE_OUT)/$(1).log; echo "FAIL mbist-guide-bad: $(1) passed"; exit 1; } || true
+	grep "^FAIL" $(GUIDE_OUT)/$(1).log
+	grep -q "$(strip $(3))" $(GUIDE_OUT)/$(1)/sim.log || { echo "FAIL mbist-guide-bad: $(1) failed for another reason"; exit 1; }
+endef
+
+mbist-guide-bad:
+	mkdir -p $(GUIDE_OUT)/short_wait
+	sed 's/^     - 500 tck$$/     - 400 tck/' $(PROJECT_DIR)/doc/mbist.rst > $(GUIDE_OUT)/short_wait/mbist.rst
+	grep -q "^     - 400 tck$$" $(GUIDE_OUT)/short_wait/mbist.rst || { echo "FAIL mbist-guide-bad: no wait to cut"; exit 1; }
+	$(call guide_refused,wrong_macro,--fault 3.1.42.9.1 --expect 3.2.42,\
+	  ^guide: ERROR fault run read partition 3 macro 1 address 42 .*expected partition 3 macro 2 address 42)
+	$(call guide_refused,short_wait,--guide $(GUIDE_OUT)/short_wait/mbist.rst,\
+	  ^guide: ERROR clean run read MBIST_STATUS 0000[0-9a-f][0-9a-f]. expected 000001)
+	@echo "mbist-guide-bad: the wrong macro and the short wait were refused"
+
 # MBIST AGAINST WORKLOAD POWER
 # Activity of both runs on the netlists of mbist-netlist, power of the databases they were written from.
 POWER_OUT       = $(CHECK_OUT)/power
@@ -233,3 +276,4 @@ bump-check:
 	python3 $(CHECKS_DIR)/bump_sources.py $(BUMP_DEF) $(PROJECT_DIR)/signoff/pdcch_top.toml --check
 bump-sources:
 	python3 $(CHECKS_DIR)/bump_sources.py $(BUMP_DEF) $(PROJECT_DIR)/signoff/pdcch_top.toml --write
+
