@@ -1,6 +1,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/scripts/checks.mk
+include $(PROJECT_DIR)/scripts/handoff.mk
 
 SIGNOFF ?= signoff
 JOBS    ?= 4
@@ -43,17 +44,22 @@ early:
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS and its hand-off views, then the sign-off command on the
-# partition and on the top, whose levels check reads the partition's run, then the project's own
-# checks of the layouts. Each part runs even if one before it failed, and any failure fails the target.
+# partition, beside the project's own checks of the layouts, and on the top, whose levels check reads
+# the partition's run. The top's drop with spread partition current needs both runs' power. Each part
+# runs even if one before it failed, and any failure fails the target.
 signoff: layouts handoff
+	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
+	$(MAKE) --no-print-directory -k signoff-checks > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/pdcch_part.toml -j $(JOBS) || status=1; \
 	$(SIGNOFF) run signoff/pdcch_top.toml -j $(JOBS) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/checks.log; \
+	$(MAKE) --no-print-directory ir-top || status=1; \
 	exit $$status
 
-signoff-checks: bump-check x-check-netlist slvt-check scan-check scan-check-top mbist-netlist mbist-power \
-                flat-timing clock-report
+signoff-checks: bump-check x-check-netlist slvt-check scan-check scan-check-top mbist-netlist mbist-guide-netlist \
+                mbist-power flat-timing clock-report
 
 # CONTINUOUS INTEGRATION
 test: check-model bench mutants x-check ci-flow equiv-part slvt-check scan-check synth-top early

@@ -249,8 +249,8 @@ $(call stamp,pdcch_top,floorplan.done): $(call stamp,pdcch_top,floorplan.hash) $
 
 # SIGN-OFF INPUTS AND HAND-OFF
 # Every level from a clean checkout to its GDS and final DEF, the partition's views included. The
-# hand-off folder holds each level's GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the
-# constraints of every mode.
+# hand-off folder holds each level's GDS, abstract LEF with its keep-outs, Liberty for each corner,
+# netlist, SPEF and the constraints of every mode.
 .PHONY: layouts handoff
 layouts: final-part views-part final-top
 
@@ -261,13 +261,16 @@ define handoff_level
 	cp $(call results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(call results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(call results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_fast.lib $(2)/$(1)_typical.lib $(HANDOFF)/$(1)/
-	cp $(PROJECT_DIR)/constraints/$(1)/*.sdc $(HANDOFF)/$(1)/constraints/
+	cp $(2)/$(1).lef $(2)/$(1).keepout $(2)/$(1)_slow.lib $(2)/$(1)_fast.lib $(2)/$(1)_typical.lib $(HANDOFF)/$(1)/
 endef
 
+# The constraints of each mode are written to stand alone (scripts/handoff.mk), then every view is read
+# back in a plain session and the partition's abstract is checked for its keep-out.
 handoff: views-part views-top
 	$(call handoff_level,pdcch_part,$(PART_VIEWS))
 	$(call handoff_level,pdcch_top,$(TOP_VIEWS))
+	$(MAKE) --no-print-directory -j3 handoff-sdc HANDOFF_DIR=$(HANDOFF)
+	$(MAKE) --no-print-directory -j3 check-handoff check-keepout HANDOFF_DIR=$(HANDOFF)
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "hand-off views in $(HANDOFF)"
 
