@@ -277,3 +277,27 @@ bump-check:
 bump-sources:
 	python3 $(CHECKS_DIR)/bump_sources.py $(BUMP_DEF) $(PROJECT_DIR)/signoff/pdcch_top.toml --write
 
+# TOP DROP WITH SPREAD PARTITION CURRENT
+# Sign-off's drop analysis takes a hardened block's current at the middle of each supply pin shape, so
+# each partition's current enters the top's grid along one column. This check stands in for it: the
+# same layout, bumps, powers and limit, with the partition's straps given in pieces of 5.4 um, the M7
+# strap pitch, so that the current spreads along them as the partition draws it. ir-top-bad keeps the
+# straps whole, which must exceed the limit as sign-off's analysis does.
+IR_TOP_DEF    ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/base/final.def
+IR_PART_LEF   ?= $(CHECK_FLOW)/pdcch_part/views/pdcch_part.lef
+IR_PART_RUN   ?= $(PROJECT_DIR)/build/signoff/pdcch_part/report.json
+IR_TOP_RUN    ?= $(PROJECT_DIR)/build/signoff/pdcch_top/report.json
+ir_top = PLATFORM_DIR=$(PLATFORM_DIR) python3 $(CHECKS_DIR)/ir_top.py --def $(IR_TOP_DEF) --part-lef $(IR_PART_LEF) \
+         --part-report $(IR_PART_RUN) --top-report $(IR_TOP_RUN)
+
+.PHONY: ir-top ir-top-bad
+ir-top:
+	$(ir_top) --out $(CHECK_OUT)/ir_top
+
+ir-top-bad:
+	mkdir -p $(CHECK_OUT)
+	$(ir_top) --segment 0 --out $(CHECK_OUT)/ir_top_bad > $(CHECK_OUT)/ir_top_bad.log 2>&1 && \
+	  { cat $(CHECK_OUT)/ir_top_bad.log; echo "FAIL ir-top-bad: whole straps passed"; exit 1; } || true
+	grep "^FAIL" $(CHECK_OUT)/ir_top_bad.log
+	grep -qE "^FAIL ir-top VDD: [0-9.]+ %" $(CHECK_OUT)/ir_top_bad.log && grep -qE "^FAIL ir-top VSS: [0-9.]+ %" $(CHECK_OUT)/ir_top_bad.log
+	@echo "ir-top-bad: with whole straps both nets exceed the limit"
