@@ -20,6 +20,8 @@ SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^DLL\w+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w+_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w+_ASAP7_75t_\w+$")
+GATE = re.compile(r"^AND2x\w+_ASAP7_75t_\w+$")
+ENABLE = "scan_en"
 
 
 check = "scan-check"
@@ -37,6 +39,7 @@ def read_netlist(path):
         raise ValueError("expected one flat module")
     cells = {}
     sinks = defaultdict(list)
+    drivers = {}
     aliases = {}
     for statement in text.split(";"):
         assign = re.match(r"\s*assign\s+(\S+)\s*=\s*(\S+)\s*$", statement)
@@ -52,12 +55,27 @@ def read_netlist(path):
         for pin, net in pins.items():
             if pin in ("D", "SI", "A") and net:
                 sinks[net].append((name, pin))
-    return cells, sinks, aliases
+            if pin in ("Y", "Q", "QN") and net:
+                drivers[net] = name
+    return cells, sinks, aliases, drivers
 
 
-# Follow each chain from its scan_in port: through buffers and inverters to the next scan input,
+# A chain may leave through an AND2 whose other input is the scan enable, through buffers only.
+def from_enable(net, cells, drivers):
+    for _ in range(32):
+        if net == ENABLE:
+            return True
+        name = drivers.get(net)
+        if name is None or not BUFFER.match(cells[name][0]):
+            return False
+        net = cells[name][1].get("A", "")
+    return False
+
+
+# Follow each chain from its scan_in port: through buffers, inverters and the output gate on the scan
+# enable to the next scan input,
 # one scan flop or latch at a time, until the scan_out port.
-def trace(cells, sinks, aliases, chain):
+def trace(cells, sinks, aliases, drivers, chain):
     net = f"scan_in[{chain}]"
     flops = 0
     inversions = 0
@@ -77,6 +95,8 @@ def trace(cells, sinks, aliases, chain):
                     targets.append((name, inverted))
                 elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
                     frontier.append((pins.get("Y", ""), inverted + (1 if INVERTER.match(master) else 0)))
+                elif GATE.match(master) and pin == "A" and from_enable(pins.get("B", ""), cells, drivers):
+                    frontier.append((pins.get("Y", ""), inverted))
             if aliases.get(current) == f"scan_out[{chain}]" or current == f"scan_out[{chain}]":
                 return flops, (inversions + inverted) % 2
         if len(targets) != 1:
@@ -175,8 +195,8 @@ def main():
     for level, path, count in levels:
         label = f"{level} netlist" if top else "netlist"
         try:
-            cells, sinks, aliases = read_netlist(path)
-            lengths = [trace(cells, sinks, aliases, chain) for chain in range(count)]
+            cells, sinks, aliases, drivers = read_netlist(path)
+            lengths = [trace(cells, sinks, aliases, drivers, chain) for chain in range(count)]
         except ValueError as error:
             fail(f"{label}: {error}")
         scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
