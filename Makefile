@@ -6,6 +6,7 @@ include $(PROJECT_DIR)/scripts/handoff.mk
 SIGNOFF ?= signoff
 JOBS    ?= 4
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test model check-model bench mutants coverage early ci-flow signoff signoff-checks clean
 
@@ -51,8 +52,8 @@ signoff: layouts handoff
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-checks > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
-	$(SIGNOFF) run signoff/pdcch_part.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/pdcch_top.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pdcch_part.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pdcch_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/checks.log; \
 	$(MAKE) --no-print-directory ir-top || status=1; \
