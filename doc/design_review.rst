@@ -4,7 +4,7 @@ Design review
 Each row is a fault in the plan shown by a concrete failing case, with its fix
 and the run that covers it. R1 to R14 come from the review of the plan before
 design work, and R15 to R19 were found later and settled in
-``interface.rst``. No requirement was relaxed for any of them.
+``interface.rst``. R20 to R23 come from the review of the routed design. No requirement was relaxed for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +131,8 @@ design work, and R15 to R19 were found later and settled in
      - Reads and writes in separate cycles, 8,960 cycles plus overhead,
        within 15,000.
      - ``+test=mbist`` (cycle count), read-during-write assertion in
-       ``mbist_collar`` (fires on a broken copy), final-netlist MBIST run
-       (not yet run)
+       ``mbist_collar`` (fires on a broken copy), ``make mbist-netlist`` and
+       ``make mbist-guide-netlist`` on the final netlists
    * - R18
      - Discarding up to the next ``tlast`` after a reset or an early
        ``tlast`` throws away the next good carrier.
@@ -149,3 +149,37 @@ design work, and R15 to R19 were found later and settled in
        record left at the first edge) and the ports are now also held by the
        synchronizer's output.
      - ``+test=resets`` (short pulses)
+   * - R20
+     - The top's own eight chains drove ``scan_out[7:0]`` in functional
+       mode, unlike the partitions' 96, which are gated with ``scan_en``.
+       On the final netlists the unknowns bench saw those bits unknown in
+       all 1,569 functional samples.
+     - low
+     - The top's scan stitch puts an AND2 on ``scan_en`` after each chain's
+       exit latch (``SCAN_OUT_GATE``). The RTL is unchanged.
+     - ``make x-check-netlist`` (every ``scan_out`` bit low with
+       ``scan_en`` low), ``make scan-check-top`` (all 104 chains shift),
+       runs/009
+   * - R21
+     - ``make signoff`` had never run to its end on a clean checkout.
+     - medium
+     - Run once to its end on a clean clone, with its verdicts and duration
+       recorded.
+     - runs/011
+   * - R22
+     - CI took 38 to 46 minutes against an aim of 20.
+     - low
+     - Independent steps run side by side with pinned thread counts; no
+       check was dropped.
+     - runs/008
+   * - R23
+     - The thinnest margins were hold at FF (+7.5 ps top, +7.9 ps
+       partition) and the flat setup path in the best-state search
+       (+14.9 ps), and the flow had no ECO stage to mend a miss after
+       routing.
+     - medium
+     - ECO stage on each level's routed database (``flow/common/eco.tcl``):
+       setup, hold, slew and capacitance repaired by sizing and buffering
+       with incremental routing, every change listed. It found nothing to
+       fix on either level; flat timing rerun on the final layouts.
+     - ``make eco-part eco-top``, ``make flat-timing``, runs/010, runs/011

@@ -1,148 +1,402 @@
 Integration notes
 =================
 
-``pdcch_top`` is handed to chip integration as one hard block, about
-610 x 256 um, with eight placed copies of the hardened partition
-``pdcch_part`` inside it. It has one supply domain, three asynchronous clocks
-and one IEEE 1149.1 TAP of its own. Its ports, registers and reset behaviour
-are specified in ``interface.rst`` and its floorplan in ``spec.rst``.
+``pdcch_top`` goes to chip integration as one hard block with a die of
+725.92 x 309.15 um, the outline fixed at RTL freeze (``spec.rst``, RTL
+freeze). It holds eight placed copies of the hardened partition ``pdcch_part``
+(175.23 x 117.45 um), four above a 64 um spine in orientation R0
+(``u_part0`` to ``u_part3``, west to east) and four below it in MX
+(``u_part4`` to ``u_part7``), so that every partition's port edge faces the
+spine. The 64 register-file macros sit inside the partitions. The block has
+one supply domain, three clocks asynchronous to each other and a TAP of its
+own. Its ports, registers and reset behaviour are specified in
+``interface.rst``. The partition is handed off as well, because the top's
+views are built on its views and timing across the hierarchy needs both.
 
-Hand-off views
---------------
+We refer to two layouts of the top, both from the frozen RTL. The sign-off
+run, the clock report and the flat timing used the layout of commit c846b7e
+(record 007, ``runs/007-top-full-signoff.rst``). The current layout, of commit
+0e2ccf4, adds the flow's ECO stage and the ``scan_en`` gates on the top's scan
+outputs. The power check, both drop analyses, the scan shift check and the
+keep-out table were run on it. The partition's layout is the same for both, and its figures come from
+its whole sign-off run, which gave SIGNOFF PASS (record 007).
 
-==================  ======================================  ==========================
-View                ``pdcch_top``                           ``pdcch_part``
-==================  ======================================  ==========================
-GDS                 merged layout with the eight            partition layout
-                    partitions
-LEF                 abstract for the chip floorplan         abstract used by the top
-Liberty             SS 0.63 V 100 C and FF, from the        same corners
-                    ``func`` constraints
-Netlist             Verilog, scan stitched, macros and      Verilog, scan stitched
-                    partitions as cells
-SPEF                one per corner                          one per corner
-SDC                 ``func``, ``shift``, ``capture``,       same four modes
-                    ``mbist``
-==================  ======================================  ==========================
+The kit gives the register files a typical Liberty view only, which stands in
+at SS and FF with a 10% derate. Figures marked *est.* rest on that view.
 
-The top's netlist and SPEF stop at the partition pins, so flat timing needs
-the partition's netlist and SPEF as well. The SDC of each mode holds the port
-budgets below and the case analysis on ``test_mode`` and ``scan_en``.
+Ports of the top
+----------------
 
-Clocks and resets
------------------
+A budget is the delay allowed outside the block. It counts from the clock's
+mean arrival at the level's registers, so the chip's flops at these ports
+should be clocked near that arrival (see Clocks), or the difference must come
+out of the budget. The minimum outside delay is 0 for every port. Inputs are
+driven by a BUFx2 and outputs load 4 fF, except the DCI outputs at 15 fF.
+Budgets are those of ``constraints/pdcch_top/func.sdc``, equal in the
+``capture`` and ``mbist`` modes. In ``shift`` every port has 4 ns of the
+10 ns cycle.
 
-=============  ========  ==============================  ====================
-Port           Rate      Use                             Budget at the port
-=============  ========  ==============================  ====================
-``clk``        1.0 GHz   decoding, MBIST                 soft bits 450 ps,
-                                                         DCI 500 ps
-``pclk``       100 MHz   APB3                            4.5 ns (APB, ``irq``)
-``tck``        50 MHz    TAP                             9 ns
-``rst_n``      async     ``clk`` domain, active low
-``presetn``    async     ``pclk`` domain, active low
-``trst_n``     async     TAP, active low
-=============  ========  ==============================  ====================
+===========================================  ===  =====  ============  ====
+Ports                                        Dir  Clock  Budget        Edge
+===========================================  ===  =====  ============  ====
+``clk``, ``tck``                             in                        west
+``pclk``                                     in                        east
+``rst_n``, ``trst_n``                        in   async  none          west
+``presetn``                                  in   async  none          east
+``s_axis_tdata[127:0]``, ``s_axis_tvalid``,  in   clk    450 ps        west
+``s_axis_tlast``, ``s_axis_tuser[5:0]``
+``s_axis_tready``                            out  clk    450 ps        west
+``dci_data[127:0]``, ``dci_valid``           out  clk    500 ps        east
+``dci_ready``                                in   clk    500 ps        east
+``apb_paddr[11:0]``, ``apb_psel``,           in   pclk   4.5 ns        east
+``apb_penable``, ``apb_pwrite``,
+``apb_pwdata[31:0]``
+``apb_prdata[31:0]``, ``apb_pready``,        out  pclk   4.5 ns        east
+``apb_pslverr``, ``irq``
+``tms``, ``tdi``                             in   tck    9 ns          west
+``tdo`` (falling edge)                       out  tck    9 ns          west
+``scan_in[103:0]``                           in   clk    400 ps        west
+``scan_out[103:0]``                          out  clk    200 ps        west
+``scan_en``, ``test_mode``                   in          set per mode  west
+===========================================  ===  =====  ============  ====
 
-The three clocks are asynchronous to each other and need no phase relation.
-Each reset may be asserted at any time, with or without its clock.
-``rst_n`` and ``presetn`` are released inside the block through their own
-synchronizers, so the release takes effect only once their clock runs.
-``trst_n`` acts on the TAP directly and needs no ``tck``. ``rst_n`` resets the
-``clk`` logic of both levels, and the block holds its internal reset 32
-``clk`` cycles after ``rst_n`` rises.
+Pins are on M4 and M6. The reset pins have no budget, so their paths to the
+synchronizers and to the two gated outputs are bounded at 1.0 ns from the
+clock's source instead. The scan budgets outside ``shift`` only keep those
+paths timed, since the chains shift at the test clock.
 
-Reset and bring-up
-------------------
+Ports of the partition
+----------------------
+
+Every partition port is on ``clk`` and is registered inside at the port, and
+``rst_n`` is a synchronous reset from the spine. 400 ps of each cycle are
+left outside for the top's flop and the spine wire
+(``constraints/pdcch_part/func.sdc``, equal in ``capture`` and ``mbist``), and
+4 ns in ``shift``. Each chain leaves through a lockup latch that opens on the
+falling edge, so ``scan_out`` keeps only 200 ps. All pins are on M5 along the
+spine edge (south in R0). Inside ``pdcch_top`` the spine pipeline meets these
+budgets, so only a reuse of the partition's views depends on them.
+
+============================================  ===  ============
+Ports                                         Dir  Budget
+============================================  ===  ============
+``sb_valid``, ``sb_first``, ``sb_abort``,     in   400 ps
+``sb_data[127:0]``
+``ds_valid``, ``ds_data[28:0]``               in   400 ps
+``ds_engine_release[1:0]``,                   out  400 ps
+``ds_half_release[7:0]``
+``res_in_valid``, ``res_in_data[127:0]``,     in   400 ps
+``res_out_ready``
+``res_in_ready``, ``res_out_valid``,          out  400 ps
+``res_out_data[127:0]``
+``cfg_valid``, ``cfg_addr[3:0]``,             in   400 ps
+``cfg_data[15:0]``, ``rst_n``
+``bist_en``, ``bist_valid``, ``bist_write``,  in   400 ps
+``bist_down``, ``bist_inv``,
+``bist_index[6:0]``, ``bist_bg[2:0]``,
+``bist_clear``
+``bist_fail``, ``bist_fail_macro[2:0]``,      out  400 ps
+``bist_fail_addr[6:0]``
+``scan_in[11:0]``                             in   400 ps
+``scan_out[11:0]``                            out  200 ps
+``scan_en``, ``test_mode``                    in   set per mode
+``clk``                                       in
+============================================  ===  ============
+
+Clocks
+------
+
+=========  ==================  =======  ========================================
+Clock      func, capture,      shift    Domain
+           mbist
+=========  ==================  =======  ========================================
+``clk``    1.0 ns (1 GHz)      10 ns    decode logic of both levels, MBIST
+``pclk``   10 ns               10 ns    APB slave and its side of the crossing
+``tck``    20 ns               10 ns    TAP and its side of the MBIST crossing
+=========  ==================  =======  ========================================
+
+Setup uncertainty is 30 ps and hold 10 ps in every mode. The APB and MBIST
+crossings use request and acknowledge with the data held stable, so they are
+bounded at 1.0 ns with no hold check, and the chip needs no phase relation
+between the clocks in mission mode. The partition has ``clk`` only.
+
+Each level's views start at its clock pins with no source latency, so the
+chip's own insertion delay to ``clk`` adds to the figures below. They come from
+``make clock-report`` on the layout of c846b7e, at the typical corner with
+the 5% derates.
+
+========================================  ==============  =========================================
+Clock pins                                Latency (ps)    Note
+========================================  ==============  =========================================
+the top's own registers (7,520)           362.1 to 437.0  late mean 428.0, all within 22.5 ps of it
+``clk`` of ``u_part0`` to ``u_part7``     207.0 to 245.9  slew 8.2 to 9.1 ps
+registers inside the partitions,          374.0 to 450.5  166.8 to 204.9 ps inside the
+through those pins                                        partition's view
+the partition's flops, from its own       170.2 to 218.4  the partition alone, late mean
+``clk`` pin                                               208.4
+the partition's register files, likewise  192.6 to 229.2  *est.*
+========================================  ==============  =========================================
+
+The top's sign-off run (record 007) gives the mean register arrival of each
+clock at SS, TT and FF: ``clk`` 537.8, 409.9 and 338.2 ps, ``pclk`` 124.0,
+94.0 and 76.9 ps, ``tck`` 196.2, 149.4 and 123.2 ps. The partition's own run
+gives 260.0, 192.7 and 155.5 ps for ``clk``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserts
+     - Releases
+     - In test mode
+   * - ``rst_n``
+     - at once, and ``s_axis_tready`` and ``dci_valid`` fall with no clock
+       edge
+     - through a two-flop synchronizer on ``clk``, then held 32 ``clk``
+       cycles after ``rst_n`` rises (``reset_ctrl``). Partitions
+       ``u_part{k}`` and ``u_part{k+4}`` (k = 0 to 3) see the release
+       k + 1 cycles later through the spine pipeline.
+     - synchronizer kept. The tester holds ``rst_n`` high in shift and sets
+       the internal reset through the stretch flop, which is on a chain.
+   * - ``presetn``
+     - at once
+     - through a two-flop synchronizer on ``pclk``
+     - synchronizer bypassed, ``presetn`` held by the tester during shift
+   * - ``trst_n``
+     - at once, with no ``tck`` edge
+     - directly, the TAP stays in Test-Logic-Reset until TMS moves it
+     - unchanged
+
+No order between the three resets is required. Each may be asserted at any
+time, with or without its clock, and a release takes effect once its clock
+runs. We bring the block up as follows.
 
 1. Hold ``rst_n``, ``presetn`` and ``trst_n`` low while the supplies and
-   clocks come up, then release them. ``s_axis_tready`` and ``dci_valid``
-   stay low until the stretched reset ends.
+   clocks come up, then release ``rst_n`` and ``presetn`` in either order.
 2. Poll ``STATUS`` (0x008) until it completes without PSLVERR, which shows
-   that the ``clk`` domain is out of reset.
-3. Write ``RNTI[0]`` to ``RNTI[7]`` (0x020 to 0x03C) and then ``RNTI_EN``
+   that the ``clk`` domain is out of its stretched reset.
+3. Write ``RNTI[0]`` to ``RNTI[7]`` (0x020 to 0x03C), then ``RNTI_EN``
    (0x010).
-4. For each carrier *c*, write ``CARRIER[c].SIZE`` (0x104 + 16\ *c*) and then
-   ``CARRIER[c].CFG`` (0x100 + 16\ *c*). The ``CFG`` write makes the entry
-   valid and starts hashing, so the sizes must already be in place.
-5. Read ``CARRIER[c].HASH`` until bit 18 (busy) is 0 and bit 17 (valid) is 1.
-   Hashing takes at most 120 ``clk`` cycles.
-6. Set ``CTRL.irq_enable`` and start the stream, with ``s_axis_tuser[5]`` set
+4. For each carrier *c*, write ``CARRIER[c].SIZE`` (0x104 + 16\ *c*), then
+   ``CARRIER[c].CFG`` (0x100 + 16\ *c*), which makes the entry valid and
+   starts hashing. Read ``CARRIER[c].HASH`` until bit 18 (busy) is 0 and
+   bit 17 (valid) is 1, at most 120 ``clk`` cycles.
+5. Set ``CTRL.irq_enable`` and start the stream, with ``s_axis_tuser[5]`` set
    on the first beat of every carrier.
 
-RNTIs must change only between carriers. A PSLVERR on a ``CFG`` or ``SIZE``
-write means that the value was refused and the entry is unchanged.
+``trst_n`` is released only when the TAP is to be used. While it is low MBIST
+never starts (``mbist.rst``).
 
-Test
-----
+Keep-outs
+---------
 
-``test_mode`` and ``scan_en`` must be tied or driven to 0 in mission mode.
-Scan shifts at 100 MHz (``shift`` mode, 4 ns port budget) and captures at
-1.0 GHz (``capture`` mode). The chains are muxed-D with lockup latches at
-every clock-tree and partition crossing, balanced within 2% of each level's
-mean, and invert along their length (QN outputs), so the chip's pattern
-generator must use the netlist's chain order.
+Each partition reserves a 14 x 14 um box for the thermal sensor and process
+monitor at the west corner of its spine edge, (1.08, 1.08) to (15.08, 15.08) um
+in its own coordinates. Nothing is placed there and the block has no shapes
+on M1 to M4 (or V1 to V3) inside it, while the partition's M5 and M6 pass
+over it. Both abstracts leave the boxes open on M1 to M4 and obstruct the rest
+of those layers. ``make check-keepout`` checks the partition's abstract and
+``scripts/keepout_table.py`` gives the boxes in the top's coordinates from the
+top's final DEF (current layout).
 
-===========================  ==============================
-Ports                        Chains
-===========================  ==============================
-``scan_in[7:0]``             top chains 0 to 7
-``scan_in[12p+19:12p+8]``    partition *p*, chains 0 to 11
-===========================  ==============================
+========  ===========  =======  =======  =======  =======
+Instance  Orientation  x1 (um)  y1 (um)  x2 (um)  y2 (um)
+========  ===========  =======  =======  =======  =======
+u_part0   R0             6.120  187.530   20.120  201.530
+u_part1   R0           186.312  187.530  200.312  201.530
+u_part2   R0           366.552  187.530  380.552  201.530
+u_part3   R0           546.792  187.530  560.792  201.530
+u_part4   MX             6.120  107.370   20.120  121.370
+u_part5   MX           186.312  107.370  200.312  121.370
+u_part6   MX           366.552  107.370  380.552  121.370
+u_part7   MX           546.792  107.370  560.792  121.370
+========  ===========  =======  =======  =======  =======
 
-``scan_out`` has the same layout. The block has no boundary-scan cells, so a
-chip-level boundary-scan chain passes it by. Its own TAP (``tms``, ``tdi``,
-``tdo``, ``tck``, ``trst_n``) runs MBIST and can be chained with others or
-given its own pins. Hold ``trst_n`` low when the TAP is unused, and MBIST then
-never starts. Running MBIST is described in ``mbist.rst``.
+The sensor itself is not part of the block. Note that the abstracts give it
+no way out, because M5 and above are obstructed over each box and M1 to M4
+around it, so the path of its connections has to be agreed before the chip
+floorplan is drawn.
+
+Supplies
+--------
+
+There is one domain, VDD and VSS, with no switched or retained supply.
+
+- Partition (``flow/pdcch_part/pdn.tcl``). M1 and M2 followpins and M5 and M6
+  straps, with M5 straps over each macro down to its M4 rails. The supply pins
+  are the M6 straps, 43 for VDD and 43 for VSS, running east to west over the
+  whole core (0.288 um wide, a pair every 2.7 um). Signals use M1 to M6.
+- Top (``flow/pdcch_top/pdn.tcl``). The spine has the partition's grid. M7
+  straps (0.544 um, a pair every 5.4 um) run north to south and drop onto the
+  partitions' M6 pins. An M8 (east to west) and M9 (north to south) mesh of
+  1.6 um straps, a pair every 12.5 um, carries the supply from the bumps, and
+  its M9 straps are the block's supply pins, 59 for each net. Signals use M1
+  to M7. The abstract obstructs M1 to M9 apart from the keep-outs.
 
 Power
 -----
 
-- Supplies are VDD and VSS only, with no switched or retained domain. Timing
-  is signed off at 0.63 V.
-- Power comes in on M8 and M9 from bumps at 50 um pitch, VDD and VSS
-  alternating, about 12 x 5 sites over the block. The chip must put bumps on
-  those sites. M7 is used for signals inside the block.
-- The block's static IR budget is 2.4% per rail at the sustained decode
-  power, measured from the bumps (3% at 1.25 times that power). It is shared
-  as 1.9% in the top mesh and 0.5% inside each partition. Drop in the package
-  and above the bumps is not included.
-- All 64 macros running MBIST at once take about 112 mW (1.5 mW for each
-  64x64 and 2.0 mW for each 128x64), before any logic.
+Both figures are for the decode workload (``+test=workload``) at the typical
+corner, 0.70 V, with activity from a run without cell delays, so glitch power
+is left out.
 
-Memory macros
--------------
+.. list-table::
+   :header-rows: 1
 
-The macros are the kit's fakeregfile_64x64 and fakeregfile_128x64. The kit
-provides LEF, a typical-only Liberty and a Verilog model for them, and no
-layout. We derate their timing by 10% at every corner and write our own
-simulation models with the LEF's pins. What follows for integration:
+   * - Level
+     - Power (mW)
+     - Made by
+   * - ``pdcch_part``, one copy
+     - 74.46 *est.*: register files 58.15, flops 7.15, other logic 6.24,
+       clock tree 2.92
+     - the partition's sign-off run (record 007)
+   * - ``pdcch_top``, whole block
+     - 604.5 *est.*: the eight copies at 74.46 each, 595.7, and the top's own
+       logic 8.8 (flops 4.3, other logic 1.3, clock tree 3.3)
+     - the sign-off power check of the top, on its current layout, with every
+       pin annotated
 
-- Timing at the macro pins, the hold buffers in front of them and the power
-  figures above are estimates, and so is any block Liberty arc that passes
-  through a macro.
-- The block's GDS cannot contain the macros' layout, so chip DRC and LVS must
-  treat them as black boxes.
-- Nothing in the design relies on a read and a write of one address in the
-  same cycle.
+``make mbist-power`` finds that MBIST on all 64 macros draws 0.62 of the
+workload's power (*est.*, macros at fixed figures), so the workload is the
+power case for the IR limit.
 
-Status
-------
+Static IR drop
+--------------
 
-Both levels are routed to GDS from the frozen RTL (commit 84ade32). The
-partition passes its whole sign-off run, and its views (LEF, and Liberty for
-the slow, fast and typical corners, each written in a session of its own)
-come from that routed database. ``make handoff`` collects the GDS, abstract
-LEF, Liberty of each corner, netlist, SPEF and the constraints of every mode
-for both levels in ``build/handoff``, with a SHA-256 manifest. The top's
-views come from its routed database in the same way, with the partition's
-views of the same corner read for its eight blocks.
+The specification allows 3% static drop per rail at 1.25 times the higher of
+sustained decode and all-macro MBIST power. Static drop is linear in current,
+so at 1.0 times that power the limit is 2.4%, counted from the bumps. The
+locked limits share it as 1.9% in the top's mesh, from the bumps to the
+partition pins, and 0.5% inside each partition, from its M6 pins to the
+followpins. The drop in the package and above the bumps is not included.
+Percentages are of the 0.70 V typical supply. Every drop below rests on the
+register files' power and is *est.*
 
-The top's bump array is given to sign-off as power sources: 90 bumps on the
-50 um grid, VDD and VSS alternating, with points every 4 um on the M9 straps
-under each 16 um pad (``scripts/bump_sources.py``; the pad size is our
-assumption). The top's whole sign-off run passes every check but power and
-IR, which stop on the locked limits, as the README lists, so the top is not
-signed off. The outlines at RTL freeze are a
-partition die of 175.23 x 117.45 um and a top die of 725.92 x 309.15 um.
+=========================  =====  ======  ======  =========================================
+Share                      Limit  VDD     VSS     Made by
+=========================  =====  ======  ======  =========================================
+partition                  0.5%   0.458%  0.488%  the partition's sign-off run (record 007)
+top                        1.9%   3.89%   4.59%   the sign-off drop analysis of the top,
+                                                  current layout (open)
+top                        1.9%   0.75%   1.30%   ``make ir-top``, current layout
+sum, with ``make ir-top``  2.4%   1.21%   1.79%
+=========================  =====  ======  ======  =========================================
+
+The sign-off analysis injects a hardened block's current at the middle of each
+of its supply pin shapes. The partition's straps span the whole block, so each
+copy's 106 mA enters the top's grid along one column, and the drop peaks at the
+partitions' centres. This stands as an open tool item in ``signoff/pending``,
+and the top's share is not judged by sign-off. ``make ir-top`` runs the same
+layout, bumps, powers and limit with the partition's straps cut into 5.4 um
+pieces, the M7 strap pitch, so that the current enters along the straps as the
+partition draws it.
+
+Bump map
+--------
+
+``scripts/bump_sources.py`` lays 90 bumps on a 50 um grid centred on the die,
+15 columns at x = 12.96 + 50\ *i* um and 6 rows at y = 29.575 + 50\ *j* um,
+VDD where *i* + *j* is even and VSS elsewhere, so the nets alternate in both
+directions (45 of each). The package is not given, so we assume 16 um pads.
+Sign-off takes a source point every 4 um along each M9 strap under a pad, and
+the script writes them into the generated block of
+``signoff/pdcch_top.toml`` from the top's final DEF (``make bump-check``
+compares the two).
+
+The M9 straps of one net repeat every 12.5 um and VSS lies 3.6 um from VDD.
+Each VDD pad therefore lands on two VDD straps and each VSS pad on one VSS
+strap, which gives 360 VDD points and 180 VSS points. VSS is fed through half
+the contact of VDD, and it reads the larger drop in both analyses above. The
+chip must put its bumps on these sites, and the drop must be run again once the
+package fixes the pad size and position.
+
+Test
+----
+
+=========  ===============  =============  ==============================
+Mode       ``test_mode``    ``scan_en``    Clocks
+=========  ===============  =============  ==============================
+func       0                0              ``clk`` 1 ns, ``pclk`` 10 ns,
+                                           ``tck`` 20 ns
+shift      1                1              all three at 10 ns, the
+                                           top's ``rst_n`` held at 1
+capture    1                0              as func
+mbist      0                0              as func
+=========  ===============  =============  ==============================
+
+These are the ``set_case_analysis`` settings of ``constraints/*/*.sdc``,
+equal at both levels. In the partition ``test_mode`` reaches no logic, and it
+is kept in the scan interface that the top drives to every copy. ``scan_en``
+enables the clock gates and selects the scan inputs.
+
+The chains are mux-D with SDFHx1 flops, whose QN output inverts along the
+chain, so patterns must follow the netlist's chain order. A DLLx1 lockup latch
+sits at each chain's exit and where a chain changes clock tree. Every
+``scan_out`` bit is gated with ``scan_en``, so it stays low in mission mode.
+
+=================  ==================  ======  ==========  ===================================
+Chains             Ports               Flops   Length      Made by
+=================  ==================  ======  ==========  ===================================
+top, 8             ``[7:0]``           7,658   957 to 958  the top's scan stitch in placement
+partition *p*, 12  ``[12p+19:12p+8]``  9,575   797 to 798  the partition's scan stitch in
+                                                           placement, ``make check-floorplan``
+all, 104           ``[103:0]``         84,258              ``make scan-check-top``, current
+                                                           layout, every chain shifts
+=================  ==================  ======  ==========  ===================================
+
+Ports are bits of ``scan_in`` and ``scan_out``, and the flops are those of
+one copy for the partition. The top's chains 0 and 1 hold six more lockup
+latches where they change clock tree. Each level's chains are within 2% of its
+own mean. The block has no
+boundary-scan cells, so a chip boundary-scan chain passes it by. The TAP
+(``tms``, ``tdi``, ``tdo``, ``tck``, ``trst_n``) can be chained with others or
+given its own pins. Running MBIST is described in ``mbist.rst``.
+
+Hand-off views
+--------------
+
+``make handoff`` collects both levels in ``build/handoff`` with a
+``MANIFEST.sha256`` of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the level's layout, the top's with the eight partitions merged
+   * - LEF
+     - abstract with the keep-outs open on M1 to M4, and a ``.keepout`` file
+       with the boxes (one for the partition, eight for the top)
+   * - Liberty
+     - slow (SS 0.63 V 100 C), fast (FF 0.77 V 0 C) and typical (TT 0.70 V
+       25 C), each written in a session of its own from the routed database
+       and the ``func`` constraints, the top's with the partition's Liberty of
+       the same corner. Arcs through the register files are *est.*
+   * - Netlist
+     - Verilog with the scan chains, macros and partitions as cells
+   * - SPEF
+     - one file from the routed database, which stops at the partition pins
+   * - SDC
+     - ``func``, ``shift``, ``capture`` and ``mbist``, written to stand alone
+       with each port delay tied to its reference register pin
+
+Flat timing therefore needs both levels' netlists and SPEF. ``make
+flat-timing`` on the layout of c846b7e met all four modes at SS and FF (setup
++14.9 ps, hold +8.2 ps).
+
+On the views of the c846b7e layout, ``make handoff-sdc`` wrote the
+stand-alone constraints and ``make check-handoff`` read each level's views in a
+plain session for each mode, and both passed. ``make handoff`` has not yet been
+run as a whole on the current layout.
+
+The register files come from the kit without layout, so the GDS cannot hold
+them, and chip DRC and LVS must treat them as black boxes. Nothing in the
+design relies on a read and a write of one address in the same cycle.
+
+The top is not signed off. Its whole sign-off run on the layout of c846b7e
+gives SIGNOFF OPEN, with power and IR open and every other check passing
+(record 007). The README gives the current state of both levels.

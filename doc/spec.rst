@@ -32,8 +32,9 @@ Item                Value
 Partitions          8, each with two engines and ``ARRAYS`` = 2 ACS arrays
 Macros              64, each partition 4 fakeregfile_64x64 and
                     4 fakeregfile_128x64
-Cells (plan)        top 16,000, partition 27,000 (arrays 16,000, engines
-                    7,000, collars 2,000, the rest 2,000)
+Cells               partition 45,571, top 18,905, about 383,000 in all
+                    at synthesis (first estimate 27,000, 16,000 and
+                    232,000, see Size of record)
 Partition outline   175.23 x 117.45 um at RTL freeze (planned about
                     140 x 93 um)
 Die                 725.92 x 309.15 um at RTL freeze (planned about
@@ -45,6 +46,55 @@ MBIST               8,960 cycles plus fewer than 100 of start and drain
 
 ``ARRAYS`` (``rtl/pdcch_pkg.sv``) may be set from 1 to 3. Throughput scales
 with it, and every array brings two survivor memories.
+
+Size of record
+--------------
+
+The first estimate gave a partition 27,000 cells (arrays 16,000, engines
+7,000, collars 2,000, the rest 2,000) and the top 16,000, so
+8 x 27,000 + 16,000 = 232,000 in all. Synthesis gives far more, and the counts
+below replace that estimate as the plan of record.
+
+==============  ==============  =========  ===============
+Level           First estimate  Synthesis  After routing
+==============  ==============  =========  ===============
+Partition       27,000          45,571     51,551
+Top, own cells  16,000          18,905     29,756
+All levels      232,000         383,473    442,164
+==============  ==============  =========  ===============
+
+A synthesis count is the standard cells of the level's netlist, and a routed
+count is the components of its final DEF less fillers, decaps and tap cells.
+Neither includes the macros or the partitions. Both are sign-off figures
+(``synth_cells``, ``placed_cells``) from the whole runs of both levels in
+``runs/007-top-full-signoff.rst``, with the top's layout of commit c846b7e.
+The total counts every partition copy, 8 x 45,571 + 18,905 at synthesis. The
+sign-off's own figure for all levels, 383,047, leaves out buffers and tie
+cells. ``runs/001-first-synthesis.rst`` gives 45,579 for the partition because
+it counts the eight macros as well. The top rebuilt with the ECO stage and the
+gated scan outputs (commit 0e2ccf4) has 30,663 routed cells, the eight gates
+and about 900 more buffers.
+
+Two things set the size.
+
+- ``ARRAYS`` stays at 2. With one array a partition synthesizes to 33,394
+  cells, but eight arrays would need about 37,000 cycles for the 1,408
+  decodes against the goal of 23,000, and a partition would keep six macros,
+  48 in all against 64 (``runs/001-first-synthesis.rst``).
+- The de-matching engine is 8,436 cells against about 3,500 planned, and the
+  two engines carry 9,900 of the partition's 18,600 excess. The rotation by
+  K mod 16, the variable line taps and the lane adders cost about 1,270, 560
+  and 670 cells, and the 1,925 flops alone are over half the plan. The
+  variants costed in ``runs/002-engine-area.rst`` put a realistic floor at
+  6,500 to 7,500 cells, so the engine stays as built. The two Viterbi units
+  (11,101 cells each) take 6,200 more than the arrays' 16,000, and the result
+  queue, context scheduler, crossbar and port registers about 2,800 more than
+  the rest's 2,000.
+
+The count is what the frozen RTL synthesizes to, with nothing added or removed
+to move it. The outlines at RTL freeze (below) follow from it. Every count
+stays under the locked limits of 54,000 cells for the partition and 32,000 for
+the top.
 
 Decode flow
 -----------
@@ -423,10 +473,10 @@ the die adds the 1.08 um margin on each side.
 Open points
 -----------
 
-- The partition has 45,571 cells against 27,000 planned, which makes its die
-  larger than the first estimate of 140 x 93 um. The top's 64 um spine is
-  wider than the planned 50 um because at 50 um the router did not settle at
-  the control pins beside the die's centre.
+- The partition's count of record, 45,571 cells against the first estimate of
+  27,000, makes its die larger than the planned 140 x 93 um. The top's 64 um
+  spine is wider than the planned 50 um because at 50 um the router did not
+  settle at the control pins beside the die's centre.
 - The spine count uses 80 release wires, which can be encoded per partition
   if the spine is tight.
 - ``make mbist-power`` shows that MBIST draws 0.62 of the decode workload's

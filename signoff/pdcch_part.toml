@@ -75,4 +75,4 @@ reason = "lockup latches (DLLx1) at each chain's exit and where a chain changes 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the partition's reset arrives synchronous from the top, whose synchronizer test_mode bypasses, so nothing in the partition is selected by it; the port stays in the scan interface that the top drives to every partition"
+reason = "the partition's reset arrives synchronous from the top, so nothing in the partition is selected by test_mode; the port stays in the scan interface that the top drives to every partition"
