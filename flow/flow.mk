@@ -279,10 +279,13 @@ handoff: views-part views-top
 PICTURES = $(PROJECT_DIR)/runs/pictures
 define picture
 	mkdir -p $(PICTURES) && cd $(FLOW_OUT)/$(1) && PICTURE_DEF=$(2) PICTURE_PNG=$(PICTURES)/$(3).png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PICTURE_WIDTH=$(or $(PICTURE_WIDTH_$(3)),800) \
 	  PICTURE_LEFS="$(if $(filter pdcch_top,$(1)),$(TOP_PART_VIEWS)/pdcch_part.lef)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(COMMON)/picture.tcl > picture_$(3).log 2>&1 || (tail -5 picture_$(3).log; false)
 endef
-# The placed picture always, the routed one once the level is routed.
+# The placed picture always, the routed one once the level is routed. The top's routed picture heads the
+# README, so it is kept small.
+PICTURE_WIDTH_pdcch_top_routed = 640
 .PHONY: pictures-part pictures-top
 pictures-part:
 	$(call picture,pdcch_part,$(PART_PLACED),pdcch_part_placed)

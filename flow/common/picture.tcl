@@ -1,4 +1,3 @@
-# A picture of a level's layout (PICTURE_DEF) as PICTURE_PNG, 800 pixels wide, by the GUI's renderer.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -10,7 +9,8 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set um [expr {double([$block getDbUnitsPerMicron])}]
-set resolution [expr {[$die dx] / $um / 800.0}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+set resolution [expr {[$die dx] / $um / double($width)}]
 # The supply grid would hide the cells, so its wires are dropped from the loaded copy.
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
