@@ -8,7 +8,8 @@ JOBS    ?= 4
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test model check-model bench mutants coverage early ci-flow signoff signoff-checks clean
+.PHONY: all test model check-model bench bench-top bench-part mutants mutants-part mutants-top coverage \
+        early early-part early-top ci-flow ci-place ci-top ci-placed signoff signoff-checks clean
 
 all: test
 
@@ -22,13 +23,19 @@ check-model:
 
 # FUNCTION
 # Each level's sign-off run gets a folder of its own, since a run empties its folder.
-bench:
+MUTANTS_TOP_JOBS ?= $(JOBS)
+
+bench: bench-top bench-part
+bench-top:
 	$(SIGNOFF) run signoff/pdcch_top.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench_top
+bench-part:
 	$(SIGNOFF) run signoff/pdcch_part.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench_part
 
-mutants:
+mutants: mutants-part mutants-top
+mutants-part:
 	$(SIGNOFF) run signoff/pdcch_part.toml --only mutants -j $(JOBS) --out $(SIGNOFF_OUT)/mutants_part
-	$(SIGNOFF) run signoff/pdcch_top.toml --only mutants -j $(JOBS) --out $(SIGNOFF_OUT)/mutants_top
+mutants-top:
+	$(SIGNOFF) run signoff/pdcch_top.toml --only mutants -j $(MUTANTS_TOP_JOBS) --out $(SIGNOFF_OUT)/mutants_top
 
 coverage:
 	$(SIGNOFF) run signoff/pdcch_top.toml --only coverage -j $(JOBS) --out $(SIGNOFF_OUT)/coverage_top
@@ -39,8 +46,10 @@ coverage:
 ci-flow: synth-part floorplan-part place-part
 	$(MAKE) --no-print-directory check-placed-part check-floorplan
 
-early:
+early: early-part early-top
+early-part:
 	$(SIGNOFF) run signoff/pdcch_part.toml --early build/flow/pdcch_part/placed.def -j $(JOBS) --out $(SIGNOFF_OUT)/early_part
+early-top:
 	$(SIGNOFF) run signoff/pdcch_top.toml --early build/flow/pdcch_top/synth/pdcch_top.v -j $(JOBS) --out $(SIGNOFF_OUT)/early_top
 
 # SIGN-OFF
@@ -63,7 +72,28 @@ signoff-checks: bump-check x-check-netlist slvt-check scan-check scan-check-top 
                 mbist-power flat-timing clock-report
 
 # CONTINUOUS INTEGRATION
-test: check-model bench mutants x-check ci-flow equiv-part slvt-check scan-check synth-top early
+# The steps run side by side on about 12 cores, at most CI_JOBS at a time. The top's mutants take
+# longest and start first. They spend their first ten minutes in two single-threaded proofs and end
+# with the mutant runs, when little else is left, so they get CI_MUTANTS_JOBS jobs.
+CI_JOBS         ?= 4
+CI_MUTANTS_JOBS ?= 8
+CI_STEPS = mutants-top mutants-part ci-place ci-top ci-placed bench-top bench-part check-model x-check mbist-guide
+
+test:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target MUTANTS_TOP_JOBS=$(CI_MUTANTS_JOBS) $(CI_STEPS)
+
+# The flow's own make is given its steps in order on one command line, so it must never see a
+# jobserver (-j1). Only ci-place, then ci-top, rewrites the flow's stamps, since two makes that hash
+# the same stage at once would clash. The checks of the placed partition read its files only.
+ci-place:
+	$(MAKE) --no-print-directory -j1 ci-flow
+
+ci-top: ci-place
+	$(MAKE) --no-print-directory -j1 synth-top
+	$(MAKE) --no-print-directory early-top
+
+ci-placed: ci-place
+	$(MAKE) --no-print-directory equiv-part slvt-check scan-check early-part
 
 clean:
 	rm -rf build/flow build/signoff
