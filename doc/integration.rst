@@ -13,13 +13,10 @@ own. Its ports, registers and reset behaviour are specified in
 ``interface.rst``. The partition is handed off as well, because the top's
 views are built on its views and timing across the hierarchy needs both.
 
-We refer to two layouts of the top, both from the frozen RTL. The sign-off
-run, the clock report and the flat timing used the layout of commit c846b7e
-(record 007, ``runs/007-top-full-signoff.rst``). The current layout, of commit
-0e2ccf4, adds the flow's ECO stage and the ``scan_en`` gates on the top's scan
-outputs. The power check, both drop analyses, the scan shift check and the
-keep-out table were run on it. The partition's layout is the same for both, and its figures come from
-its whole sign-off run, which gave SIGNOFF PASS (record 007).
+Every figure below comes from one ``make signoff`` on a clean clone of commit
+751f7db (record 011, ``runs/011-clean-signoff.rst``), which rebuilt both levels
+from the frozen RTL, signed them off and ran the project checks, unless
+another run is named.
 
 The kit gives the register files a typical Liberty view only, which stands in
 at SS and FF with a 10% derate. Figures marked *est.* rest on that view.
@@ -122,24 +119,24 @@ between the clocks in mission mode. The partition has ``clk`` only.
 
 Each level's views start at its clock pins with no source latency, so the
 chip's own insertion delay to ``clk`` adds to the figures below. They come from
-``make clock-report`` on the layout of c846b7e, at the typical corner with
-the 5% derates.
+``make clock-report`` (record 011), at the typical corner with the 5%
+derates.
 
 ========================================  ==============  =========================================
 Clock pins                                Latency (ps)    Note
 ========================================  ==============  =========================================
-the top's own registers (7,520)           362.1 to 437.0  late mean 428.0, all within 22.5 ps of it
-``clk`` of ``u_part0`` to ``u_part7``     207.0 to 245.9  slew 8.2 to 9.1 ps
-registers inside the partitions,          374.0 to 450.5  166.8 to 204.9 ps inside the
+the top's own registers (7,520)           351.2 to 426.8  late mean of all 418.8, all within 30.0 ps
+``clk`` of ``u_part0`` to ``u_part7``     201.9 to 244.1  slew 8.3 to 9.3 ps
+registers inside the partitions,          368.8 to 448.8  166.8 to 204.9 ps inside the
 through those pins                                        partition's view
 the partition's flops, from its own       170.2 to 218.4  the partition alone, late mean
 ``clk`` pin                                               208.4
 the partition's register files, likewise  192.6 to 229.2  *est.*
 ========================================  ==============  =========================================
 
-The top's sign-off run (record 007) gives the mean register arrival of each
-clock at SS, TT and FF: ``clk`` 537.8, 409.9 and 338.2 ps, ``pclk`` 124.0,
-94.0 and 76.9 ps, ``tck`` 196.2, 149.4 and 123.2 ps. The partition's own run
+The top's sign-off run (record 011) gives the mean register arrival of each
+clock at SS, TT and FF: ``clk`` 524.7, 398.4 and 327.5 ps, ``pclk`` 126.6,
+96.2 and 78.8 ps, ``tck`` 183.3, 140.6 and 116.7 ps. The partition's own run
 gives 260.0, 192.7 and 155.5 ps for ``clk``.
 
 Resets
@@ -200,7 +197,7 @@ on M1 to M4 (or V1 to V3) inside it, while the partition's M5 and M6 pass
 over it. Both abstracts leave the boxes open on M1 to M4 and obstruct the rest
 of those layers. ``make check-keepout`` checks the partition's abstract and
 ``scripts/keepout_table.py`` gives the boxes in the top's coordinates from the
-top's final DEF (current layout).
+top's final DEF (record 011).
 
 ========  ===========  =======  =======  =======  =======
 Instance  Orientation  x1 (um)  y1 (um)  x2 (um)  y2 (um)
@@ -252,11 +249,11 @@ is left out.
    * - ``pdcch_part``, one copy
      - 74.46 *est.*: register files 58.15, flops 7.15, other logic 6.24,
        clock tree 2.92
-     - the partition's sign-off run (record 007)
+     - the partition's sign-off run (record 011)
    * - ``pdcch_top``, whole block
-     - 604.5 *est.*: the eight copies at 74.46 each, 595.7, and the top's own
-       logic 8.8 (flops 4.3, other logic 1.3, clock tree 3.3)
-     - the sign-off power check of the top, on its current layout, with every
+     - 604.7 *est.*: the eight copies at 74.46 each, 595.7, and the top's own
+       logic 9.0 (flops 4.3, other logic 1.3, clock tree 3.4)
+     - the sign-off power check of the top (record 011), with every
        pin annotated
 
 ``make mbist-power`` finds that MBIST on all 64 macros draws 0.62 of the
@@ -278,10 +275,10 @@ register files' power and is *est.*
 =========================  =====  ======  ======  =========================================
 Share                      Limit  VDD     VSS     Made by
 =========================  =====  ======  ======  =========================================
-partition                  0.5%   0.458%  0.488%  the partition's sign-off run (record 007)
+partition                  0.5%   0.458%  0.488%  the partition's sign-off run (record 011)
 top                        1.9%   3.89%   4.59%   the sign-off drop analysis of the top,
-                                                  current layout (open)
-top                        1.9%   0.75%   1.30%   ``make ir-top``, current layout
+                                                  record 011 (open)
+top                        1.9%   0.75%   1.30%   ``make ir-top``, record 011
 sum, with ``make ir-top``  2.4%   1.21%   1.79%
 =========================  =====  ======  ======  =========================================
 
@@ -385,18 +382,16 @@ Hand-off views
        with each port delay tied to its reference register pin
 
 Flat timing therefore needs both levels' netlists and SPEF. ``make
-flat-timing`` on the layout of c846b7e met all four modes at SS and FF (setup
-+14.9 ps, hold +8.2 ps).
+flat-timing`` met all four modes at SS and FF (setup +14.9 ps, hold +8.3 ps,
+record 011).
 
-On the views of the c846b7e layout, ``make handoff-sdc`` wrote the
-stand-alone constraints and ``make check-handoff`` read each level's views in a
-plain session for each mode, and both passed. ``make handoff`` has not yet been
-run as a whole on the current layout.
+``make handoff`` wrote the stand-alone constraints and read each level's views
+back in a plain session for each mode, and both passed (record 011).
 
 The register files come from the kit without layout, so the GDS cannot hold
 them, and chip DRC and LVS must treat them as black boxes. Nothing in the
 design relies on a read and a write of one address in the same cycle.
 
-The top is not signed off. Its whole sign-off run on the layout of c846b7e
-gives SIGNOFF OPEN, with power and IR open and every other check passing
-(record 007). The README gives the current state of both levels.
+The top is not signed off. Its whole sign-off run gives SIGNOFF OPEN, with
+its static drop open as a tool item and every other check passing (record
+011). The README gives the current state of both levels.

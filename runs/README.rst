@@ -174,3 +174,47 @@ something are beside this file, and ``signoff.csv`` holds the sign-off command's
      - 0
      - 4,800
      - 007-top-full-signoff.rst
+   * - 9
+     - a1db84e
+     - pdcch_part
+     - ECO stage trial on the routed database, margins raised to 25 and 12 ps (1,048 hold buffers, 0 router violations)
+     - +24.8 (flow)
+     - 0
+     - +13.8 (flow)
+     - 0
+     - 0
+     - 
+     - 010-eco-stage.rst
+   * - 10
+     - 129521c
+     - pdcch_top
+     - GDS with gated scan outputs and the new abstracts; sign-off power and IR only
+     - +81.9 (flow)
+     - 0
+     - +8.3 (flow)
+     - 0.0% of the die over capacity
+     - 0
+     - 
+     - 009-top-power-ir-scan-gate.rst
+   * - 11
+     - 751f7db
+     - pdcch_part
+     - clean clone, ``make signoff``: SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +26.8
+     - 0
+     - +7.9
+     - 2 edges over by 2 tracks
+     - 0
+     - 7,844
+     - 011-clean-signoff.rst
+   * - 11
+     - 751f7db
+     - pdcch_top
+     - clean clone, ``make signoff``: SIGNOFF OPEN (IR, tool item)
+     - +111.1
+     - 0
+     - +8.0
+     - 0.0% of the die over capacity
+     - 0
+     - 4,900
+     - 011-clean-signoff.rst

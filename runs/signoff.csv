@@ -15,15 +15,16 @@ pdcch_part,timed_endpoints,79920
 pdcch_part,wire_length_um,340001
 pdcch_top,bench_decode_cycles,18296
 pdcch_top,bench_mbist_cycles,9101
-pdcch_top,cell_area_um2,4799.97
+pdcch_top,cell_area_um2,4900.43
 pdcch_top,core_area_um2,222188
 pdcch_top,die_area_um2,224419
 pdcch_top,excepted_endpoints,1376
 pdcch_top,exceptions,49
-pdcch_top,hold_slack_ns,0.007477
+pdcch_top,hold_slack_ns,0.007979
 pdcch_top,max_delays_ns,1
 pdcch_top,period_ns,1
-pdcch_top,setup_slack_ns,0.055107
+pdcch_top,power_mw,604.73
+pdcch_top,setup_slack_ns,0.111073
 pdcch_top,synth_cells,18905
-pdcch_top,timed_endpoints,72864
-pdcch_top,wire_length_um,618141
+pdcch_top,timed_endpoints,72840
+pdcch_top,wire_length_um,619333
