@@ -59,21 +59,18 @@ below replace that estimate as the plan of record.
 Level           First estimate  Synthesis  After routing
 ==============  ==============  =========  ===============
 Partition       27,000          45,571     51,551
-Top, own cells  16,000          18,905     29,756
-All levels      232,000         383,473    442,164
+Top, own cells  16,000          18,905     30,663
+All levels      232,000         383,473    443,071
 ==============  ==============  =========  ===============
 
 A synthesis count is the standard cells of the level's netlist, and a routed
 count is the components of its final DEF less fillers, decaps and tap cells.
 Neither includes the macros or the partitions. Both are sign-off figures
 (``synth_cells``, ``placed_cells``) from the whole runs of both levels in
-``runs/007-top-full-signoff.rst``, with the top's layout of commit c846b7e.
-The total counts every partition copy, 8 x 45,571 + 18,905 at synthesis. The
-sign-off's own figure for all levels, 383,047, leaves out buffers and tie
-cells. ``runs/001-first-synthesis.rst`` gives 45,579 for the partition because
-it counts the eight macros as well. The top rebuilt with the ECO stage and the
-gated scan outputs (commit 0e2ccf4) has 30,663 routed cells, the eight gates
-and about 900 more buffers.
+``runs/011-clean-signoff.rst``. The total counts every partition copy,
+8 x 45,571 + 18,905 at synthesis. The sign-off's own figure for all levels,
+383,047, leaves out buffers and tie cells. ``runs/001-first-synthesis.rst``
+gives 45,579 for the partition because it counts the eight macros as well.
 
 Two things set the size.
 

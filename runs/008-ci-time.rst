@@ -5,7 +5,10 @@ Time of continuous integration
 clean clone of commit 129521c. Almost all of that is the sign-off command's
 mutants (31 minutes) and early runs (11 minutes), and none of the steps needs
 another's results except along the layout chain. The steps now run side by
-side, and the same clone took 28.5 minutes with the change.
+side, and the same clone took 28.5 minutes with the change on five
+processors. On the whole machine (15 processors, nothing else running),
+``.ci/run`` on a clean clone of commit 1466be7 passed in 973 seconds
+(16.2 minutes).
 
 How it was measured
 -------------------
@@ -140,13 +143,11 @@ mutant. Both belong to checks of their own level and were kept.
 What was not checked
 --------------------
 
-- The goal of 20 minutes was not measured, because the run was held to five
-  processors. On twelve free processors we expect about 16 to 19 minutes, set
-  by the top's mutants alone. They took 1150 seconds at ``-j 4`` with the
-  machine to themselves, about seven minutes of it in mutant runs at four
-  cores, which ``-j 8`` should halve. In the five-processor run, 8 to 14
-  threads were runnable for most of the time, with bursts to 26 while benches
-  were being built.
+- The five-processor run did not show the 20-minute goal; the later run of
+  ``.ci/run`` on the free machine (commit 1466be7, empty ``HOME``) met it in
+  973 seconds. Its steps were not timed one by one. In the five-processor
+  run, 8 to 14 threads were runnable for most of the time, with bursts to 26
+  while benches were being built.
 - The mutants pass at their bars with nothing to spare (26 of 30 at both
   levels, and 14 of 20 control mutants in the partition). A proof still
   undecided after about a minute leaves a survivor, so heavy contention could
@@ -154,4 +155,4 @@ What was not checked
 - With output synchronized by target, the log shows each sign-off run only
   when it ends, the top's mutants last. The flow's serial make prints as it
   goes.
-- The README still gives about 45 minutes for ``make test``.
+- Load is not capped: the steps ask for about 12 threads, more in bursts.

@@ -128,6 +128,7 @@ Not run or not met
 - ``--release`` was not run on the top: an open item fails the release bars, and the top's ``ir``
   is open.
 - The top's drop is open in sign-off (tool item); ``make ir-top`` stands in.
-- Later commits (RUN_LATER) change documents, run records, pictures, the CI target and
-  the reasons' wording in ``signoff/pending`` and two ``[[crossing]]``/``[[allow]]`` entries; no
-  input of the layouts or of a check changed, and this run was not repeated on them.
+- The commits after 751f7db up to the tag v1.0 change documents, run records, pictures and the
+  picture script's width, the CI target, ``runs/signoff.csv`` (written by this run) and the wording
+  of reasons in ``signoff/pending`` and in one ``[[crossing]]`` and one ``[[allow]]`` entry. No input
+  of the layouts or of a check changed, and this run was not repeated on them.
