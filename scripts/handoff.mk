@@ -13,7 +13,7 @@ HANDOFF_OPENROAD ?= openroad -no_init -threads 1 -exit
 .PHONY: handoff-sdc check-handoff check-handoff-bad check-keepout check-keepout-bad
 
 # CONSTRAINTS
-# The committed constraints source the sign-off helper for their port budgets. Each level and mode is
+# The committed constraints source the sign-off command's budget file for their port budgets. Each level and mode is
 # resolved on the hand-off netlist and SPEF in a session of its own, and the result replaces the copy
 # in the hand-off folder. make -j3 runs three sessions at once.
 HANDOFF_SDC_TARGETS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix handoff-sdc-$(level)-,$(HANDOFF_MODES)))
@@ -64,28 +64,28 @@ $(HANDOFF_CHECK_TARGETS): check-handoff-%:
 
 # The same check on copies of the partition's views, each with one fault, must fail on that fault:
 # a routed net left out of the SPEF, a port that does not exist in the functional constraints, a cell
-# the libraries do not have in the netlist, and the committed constraints, which source the helper.
+# the libraries do not have in the netlist, and the committed constraints, which source a file.
 # Unchanged files are links to the good copy, and a damaged file replaces its link.
 HANDOFF_BAD    = $(HANDOFF_LOG)/bad
-HANDOFF_FAULTS = spef sdc netlist helper
+HANDOFF_FAULTS = spef sdc netlist sourced
 handoff_file_spef     = pdcch_part.spef
 handoff_file_sdc      = constraints/func.sdc
 handoff_file_netlist  = pdcch_part.v
-handoff_file_helper   = constraints/mbist.sdc
+handoff_file_sourced  = constraints/mbist.sdc
 handoff_fault_spef    = awk '/^\*D_NET/ && !done { skip = 1; print "dropped net " $$2 } \
                         !skip { print > "$(2)" } skip && /^\*END/ { skip = 0; done = 1 }' $(1)
 handoff_fault_sdc     = { cat $(1); echo 'set_false_path -to [get_ports no_such_port]'; } > $(2)
 handoff_fault_netlist = awk '!done && $$1 ~ /_ASAP7_75t_(R|L|SL)$$/ { print "renamed " $$2 " of " $$1 > "/dev/stderr"; \
                         sub(/_ASAP7_75t_/, "_ASAP7_75t_X", $$1); done = 1 } { print }' $(1) > $(2)
-handoff_fault_helper  = cp $(PROJECT_DIR)/constraints/pdcch_part/mbist.sdc $(2)
+handoff_fault_sourced = cp $(PROJECT_DIR)/constraints/pdcch_part/mbist.sdc $(2)
 handoff_mode_spef     = func
 handoff_mode_sdc      = func
 handoff_mode_netlist  = func
-handoff_mode_helper   = mbist
+handoff_mode_sourced  = mbist
 handoff_found_spef    = ^FAIL SPEF: [1-9]
 handoff_found_sdc     = ^FAIL SDC func: .*no_such_port
 handoff_found_netlist = ^FAIL netlist
-handoff_found_helper  = ^FAIL SDC mbist: .*source
+handoff_found_sourced = ^FAIL SDC mbist: .*source
 
 .PHONY: $(addprefix check-handoff-bad-,$(HANDOFF_FAULTS))
 check-handoff-bad: $(addprefix check-handoff-bad-,$(HANDOFF_FAULTS))
