@@ -54,11 +54,8 @@ proc step {what script} {
 }
 
 # LEF
-set part_lef $folder/pdcch_part/pdcch_part.lef
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {R L SL} { lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-lappend lefs $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeregfile_128x64.lef
-if {$level ne "pdcch_part"} { lappend lefs $part_lef }
+source [file join [file dirname [info script]] handoff_libs.tcl]
+set lefs [handoff_lefs $platform $folder $level]
 lappend lefs $folder/$level/$level.lef
 step "LEF: [llength $lefs] files, [file tail $folder/$level/$level.lef] last" {
     foreach lef $lefs { read_lef $lef }
@@ -66,21 +63,8 @@ step "LEF: [llength $lefs] files, [file tail $folder/$level/$level.lef] last" {
 
 # LIBERTY
 # The level's own view is read beside its netlist, so that an error in either shows here.
-define_corners slow fast typical
-set lib_dir $platform/lib/NLDM
 step "Liberty: slow, fast and typical, with [file tail $folder/$level/${level}_slow.lib] and its corners" {
-    foreach {corner code} {slow SS fast FF typical TT} {
-        foreach vt {RVT LVT SLVT} {
-            foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-                read_liberty -corner $corner $lib_dir/asap7sc7p5t_${family}_${vt}_${code}_nldm_$date.lib.gz
-            }
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
-        }
-        read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
-        read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
-        if {$level ne "pdcch_part"} { read_liberty -corner $corner $folder/pdcch_part/pdcch_part_$corner.lib }
-        read_liberty -corner $corner $folder/$level/${level}_$corner.lib
-    }
+    read_handoff_liberty $platform $folder $level 1
 }
 
 # NETLIST
@@ -124,8 +108,9 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
 
 # CONSTRAINTS
 # Sourcing a file is refused while the constraints are read, so that a file that still needs the
-# sign-off helper fails here even on a machine that has it. Reading several modes into one session
-# with read_sdc -mode crashed the timer at create_clock, so each mode has a session of its own.
+# sign-off command's budget file fails here even on a machine that has it. Reading several modes into
+# one session with read_sdc -mode crashed the timer at create_clock, so each mode has a session of
+# its own.
 set sdc $folder/$level/constraints/$mode.sdc
 rename source handoff_source
 proc source {args} { error "the constraints source [lindex $args end]" }

@@ -10,26 +10,10 @@ proc fail {message} {
 }
 
 # LIBRARIES
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeregfile_64x64.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
-if {$level eq "pdcch_top"} { read_lef $folder/pdcch_part/pdcch_part.lef }
-
+source [file join [file dirname [info script]] handoff_libs.tcl]
+foreach lef [handoff_lefs $platform $folder $level] { read_lef $lef }
 suppress_message STA 1212
-define_corners slow fast typical
-set lib_dir $platform/lib/NLDM
-foreach {corner code} {slow SS fast FF typical TT} {
-    foreach vt {RVT LVT SLVT} {
-        foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${family}_${vt}_${code}_nldm_$date.lib.gz
-        }
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
-    }
-    read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
-    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
-    if {$level eq "pdcch_top"} { read_liberty -corner $corner $folder/pdcch_part/pdcch_part_$corner.lib }
-}
+read_handoff_liberty $platform $folder $level
 
 # DESIGN
 read_verilog $folder/$level/$level.v
@@ -270,7 +254,7 @@ namespace eval handoff {
 }
 
 # COMMITTED CONSTRAINTS
-# The helper resolves port budgets against the built tree, as it does at sign-off.
+# The budget file resolves port budgets against the built tree, as it does at sign-off.
 set ::clock_tree_built 1
 handoff::wrap
 utl::teeStringBegin
@@ -281,7 +265,7 @@ if {$status} { fail "reading [file tail $source_sdc]: $message" }
 set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR|Warning|Error).*$} $sdc_log]
 if {[llength $warnings]} { fail "reading [file tail $source_sdc]: [join [lrange $warnings 0 4] {; }]" }
 
-# The helper sets clocks propagated through the timer's own commands.
+# The budget file sets clocks propagated through the timer's own commands.
 foreach clock [all_clocks] {
     if {[$clock is_propagated]} { lappend handoff::records {*}[handoff::normalize set_propagated_clock [list $clock]] }
 }
@@ -327,7 +311,7 @@ if {[info exists ::env(HANDOFF_COMPARE)]} {
 # The written file is run in an interpreter that has only list and the SDC commands, which note
 # their calls: a variable, a procedure or a sourced file fails there.
 foreach pattern {{^\s*source\M} {/(opt|work|var|tmp|home|root)/} {clock_arrival|mean_arrival|clock_tree_built}} {
-    if {[regexp -line -- "^.*$pattern.*\$" $written found]} { fail "written file still names the helper or a path: $found" }
+    if {[regexp -line -- "^.*$pattern.*\$" $written found]} { fail "written file still names the budget file or a path: $found" }
 }
 namespace eval handoff {
     variable written_records {}

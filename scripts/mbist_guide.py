@@ -4,18 +4,16 @@ import json
 import os
 import re
 import shlex
-import subprocess
 import sys
-import time
 from pathlib import Path
 
+from bench_run import RunError, run, write_file_list
 from cell_models import cell_models
 from mbist_netlist import plain_path
 
 PROJECT = Path(__file__).resolve().parent.parent
 BENCH = PROJECT / "tests/mbist/mbist_guide_tb.sv"
 PROBE = PROJECT / "tests/mbist/mbist_guide_probe.sv"
-INCLUDES = PROJECT / "tests/common"
 PARTS = 8
 OPERATIONS = {"r0": 0b100, "r1": 0b101, "w0": 0b110, "w1": 0b111}
 
@@ -253,7 +251,7 @@ def main():
     missing = [str(f) for f in files if not Path(f).is_file()]
     if missing:
         fail(f"missing input {missing[0]}")
-    (out / "files.f").write_text(f"+incdir+{INCLUDES}\n" + "".join(f"{f}\n" for f in files))
+    write_file_list(out, files)
 
     # RUN
     # The default run's fault is armed in the second window and the program run's in the third.
@@ -266,16 +264,10 @@ def main():
         "+fault_expect={}.{}.{}".format(*expect), "+program_expect={}.{}.{}".format(*faults[1][:3]),
         f"+watchdog_ns={4 * args.window_ns}"]
     log = out / "sim.log"
-    start = time.time()
     try:
-        with log.open("w") as handle:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=out,
-                                    timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        fail(f"simulation did not end within {args.timeout} s (see {log})")
-    except OSError as error:
-        fail(f"simulator did not start ({error})")
-    seconds = time.time() - start
+        status, seconds = run(command, log, out, args.timeout)
+    except RunError as error:
+        fail(f"simulation: {error}")
     log_text = log.read_text(errors="replace")
     for line in log_text.splitlines():
         if line.startswith(("guide:", "ram_fault:", "probe:")) and " step " not in line:

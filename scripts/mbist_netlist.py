@@ -4,16 +4,14 @@ import json
 import os
 import re
 import shlex
-import subprocess
 import sys
-import time
 from pathlib import Path
 
+from bench_run import RunError, run, write_file_list
 from cell_models import cell_models
 
 PROJECT = Path(__file__).resolve().parent.parent
 BENCH = PROJECT / "scripts/mbist_netlist.sv"
-INCLUDES = PROJECT / "tests/common"
 PARTS = 8
 LIMIT = 15000
 BACKGROUNDS = 7
@@ -100,7 +98,7 @@ def main():
     missing = [str(f) for f in files if not Path(f).is_file()]
     if missing:
         fail(f"missing input {missing[0]}")
-    (out / "files.f").write_text(f"+incdir+{INCLUDES}\n" + "".join(f"{f}\n" for f in files))
+    write_file_list(out, files)
 
     # RUN
     # The fault is armed in the second window only, so that one run gives both results.
@@ -113,16 +111,10 @@ def main():
     if args.vcd:
         command += [f"+vcd={Path(args.vcd).resolve()}", f"+vcd_from={args.vcd_from}", f"+vcd_cycles={args.vcd_cycles}"]
     log = out / "sim.log"
-    start = time.time()
     try:
-        with log.open("w") as handle:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=out,
-                                    timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        fail(f"simulation did not end within {args.timeout} s (see {log})")
-    except OSError as error:
-        fail(f"simulator did not start ({error})")
-    seconds = time.time() - start
+        status, seconds = run(command, log, out, args.timeout)
+    except RunError as error:
+        fail(f"simulation: {error}")
     text = log.read_text(errors="replace")
     for line in text.splitlines():
         if line.startswith(("mbist:", "ram_fault:")):

@@ -46,25 +46,7 @@ module mbist_netlist;
 
   pdcch_top dut (.*);
 
-  // CLOCKS
-  initial begin
-    #0.37;
-    forever #0.5 clk = ~clk;
-  end
-
-  initial begin
-    #3.1;
-    forever #5.0 pclk = ~pclk;
-  end
-
-  initial begin
-    #7.3;
-    forever #10.0 tck = ~tck;
-  end
-
-  longint cycle = 0;
-  always @(posedge clk)
-    cycle <= cycle + 1;
+  `include "tap_master.svh"
 
   int errors = 0;
 
@@ -73,46 +55,12 @@ module mbist_netlist;
     errors++;
   endtask
 
-  // TAP MASTER
-  longint tap_neg_cycle = 0;
-
-  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
-    @(negedge tck);
-    tap_neg_cycle = cycle;
-    tms = tms_value;
-    tdi = tdi_value;
-    @(posedge tck);
-    tdo_value = tdo;
-  endtask
-
-  task automatic tap_ir(logic [3:0] code);
-    bit unused;
-    logic [3:0] captured;
-    tap_step(1, 0, unused);
-    tap_step(1, 0, unused);
-    tap_step(0, 0, unused);
-    tap_step(0, 0, unused);
-    for (int i = 0; i < 4; i++)
-      tap_step(i == 3, code[i], captured[i]);
-    tap_step(1, 0, unused);
-    tap_step(0, 0, unused);
-    if (captured !== 4'b0001)
-      fail($sformatf("instruction register captured %04b", captured));
-  endtask
-
-  // Update-DR acts on the falling edge after Exit1-DR, which update_cycle gives in clk cycles.
-  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out,
-                        output longint update_cycle);
-    bit unused;
-    data_out = 0;
-    tap_step(1, 0, unused);
-    tap_step(0, 0, unused);
-    tap_step(0, 0, unused);
-    for (int i = 0; i < length; i++)
-      tap_step(i == length - 1, data_in[i], data_out[i]);
-    tap_step(1, 0, unused);
-    tap_step(0, 0, unused);
-    update_cycle = tap_neg_cycle;
+  // TAP INSTRUCTIONS
+  task automatic tap_instruction(logic [3:0] code);
+    logic [31:0] captured;
+    tap_ir(4, code, captured);
+    if (captured[3:0] !== 4'b0001)
+      fail($sformatf("instruction register captured %04b", captured[3:0]));
   endtask
 
   // APB MASTER
@@ -179,7 +127,7 @@ module mbist_netlist;
     logic [31:0] apb_status;
     longint update;
     longint last_busy;
-    tap_ir(IR_MBIST_CTRL);
+    tap_instruction(IR_MBIST_CTRL);
     tap_dr(3, 32'b001, data, update);
     if (name == "clean") begin
       mbist_netlist_pkg::counting = 1'b1;
@@ -197,7 +145,7 @@ module mbist_netlist;
     $display("mbist: %s done between %0d and %0d clk cycles after Update-DR, STATUS %08h",
              name, last_busy - update, cycle - update, apb_status);
     repeat (50) @(posedge clk);
-    tap_ir(IR_MBIST_STATUS);
+    tap_instruction(IR_MBIST_STATUS);
     tap_dr(24, 0, data, update);
     status = data[23:0];
     $display("mbist: %s MBIST_STATUS %06h done %b fail %b running %b aborted %b partition %0d macro %0d address %0d",

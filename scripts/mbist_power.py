@@ -3,10 +3,10 @@ import argparse
 import os
 import re
 import shlex
-import subprocess
 import sys
-import time
 from pathlib import Path
+
+import bench_run
 
 PROJECT = Path(__file__).resolve().parent.parent
 PARTS = 8
@@ -21,16 +21,10 @@ def fail(reason):
 
 
 def run(command, log, cwd, timeout, env=None):
-    start = time.time()
     try:
-        with open(log, "w") as handle:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout,
-                                    env=env).returncode
-    except subprocess.TimeoutExpired:
-        fail(f"{Path(log).name}: no end within {timeout} s")
-    except OSError as error:
-        fail(f"{command[0]} did not start ({error})")
-    return status, time.time() - start
+        return bench_run.run(command, log, cwd, timeout, env)
+    except bench_run.RunError as error:
+        fail(str(error))
 
 
 # SIMULATIONS

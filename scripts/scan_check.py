@@ -3,16 +3,14 @@ import argparse
 import os
 import re
 import shlex
-import subprocess
 import sys
-import time
 from collections import defaultdict
 from pathlib import Path
 
+from bench_run import RunError, run, write_file_list
 from cell_models import cell_models
 
 PROJECT = Path(__file__).resolve().parent.parent
-INCLUDES = PROJECT / "tests/common"
 PART_CHAINS = 12
 PARTS = 8
 TOP_CHAINS = 8
@@ -220,19 +218,16 @@ def main():
     bench = "scan_shift_top_tb" if top else "scan_shift_tb"
     files = [PROJECT / "rtl/pdcch_pkg.sv", *models, *sorted((PROJECT / "rtl/models").glob("*.sv")), *netlists,
              PROJECT / f"tests/scan/{bench}.sv"]
-    (out / "files.f").write_text(f"+incdir+{INCLUDES}\n" + "".join(f"{f}\n" for f in files))
+    write_file_list(out, files)
     cycles = max(length for length, _ in structure) + args.bits + 10
     command = shlex.split(args.sim) + ["--netlist", "-f", str(out / "files.f"), "--top", bench,
                                        "--seed", "1", f"+cycles={cycles}"]
     log = out / "sim.log"
-    start = time.time()
     try:
-        with log.open("w") as handle:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=out).returncode
+        status, seconds = run(command, log, out)
         inputs, outputs = read_trace(log, chains)
-    except (OSError, ValueError) as error:
+    except (RunError, ValueError) as error:
         fail(f"simulation: {error} (see {log})")
-    seconds = time.time() - start
     if status != 0:
         fail(f"simulator exit {status} (see {log})")
 

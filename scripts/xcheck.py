@@ -4,15 +4,13 @@ import json
 import os
 import re
 import shlex
-import subprocess
 import sys
-import time
 from pathlib import Path
 
+from bench_run import RunError, run, write_file_list
 from cell_models import cell_models
 
 PROJECT = Path(__file__).resolve().parent.parent
-INCLUDES = PROJECT / "tests/common"
 LEVELS = {
     "pdcch_top": ("design.json", "tests/xcheck/xcheck_top_tb.sv", "xcheck_top_tb"),
     "pdcch_part": ("designs/pdcch_part.json", "tests/xcheck/xcheck_part_tb.sv", "xcheck_part_tb"),
@@ -79,21 +77,16 @@ def main():
     missing = [str(f) for f in files if not Path(f).is_file()]
     if missing:
         fail(level, f"missing input {missing[0]}")
-    file_list = out / "files.f"
-    file_list.write_text(f"+incdir+{INCLUDES}\n" + "".join(f"{f}\n" for f in files)
-                         + "".join(f"-v {m}\n" for m in libraries))
+    file_list = write_file_list(out, files, [f"-v {m}" for m in libraries])
 
     # RUN
     command = shlex.split(args.sim) + (["--netlist"] if args.netlist else [])
     command += ["-f", str(file_list), "--top", LEVELS[level][2], "--seed", "1"]
     log = out / "sim.log"
-    start = time.time()
     try:
-        with log.open("w") as handle:
-            status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=out).returncode
-    except OSError as error:
-        fail(level, f"simulator did not start ({error})")
-    seconds = time.time() - start
+        status, seconds = run(command, log, out)
+    except RunError as error:
+        fail(level, f"simulation: {error}")
 
     text = log.read_text(errors="replace")
     for line in text.splitlines():
