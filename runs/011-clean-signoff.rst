@@ -131,4 +131,6 @@ Not run or not met
 - The commits after 751f7db up to the tag v1.0 change documents, run records, pictures and the
   picture script's width, the CI target, ``runs/signoff.csv`` (written by this run) and the wording
   of reasons in ``signoff/pending`` and in one ``[[crossing]]`` and one ``[[allow]]`` entry. No input
-  of the layouts or of a check changed, and this run was not repeated on them.
+  of the layouts or of the sign-off runs changed. Commits cc695b5 and 7d44f96 reword the hand-off
+  scripts and gather code that the project checks repeated; each check they touch was run again on
+  the same layouts with the same result. This run was not repeated on them.

@@ -126,8 +126,11 @@ Release 1.0 is tagged `v1.0`. The clean-clone `make signoff` of record 011
 ran at commit 751f7db. The commits from there to `v1.0` change documents, run
 records, pictures and the picture script's width, the CI target,
 `runs/signoff.csv` (written by that run) and the wording of reasons in
-`signoff/pending` and two sign-off entries, and no input of a layout or of a
-check; that run was not repeated on them.
+`signoff/pending` and two sign-off entries, and no input of a layout or of the
+sign-off runs. The last two also gather code that the project checks repeated
+(the TAP master, the simulator runner, the hand-off libraries); every check
+that they touch was run again with the same result. The clean run was not
+repeated on these commits.
 
 - `pdcch_part`: SIGNOFF PASS, and `signoff run --release` gives SIGNOFF PASS
   (28 passed, record compared).
