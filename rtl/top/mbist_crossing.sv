@@ -20,9 +20,9 @@ module mbist_crossing (
   output logic [17:0] prog_data,
 
   // status
-  input  logic [16:0] status,
+  input  logic [17:0] status,
   output logic        status_req,
-  output logic [16:0] status_held
+  output logic [17:0] status_held
 );
 
   logic       prog_selected;
@@ -71,11 +71,16 @@ module mbist_crossing (
   end
 
   // STATUS
-  // A new value is published only after the TAP side has taken the last one.
+  // A new value is published only after the TAP side has taken the last one. In reset the held word
+  // reads aborted, which no status after reset equals, so that the first clock after rst_n publishes
+  // the idle status whatever the handshake's phase was: the tck side never keeps a run's status
+  // across rst_n.
+  localparam logic [17:0] STATUS_RESET = 18'h00008;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_req  <= 1'b0;
-      status_held <= '0;
+      status_held <= STATUS_RESET;
     end else if ((status_ack == status_req) & (status != status_held)) begin
       status_req  <= !status_req;
       status_held <= status;

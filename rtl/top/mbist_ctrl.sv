@@ -36,6 +36,7 @@ module mbist_ctrl (
   output logic            done,
   output logic            fail,
   output logic            aborted,
+  output logic            no_program,
   output logic [2:0]      fail_part,
   output logic [2:0]      fail_macro,
   output logic [6:0]      fail_addr
@@ -71,13 +72,29 @@ module mbist_ctrl (
     endcase
   endfunction
 
+  logic prog_take;
+  logic prog_loaded;
+
+  assign prog_take = prog_valid & (state == M_IDLE) & (prog_word[17:14] < 4'(ELEMENTS));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < ELEMENTS; e++) begin
         program_word[e] <= '0;
       end
-    end else if (prog_valid & (state == M_IDLE) & (prog_word[17:14] < 4'(ELEMENTS))) begin
+    end else if (prog_take) begin
       program_word[prog_word[17:14]] <= prog_word[13:0];
+    end
+  end
+
+  // A start with the program bit runs only once a program word has been taken since rst_n. Without
+  // one it is refused: the controller stays idle and reports done, fail and no_program, so that a
+  // tester that skipped the load reads a failure, not a pass.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prog_loaded <= 1'b0;
+    end else if (prog_take) begin
+      prog_loaded <= 1'b1;
     end
   end
 
@@ -152,6 +169,11 @@ module mbist_ctrl (
   logic abort_now;
   logic op_now;
   logic step_element;
+  logic start_cmd;
+  logic refuse;
+
+  assign start_cmd = (state == M_IDLE) & cmd_valid & cmd_start & !cmd_abort & ctrl_selected;
+  assign refuse    = cmd_use_program & !prog_loaded;
 
   assign step_element = (state == M_RUN) & !(any_op & more_ops) & !(any_op & (index != 7'd127));
 
@@ -183,6 +205,7 @@ module mbist_ctrl (
       running     <= 1'b0;
       done        <= 1'b0;
       aborted     <= 1'b0;
+      no_program  <= 1'b0;
     end else begin
       bist_clear <= 1'b0;
       if (abort_now) begin
@@ -195,13 +218,18 @@ module mbist_ctrl (
         case (state)
           M_IDLE: begin
             if (cmd_valid & cmd_start & !cmd_abort & ctrl_selected) begin
-              state       <= M_WAIT;
               use_program <= cmd_use_program;
               element     <= '0;
-              hold        <= 1'b1;
-              running     <= 1'b1;
-              done        <= 1'b0;
               aborted     <= 1'b0;
+              no_program  <= refuse;
+              if (refuse) begin
+                done <= 1'b1;
+              end else begin
+                state   <= M_WAIT;
+                hold    <= 1'b1;
+                running <= 1'b1;
+                done    <= 1'b0;
+              end
             end
           end
           M_WAIT: begin
@@ -326,8 +354,8 @@ module mbist_ctrl (
       fail_macro <= '0;
       fail_addr  <= '0;
     end else begin
-      if ((state == M_IDLE) & cmd_valid & cmd_start & !cmd_abort & ctrl_selected) begin
-        fail       <= 1'b0;
+      if (start_cmd) begin
+        fail       <= refuse;
         fail_part  <= '0;
         fail_macro <= '0;
         fail_addr  <= '0;

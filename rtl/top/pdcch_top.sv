@@ -281,7 +281,7 @@ module pdcch_top (
   logic        prog_toggle_t;
   logic [17:0] prog_data_t;
   logic        status_req;
-  logic [16:0] status_held;
+  logic [17:0] status_held;
   logic        status_ack_t;
 
   tap_ctrl u_tap (
@@ -306,7 +306,7 @@ module pdcch_top (
   logic [2:0]  mbist_cmd_data;
   logic        prog_valid;
   logic [17:0] prog_word;
-  logic [16:0] mbist_status;
+  logic [17:0] mbist_status;
 
   mbist_crossing u_mbist_crossing (
     .clk            (clk),
@@ -343,6 +343,7 @@ module pdcch_top (
   logic [2:0]      mbist_fail_part;
   logic [2:0]      mbist_fail_macro;
   logic [6:0]      mbist_fail_addr;
+  logic            mbist_no_program;
 
   mbist_ctrl u_mbist (
     .clk            (clk),
@@ -373,10 +374,11 @@ module pdcch_top (
     .aborted        (mbist_aborted),
     .fail_part      (mbist_fail_part),
     .fail_macro     (mbist_fail_macro),
-    .fail_addr      (mbist_fail_addr)
+    .fail_addr      (mbist_fail_addr),
+    .no_program     (mbist_no_program)
   );
 
-  assign mbist_status = {mbist_fail_addr, mbist_fail_macro, mbist_fail_part,
+  assign mbist_status = {mbist_no_program, mbist_fail_addr, mbist_fail_macro, mbist_fail_part,
                          mbist_aborted, mbist_running, mbist_fail, mbist_done};
 
   // SPINE

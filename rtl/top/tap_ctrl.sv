@@ -1,4 +1,5 @@
-// IEEE 1149.1 TAP with IDCODE, BYPASS and the MBIST data registers.
+// TAP after IEEE 1149.1's state machine and instruction register, with IDCODE, BYPASS and the MBIST
+// data registers; it has no boundary register (boundary scan belongs to the chip's pads).
 module tap_ctrl (
   input  logic        tck,
   input  logic        trst_n,
@@ -14,7 +15,7 @@ module tap_ctrl (
   output logic        prog_toggle,
   output logic [17:0] prog_data,
   input  logic        status_req,      // from clk, not synchronized
-  input  logic [16:0] status_held,     // stable while status_req is unchanged
+  input  logic [17:0] status_held,     // stable while status_req is unchanged
   output logic        status_ack
 );
 
@@ -122,7 +123,7 @@ module tap_ctrl (
   // One shift register serves every instruction, with tdi entering at the register's length.
   logic [31:0] dr_shift;
   logic [5:0]  dr_length;
-  logic [16:0] status_tck;
+  logic [17:0] status_tck;
   logic        status_loaded;
 
   always_comb begin
@@ -141,7 +142,7 @@ module tap_ctrl (
       CAPTURE_DR: begin
         case (ir)
           IR_IDCODE: dr_shift <= IDCODE_VALUE;
-          IR_STATUS: dr_shift <= {15'd0, status_loaded ? status_tck : 17'd0};
+          IR_STATUS: dr_shift <= {14'd0, status_loaded ? status_tck : 18'd0};
           default:   dr_shift <= '0;
         endcase
       end
