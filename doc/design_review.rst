@@ -4,7 +4,9 @@ Design review
 Each row is a fault in the plan shown by a concrete failing case, with its fix
 and the run that covers it. R1 to R14 come from the review of the plan before
 design work, and R15 to R19 were found later and settled in
-``interface.rst``. R20 to R23 come from the review of the routed design. No requirement was relaxed for any of them.
+``interface.rst``. R20 to R23 come from the review of the routed design.
+R24 to R26 were found in release 1.0 and are closed in release 1.1. No
+requirement was relaxed for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,58 @@ design work, and R15 to R19 were found later and settled in
        with incremental routing, every change listed. It found nothing to
        fix on either level; flat timing rerun on the final layouts.
      - ``make eco-part eco-top``, ``make flat-timing``, runs/010, runs/011
+   * - R24
+     - A start with the program bit (``MBIST_CTRL`` 0x5) and no program
+       loaded since ``rst_n`` ran twelve empty elements in 84 cycles and
+       read as a pass (``MBIST_STATUS`` 0x000001), so a tester that left out
+       the load passed a part whose macros were never tested. The program
+       registers reset to zero, and nothing recorded whether a word had been
+       taken.
+     - high
+     - A program-loaded flag in ``mbist_ctrl``, set by the first
+       ``MBIST_PROG`` word taken after ``rst_n`` and cleared only by
+       ``rst_n``. A start with the program bit and no program loaded is
+       refused. The controller stays idle and reports done, fail and the new
+       status bit ``no_program`` (``MBIST_STATUS`` [17]), so the refusal
+       reads 0x020003.
+     - ``+test=mbist_refused``, the refused start of ``make mbist-guide``
+       (``mbist.rst``, Refused start), ``make mbist-netlist``.
+       The guide's bench read 0x000001 on release 1.0's RTL (``make
+       mbist-guide``) and netlists (``make mbist-guide-netlist``), and
+       0x020003 on 1.1's RTL.
+   * - R25
+     - ``rst_n`` during a run could leave ``MBIST_STATUS`` reading the lost
+       run's status, running included, until the next run or ``trst_n``.
+       On ``rst_n`` the ``clk`` side of the status crossing cleared its
+       request and held word to 0, while the ``tck`` side's acknowledge and
+       held status reset only on ``trst_n``. The idle status then equalled
+       the held 0, so nothing was handed over. With request and acknowledge
+       both 0 (an even number of status changes since the last ``rst_n``)
+       the ``tck`` side kept the old status. With an odd number it saw a
+       request and took 0, which is why a plain run followed by ``rst_n``
+       read idle.
+     - medium
+     - In reset the held word reads 0x000008 (aborted), which no status
+       after reset equals, so the first cycle after the decode reset hands
+       over the idle status whatever the handshake's phase.
+       ``MBIST_STATUS`` reads 0x000000 no later than 10 ``tck`` cycles after
+       ``rst_n`` rises.
+     - ``+test=mbist_rst_n`` (both phases), the decode reset run of ``make
+       mbist-guide`` with and without a fault found before the reset (one
+       phase each), ``make mbist-netlist``. With the fault the guide's bench
+       read 0x00A8B6 (running and fail) on release 1.0's RTL and netlists,
+       and 0x000000 on 1.1's RTL.
+   * - R26
+     - The documents called the TAP an IEEE 1149.1 TAP. The standard also
+       requires a boundary register and EXTEST, SAMPLE and PRELOAD, which
+       this TAP does not have, because boundary scan belongs to the chip's
+       pads.
+     - low
+     - ``interface.rst``, ``spec.rst``, ``mbist.rst`` and the first line of
+       ``tap_ctrl`` now state that the TAP follows the standard's 16-state
+       controller and instruction register, with IDCODE, BYPASS and the
+       three MBIST registers, and is not 1149.1-compliant. The logic is
+       unchanged.
+     - ``+test=mbist`` (IDCODE, BYPASS on 0xF and an unused code,
+       instruction capture), ``make mbist-guide`` (IDCODE and the
+       instruction capture in every step table)

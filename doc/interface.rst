@@ -70,7 +70,7 @@ Top-level ports
    * - ``tms``, ``tdi``, ``tdo``
      - in, in, out
      - tck
-     - IEEE 1149.1 test access port; ``tdo`` changes on the falling edge of ``tck``
+     - Test access port (below); ``tdo`` changes on the falling edge of ``tck``
    * - ``scan_en``, ``test_mode``
      - in
      -
@@ -290,9 +290,14 @@ between carriers.
 TAP
 ---
 
-The TAP follows IEEE 1149.1, with a 4-bit instruction register that captures
-``0001``. ``trst_n`` resets the state machine to Test-Logic-Reset and loads
-IDCODE, with no ``tck`` edge needed. There are no boundary-scan cells.
+The TAP implements the 16-state controller of IEEE 1149.1 on TMS and a 4-bit
+instruction register that captures ``0001``. ``trst_n`` resets the state
+machine to Test-Logic-Reset and loads IDCODE, with no ``tck`` edge needed. The
+data registers are IDCODE, BYPASS and the three MBIST registers below. There is
+no boundary register and there are no EXTEST, SAMPLE and PRELOAD instructions,
+because boundary scan belongs to the chip's pads. The TAP is therefore not
+1149.1-compliant. It follows the standard's state machine and instruction
+register only.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +329,8 @@ background and 1 for its inverse. Operations of an element run in order on one
 address before the next address. Invalid operations are skipped.
 
 ``MBIST_STATUS``: [0] done, [1] fail, [2] running, [3] aborted, [6:4] failing
-partition, [9:7] failing macro, [16:10] first failing address, [23:17] 0.
+partition, [9:7] failing macro, [16:10] first failing address, [17]
+no_program, [23:18] 0.
 
 The ``clk`` side takes a command only while a synchronized level says that
 ``MBIST_CTRL`` is the current instruction. So with ``trst_n`` held low, MBIST
@@ -333,8 +339,14 @@ the run is aborted.
 
 ``trst_n`` also clears the status held on the ``tck`` side. After it,
 ``MBIST_STATUS`` captures 0 until the ``clk`` side hands over a status again,
-which it does each time the status changes (a run starts, ends or is
-aborted).
+which it does each time the status changes (a run starts, finds a fail, ends
+or is aborted, or a start is refused).
+
+``rst_n`` clears the status on the ``clk`` side, which holds 0x000008
+(aborted) in reset, so the first cycle after the decode reset hands over the
+idle status whatever the handshake's phase. Until that has crossed,
+``MBIST_STATUS`` reads either the last status taken or 0x000008. It reads
+0x000000 no later than 10 ``tck`` cycles after ``rst_n`` rises.
 
 MBIST
 -----
@@ -353,6 +365,15 @@ x 7 backgrounds, 8,960 cycles, plus fewer than 100 cycles of start and drain.
 
 A loaded program runs over the same seven backgrounds. Its cycle count is
 the number of valid operations x 128 x 7 plus the same overhead.
+
+The first ``MBIST_PROG`` word taken after ``rst_n`` (element index 0 to 11,
+controller idle) marks a program as loaded. Only ``rst_n`` clears the mark,
+``trst_n`` does not. A start with [2] set and no program loaded is refused.
+The controller stays idle, so the decoder is not held and nothing is
+broadcast, and the status reads done, fail and ``no_program`` with running,
+aborted and the fail fields 0 (``MBIST_STATUS`` 0x020003). ``STATUS`` over
+APB shows done and fail. A start that runs clears ``no_program``, as does
+``rst_n``. An abort does not change it.
 
 The result is pass or fail, and on a fail the first failing macro (partition
 and macro index; the earliest failing cycle, lowest partition and then lowest
@@ -384,8 +405,11 @@ Resets
      - ``s_axis_tready`` and ``dci_valid`` fall at once. The internal reset is
        held 32 ``clk`` cycles after ``rst_n`` rises, whatever the pulse width.
        Carrier entries become invalid. APB accesses to *clk* registers complete
-       with PSLVERR until the reset ends. A running MBIST is lost (status reads
-       idle). The first beat taken afterwards must have ``s_axis_tuser[5]`` set.
+       with PSLVERR until the reset ends. A running MBIST is lost, and the
+       MBIST status and the loaded program are cleared (``MBIST_STATUS``
+       reads 0x000000 no later than 10 ``tck`` cycles after ``rst_n``
+       rises). The first beat taken afterwards must have ``s_axis_tuser[5]``
+       set.
    * - ``presetn``
      - APB slave and its side of the crossing, ``CTRL``
      - A write whose request had crossed before ``presetn`` fell takes effect;
@@ -393,7 +417,8 @@ Resets
    * - ``trst_n``
      - TAP state machine, instruction register, the ``tck`` side of the MBIST
        crossing
-     - A running MBIST is aborted. Decoding continues.
+     - A running MBIST is aborted. The loaded MBIST program is kept.
+       Decoding continues.
 
 Partition ports
 ---------------

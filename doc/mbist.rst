@@ -72,13 +72,16 @@ macro is ``u_part3/\g_buffer[1].u_buffer.u_macro`` there. Both were read off
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, ``tck`` at
-50 MHz and an asynchronous ``trst_n``. There are no boundary-scan cells, so
-there is no EXTEST, SAMPLE or PRELOAD. The instruction register captures
-``0001`` at Capture-IR. Bits shift in on ``tdi`` and out on ``tdo``, least
-significant bit first. ``tdo`` changes on the falling edge of ``tck`` and is
-taken on the rising edge. ``trst_n`` low, or five ``tck`` with TMS 1, puts the
-state machine in Test-Logic-Reset and selects ``IDCODE``.
+The TAP follows the state machine and instruction register of IEEE 1149.1:
+the 16-state controller on TMS, an asynchronous ``trst_n`` to
+Test-Logic-Reset, and a 4-bit instruction register that captures ``0001`` at
+Capture-IR. Its data registers are IDCODE, BYPASS and the three MBIST
+registers below. It has no boundary register and no EXTEST, SAMPLE or PRELOAD,
+because boundary scan belongs to the chip's pads, so it is not a compliant
+1149.1 TAP. ``tck`` runs at 50 MHz. Bits shift in on ``tdi`` and out on
+``tdo``, least significant bit first. ``tdo`` changes on the falling edge of
+``tck`` and is taken on the rising edge. ``trst_n`` low, or five ``tck`` with
+TMS 1, puts the state machine in Test-Logic-Reset and selects ``IDCODE``.
 
 .. list-table::
    :name: mbist-instructions
@@ -177,9 +180,12 @@ before it moves to the next address. An operation is three bits:
      - w1, write the inverse background
 
 The program registers are cleared by ``rst_n`` (not by ``trst_n``), and words
-are taken only while the controller is idle. A program that was never loaded
-is twelve empty elements, whose March takes 84 cycles and passes, so we load
-the program after every ``rst_n`` and before each start with [2] set.
+are taken only while the controller is idle. The first word taken after
+``rst_n`` with an element index of 0 to 11 marks the program as loaded, and
+only ``rst_n`` clears the mark. A start with [2] set and no program loaded is
+refused (Refused start, below), so the program is loaded after every
+``rst_n``. In release 1.0 such a start ran twelve empty elements in 84 cycles
+and read as a pass (``design_review.rst``, R24).
 
 .. list-table:: ``MBIST_STATUS`` (24 bits)
    :name: mbist-status
@@ -190,10 +196,10 @@ the program after every ``rst_n`` and before each start with [2] set.
      - Meaning
    * - [0]
      - done
-     - The last run ended (not set by an abort)
+     - The last run ended (not set by an abort), or a start was refused
    * - [1]
      - fail
-     - A compare of the last run failed
+     - A compare of the last run failed, or a start was refused
    * - [2]
      - running
      - A run is in progress
@@ -209,7 +215,10 @@ the program after every ``rst_n`` and before each start with [2] set.
    * - [16:10]
      - address
      - First failing address in that macro
-   * - [23:17]
+   * - [17]
+     - no program
+     - The last start had [2] set and no program loaded, and was refused
+   * - [23:18]
      - reserved
      - Read as 0
 
@@ -217,6 +226,14 @@ The status is taken across to ``tck`` each time it changes, and Capture-DR
 loads the last value taken. After ``trst_n`` it reads 0 until the status next
 changes, so a ``trst_n`` must come before a start and never between a run and
 its read.
+
+``rst_n`` ends a run and clears the status, and the idle status then crosses
+to ``tck`` once the decode reset is released. This takes at most 10 ``tck``
+cycles after ``rst_n`` rises (90 ``clk`` cycles in the RTL run of ``make
+mbist-guide``). Until then ``MBIST_STATUS`` reads either the last status
+taken, which may show the lost run as running, or 0x000008 (aborted). From
+then on it reads 0x000000. In release 1.0 it could keep the lost run's status
+until the next run or ``trst_n`` (``design_review.rst``, R25).
 
 Default algorithm
 -----------------
@@ -433,7 +450,7 @@ and a step whose TDO differs has failed.
      - TDO
      - Purpose
    * - 1
-     - Reset
+     - TAP reset
      - 1 tck
      - 0
      - not read
@@ -513,7 +530,7 @@ runs exactly as the default algorithm.
      - TDO
      - Purpose
    * - 1
-     - Reset
+     - TAP reset
      - 1 tck
      - 0
      - not read
@@ -593,6 +610,78 @@ runs exactly as the default algorithm.
 
 A program with fewer valid operations needs a shorter wait (below).
 
+Refused start
+~~~~~~~~~~~~~
+
+A start with [2] set while no program has been loaded since ``rst_n`` does
+not run. The controller stays idle, the decoder is not held and nothing is
+broadcast. ``MBIST_STATUS`` reads 0x020003 (done, fail and no program, the
+other fields 0), and ``STATUS`` over APB shows done and fail. The next start
+that runs, of the default algorithm or of a loaded program, clears [17], and
+so does ``rst_n``. An abort leaves it. The following sequence confirms the
+refusal on a part. Any other value in step 8 is a fail, and 0x000001 is the
+pass that release 1.0 gave.
+
+.. list-table::
+   :name: mbist-run-refused
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Length
+     - TDI
+     - TDO
+     - Purpose
+   * - 1
+     - TAP reset
+     - 1 tck
+     - 0
+     - not read
+     - As in the default run
+   * - 2
+     - Decode reset
+     - 1 tck
+     - 0
+     - not read
+     - ``rst_n`` low for one ``tck`` period with TMS 0, which clears
+       the program
+   * - 3
+     - Run-Test/Idle
+     - 10 tck
+     - 0
+     - not read
+     - Wait for the decode reset to end
+   * - 4
+     - IR scan
+     - 4
+     - 0x8
+     - 0x1
+     - Select ``MBIST_CTRL``
+   * - 5
+     - DR scan
+     - 3
+     - 0x5
+     - 0x0
+     - Start the loaded program, of which there is none
+   * - 6
+     - Run-Test/Idle
+     - 10 tck
+     - 0
+     - not read
+     - Wait for the status to reach the TAP
+   * - 7
+     - IR scan
+     - 4
+     - 0xA
+     - 0x1
+     - Select ``MBIST_STATUS``
+   * - 8
+     - DR scan
+     - 24
+     - 0x000000
+     - 0x020003
+     - Read the refusal: done, fail and no program
+
 Abort
 ~~~~~
 
@@ -600,12 +689,71 @@ With ``MBIST_CTRL`` selected, a data scan of 0x2 stops a run at the next
 operation, and ``MBIST_STATUS`` then reads [3] set and [2] clear. A new
 instruction, ``trst_n`` or Test-Logic-Reset has the same effect on a run,
 since the ``clk`` side takes commands only while it sees ``MBIST_CTRL``
-selected. A scan of ``MBIST_CTRL`` again does not abort. ``rst_n`` ends a
-run, and ``STATUS`` over APB then reads idle. ``MBIST_STATUS`` reads idle only if the
-reset changes the status the ``tck`` side last took, which depends on how
-many changes it has taken, so it may keep showing the lost run as running.
-Step 1 of each sequence clears it. Candidate buffer and survivor contents are
-lost in every case.
+selected. A scan of ``MBIST_CTRL`` again does not abort. Candidate buffer and
+survivor contents are lost in every case.
+
+``rst_n`` also ends a run, after which ``STATUS`` over APB reads idle and
+``MBIST_STATUS`` reads 0x000000 as given in Data registers. The following
+sequence confirms it.
+
+.. list-table::
+   :name: mbist-run-reset
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Length
+     - TDI
+     - TDO
+     - Purpose
+   * - 1
+     - TAP reset
+     - 1 tck
+     - 0
+     - not read
+     - As in the default run
+   * - 2
+     - IR scan
+     - 4
+     - 0x8
+     - 0x1
+     - Select ``MBIST_CTRL``
+   * - 3
+     - DR scan
+     - 3
+     - 0x1
+     - 0x0
+     - Start the default algorithm
+   * - 4
+     - Run-Test/Idle
+     - 200 tck
+     - 0
+     - not read
+     - Let the run go on for about 4,000 ``clk`` cycles
+   * - 5
+     - Decode reset
+     - 1 tck
+     - 0
+     - not read
+     - ``rst_n`` low for one ``tck`` period, which ends the run
+   * - 6
+     - Run-Test/Idle
+     - 10 tck
+     - 0
+     - not read
+     - Wait for the idle status to reach the TAP
+   * - 7
+     - IR scan
+     - 4
+     - 0xA
+     - 0x1
+     - Select ``MBIST_STATUS``
+   * - 8
+     - DR scan
+     - 24
+     - 0x000000
+     - 0x000000
+     - Read idle
 
 Run time
 --------
@@ -659,28 +807,47 @@ proportion, for example to 911 ``tck`` at 500 MHz.
 Checks
 ------
 
-``tests/mbist/mbist_guide_tb.sv`` runs the two step tables above through the
+``tests/mbist/mbist_guide_tb.sv`` runs the four step tables above through the
 TAP of ``pdcch_top``. ``scripts/mbist_guide.py`` reads the tables named
-``mbist-run-default``, ``mbist-run-program``, ``mbist-instructions``,
-``mbist-status``, ``mbist-elements`` and ``mbist-macros`` from this file and
-writes the testbench's step files from them, so the testbench follows this
-guide as written. The script fails if a table is missing or not
-understood, if an element word differs from its operations, if the program run
-does not load the element table's words, or if a data scan's length differs
-from its instruction's. It then runs three sequences in one simulation:
+``mbist-run-default``, ``mbist-run-program``, ``mbist-run-refused``,
+``mbist-run-reset``, ``mbist-instructions``, ``mbist-ctrl``, ``mbist-status``,
+``mbist-elements`` and ``mbist-macros`` from this file and writes the
+testbench's step files from them, so the testbench follows this guide as
+written. The script fails if a table is missing or not understood, if an
+element word differs from its operations, if the program run does not load
+the element table's words, or if a data scan's length differs from its
+instruction's. It also fails if a status read of a table is not the word that
+the ``MBIST_STATUS`` table gives for it (done for a pass, done, fail and no
+program for the refusal, 0 for idle), if the refused start loads a program
+word after its decode reset, or if the decode reset run has no decode reset
+between its start and its status read. It then runs six sequences in one
+simulation, each in a window of 20 us:
 
 - the default run with no fault, which must read the pass word,
 - the default run with one stuck bit injected through the register-file
   model's fault hook (by default partition 3, macro 1, address 42, bit 9
   stuck at 1), which must report exactly that partition, macro and address,
 - the loaded program with another stuck bit (partition 5, macro 4, address
-  100, bit 50 stuck at 0), with the same requirement.
+  100, bit 50 stuck at 0), with the same requirement,
+- the refused start, which must read 0x020003, with done and fail in
+  ``STATUS`` over APB,
+- the decode reset run, once without a fault and once with the default run's
+  stuck bit, which the run finds before the reset. Both must read 0x000000.
+
+The testbench applies a decode reset of its own before each decode reset run,
+so that the status handshake starts from the same phase, and the fault adds a
+status change, which puts the handshake in the other phase at the reset.
+Ahead of each decode reset step it reads ``STATUS`` over APB, which must show
+the run in progress, with a fail in the second case, and at the end of every
+run it reads ``STATUS`` again, which must be idle after a decode reset.
 
 The fault paths come from the macro table, so a wrong index or path there
 fails too. The result is decoded with the field positions of the
-``MBIST_STATUS`` table. On the RTL a probe adds the controller's cycle count.
-The last runs of the three targets gave the following (times are the wall
-time of each target, with two simulator threads).
+``MBIST_STATUS`` table. On the RTL a probe adds the controller's cycle count
+and the ``tck`` side's status around each decode reset. The runs for release
+1.1 gave the following (times are the wall time of each target, with two
+simulator threads). Release 1.0's RTL was run from a copy of the tree with the
+four files of ``rtl/v1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -691,16 +858,31 @@ time of each target, with two simulator threads).
    * - ``make mbist-guide``
      - RTL of both levels
      - Pass, both faults found at their partition, macro and address,
-       9,041 cycles, 13 s
+       9,041 cycles, refusal read as 0x020003, idle read after both decode
+       resets (0x000000 at the ``tck`` side 90 ``clk`` cycles after ``rst_n``
+       rose), 13 s
+   * - ``make mbist-guide``
+     - Release 1.0's RTL
+     - Fail as expected: the refused start reads 0x000001 (a pass, and
+       ``STATUS`` over APB done without fail), and the decode reset run with
+       the fault reads 0x00A8B6 (running and fail), 15 s. Without the
+       fault it reads 0x000000, because its phase lets the idle status
+       through.
    * - ``make mbist-guide-netlist``
-     - Netlists written from each level's latest database, the final ones
-       (``6_final.odb``) when this was run
-     - Pass, both faults found, 26 s
+     - Netlists written from each level's latest database, which were of
+       release 1.0's logic when this was run (the top's ``3_place.odb`` and
+       the partition's ``6_final.odb``)
+     - Fail on the same two reads as release 1.0's RTL, all else passes,
+       42 s. It has not yet been run on a layout of release 1.1.
    * - ``make mbist-guide-bad``
      - RTL, once expecting macro 2 where macro 1 fails, and once with a copy
        of this guide whose wait is cut to 400 ``tck``
      - Both fail as they must, the first on the macro and the second on a
-       status read of 0x000004 (running), 27 s
+       status read of 0x000004 (running), 40 s
+
+The script's table checks were also seen to refuse two copies of this guide
+by hand, one whose refusal read is 0x000001 and one whose refused start loads
+element 0 first. They are not part of ``make mbist-guide-bad``.
 
 The checks cover one stuck bit at a time in two of the 64 macros, and the
 loaded program only as March C-. Abort and the other ``MBIST_CTRL`` words are

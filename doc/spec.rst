@@ -400,10 +400,16 @@ MBIST has one controller at the top and a collar on each of the 64 macros.
 The default algorithm is March C- over seven data backgrounds, one operation a
 cycle on one port of every macro at once: 10 x 128 x 7 = 8,960 cycles, plus
 fewer than 100 of start and drain, against 15,000 allowed. Its derivation and
-the TAP programming notes are in ``mbist.rst``.
+the TAP programming notes are in ``mbist.rst``. A loaded program runs only if
+a program word has been taken since ``rst_n``. Otherwise the start is refused
+and reads as a fail with its own status bit, so that a missed load cannot
+pass. ``rst_n`` returns the MBIST status seen at the TAP to idle within 10
+``tck`` cycles.
 
-The TAP follows IEEE 1149.1, with IDCODE, BYPASS and three MBIST instructions
-(``interface.rst``, TAP). The block has no boundary-scan cells.
+The TAP follows the state machine and instruction register of IEEE 1149.1,
+with IDCODE, BYPASS and three MBIST instructions (``interface.rst``, TAP). It
+has no boundary register and no EXTEST, SAMPLE or PRELOAD, because boundary
+scan belongs to the chip's pads, so it is not an 1149.1-compliant TAP.
 
 Verification plan
 -----------------
@@ -413,28 +419,32 @@ writes the test cases in ``tests/cases``. The top-level testbench is
 self-checking, written from ``interface.rst`` by someone other than the RTL's
 author, and runs under Verilator on the RTL and on the netlists. Its runs:
 
-=====================  ========================================================
-Run                    What it checks
-=====================  ========================================================
-``+test=workload``     32 carriers of 64 CCEs, K = 80 and 72 in both spaces,
-                       distinct locations, prints ``FIGURE decode_cycles N``
-                       (goal 23,000) and gives the activity for power
-``+test=basic``        hits at every L and at odd CCEs, K = 31, 43 and 80,
-                       record fields
-``+test=nedge``        N_CCE edge values, unmonitored levels, repeated and
-                       overlapping locations
-``+test=highsnr``      saturated L8 candidates at K = 80, largest metric spread
-``+test=malformed``    early and late ``tlast``, unwritten entries,
-                       ``s_axis_tuser[5]`` within a carrier, error flag, ``irq``
-``+test=stalls``       long ``dci_ready`` and ``tvalid`` gaps, back-to-back
-                       carriers, record order
-``+test=resets``       each reset alone in mid-traffic, short ``rst_n`` pulses,
-                       ``trst_n`` without ``tck``, an access in the first cycle
-                       after each reset
-``+test=apb``          register map, refused writes, PSLVERR cases, hashing busy
-``+test=mbist``        default and loaded programs on all 64 macros, injected
-                       faults, abort, cycle count
-=====================  ========================================================
+=======================  ========================================================
+Run                      What it checks
+=======================  ========================================================
+``+test=workload``       32 carriers of 64 CCEs, K = 80 and 72 in both spaces,
+                         distinct locations, prints ``FIGURE decode_cycles N``
+                         (goal 23,000) and gives the activity for power
+``+test=basic``          hits at every L and at odd CCEs, K = 31, 43 and 80,
+                         record fields
+``+test=nedge``          N_CCE edge values, unmonitored levels, repeated and
+                         overlapping locations
+``+test=highsnr``        saturated L8 candidates at K = 80, largest metric spread
+``+test=malformed``      early and late ``tlast``, unwritten entries,
+                         ``s_axis_tuser[5]`` within a carrier, error flag, ``irq``
+``+test=stalls``         long ``dci_ready`` and ``tvalid`` gaps, back-to-back
+                         carriers, record order
+``+test=resets``         each reset alone in mid-traffic, short ``rst_n`` pulses,
+                         ``trst_n`` without ``tck``, an access in the first cycle
+                         after each reset
+``+test=apb``            register map, refused writes, PSLVERR cases, hashing busy
+``+test=mbist``          default and loaded programs on all 64 macros, injected
+                         faults, abort, cycle count
+``+test=mbist_refused``  program start with no program loaded, before and after
+                         a load and ``rst_n``, abort while refused
+``+test=mbist_rst_n``    ``MBIST_STATUS`` after ``rst_n`` for odd and even numbers
+                         of status changes before it
+=======================  ========================================================
 
 Assertions in the bench and wrappers check one writer and one reader per
 buffer macro and that no descriptor goes to a busy engine or half. Short

@@ -97,20 +97,23 @@ def element_words(rows):
     return words
 
 
-# One line a step for the bench: operation, length, TDI, TDO (x for none), kind (status or -).
-def sequence(rows, name, instructions, status_pass):
+# One step for the bench: operation, length, TDI, TDO (None if not read), kind (status or -) and the
+# instruction selected at that step. Every status read of a table must be the word it stands for.
+def sequence(rows, name, instructions, status_word, meaning):
     steps = []
     selected = "IDCODE"
     for row in rows:
         where = f"{name} step {row[0]}"
         operation = row[1].lower()
-        if operation == "reset":
-            steps.append(("reset", 0, 0, None, "-"))
+        if operation in ("tap reset", "decode reset", "run-test/idle") and not row[2].endswith("tck"):
+            fail(f"{where}: the length is not given in tck")
+        if operation == "tap reset":
             selected = "IDCODE"
+            steps.append(("reset", 0, 0, None, "-", selected))
+        elif operation == "decode reset":
+            steps.append(("decode_reset", number(row[2], where), 0, None, "-", selected))
         elif operation == "run-test/idle":
-            if not row[2].endswith("tck"):
-                fail(f"{where}: the wait is not given in tck")
-            steps.append(("idle", number(row[2], where), 0, None, "-"))
+            steps.append(("idle", number(row[2], where), 0, None, "-", selected))
         elif operation in ("ir scan", "dr scan"):
             length = number(row[2], where)
             tdi = number(row[3], where)
@@ -118,18 +121,26 @@ def sequence(rows, name, instructions, status_pass):
             kind = "-"
             if operation == "ir scan":
                 selected = instructions.get(tdi, ("BYPASS", 1))[0]
-                steps.append(("ir", length, tdi, tdo, kind))
+                steps.append(("ir", length, tdi, tdo, kind, selected))
                 continue
             if length != instructions_by_name(instructions)[selected]:
                 fail(f"{where}: {length} bits, but {selected} is {instructions_by_name(instructions)[selected]}")
             if selected == "MBIST_STATUS":
                 kind = "status"
-                if tdo != status_pass:
-                    fail(f"{where}: the pass word {row[4]} is not done alone (0x{status_pass:06X})")
-            steps.append(("dr", length, tdi, tdo, kind))
+                if tdo != status_word:
+                    fail(f"{where}: the status word {row[4]} is not {meaning} (0x{status_word:06X})")
+            steps.append(("dr", length, tdi, tdo, kind, selected))
         else:
             fail(f"{where}: operation '{row[1]}' not understood")
     return steps
+
+
+# The first step after position "after" that passes the test, or a failure naming what is missing.
+def find_step(steps, name, what, test, after=-1):
+    for position, step in enumerate(steps):
+        if position > after and test(step):
+            return position
+    fail(f"{name}: no {what}")
 
 
 def instructions_by_name(instructions):
@@ -138,7 +149,7 @@ def instructions_by_name(instructions):
 
 def write_sequence(steps, path):
     lines = [f"{op} {length} {tdi:x} {'x' if tdo is None else format(tdo, 'x')} {kind}\n"
-             for op, length, tdi, tdo, kind in steps]
+             for op, length, tdi, tdo, kind, _ in steps]
     path.write_text("".join(lines))
 
 
@@ -184,7 +195,8 @@ def main():
     fields = {}
     for row in table(tables, "mbist-status", ["bits", "field"]):
         fields[row[1].lower()] = bits(row[0], "status table")
-    layout = {"done": 1, "fail": 1, "running": 1, "aborted": 1, "partition": 3, "macro": 3, "address": 7}
+    layout = {"done": 1, "fail": 1, "running": 1, "aborted": 1, "partition": 3, "macro": 3, "address": 7,
+              "no program": 1}
     for field, width in layout.items():
         if field not in fields or fields[field][0] - fields[field][1] + 1 != width:
             fail(f"the status table has no {width}-bit field {field}")
@@ -194,19 +206,51 @@ def main():
     if sorted(macro_table) != list(range(8)):
         fail(f"the macro table lists indices {sorted(macro_table)}, not 0 to 7")
     words = element_words(table(tables, "mbist-elements", ["element", "march", "order", "operations", "last", "word"]))
+    commands = {}
+    for row in table(tables, "mbist-ctrl", ["bits", "field"]):
+        commands[row[1].lower()] = bits(row[0], "command table")
+    if any(field not in commands or commands[field][0] != commands[field][1] for field in ("start", "abort", "program")):
+        fail("the MBIST_CTRL table has no one-bit start, abort and program fields")
     status_pass = 1 << fields["done"][1]
-    default_steps = sequence(table(tables, "mbist-run-default", ["step", "operation", "length", "tdi", "tdo"]),
-                             "default run", instructions, status_pass)
-    program_steps = sequence(table(tables, "mbist-run-program", ["step", "operation", "length", "tdi", "tdo"]),
-                             "program run", instructions, status_pass)
+    status_refused = status_pass | 1 << fields["fail"][1] | 1 << fields["no program"][1]
+    columns = ["step", "operation", "length", "tdi", "tdo"]
+    default_steps = sequence(table(tables, "mbist-run-default", columns), "default run", instructions, status_pass,
+                             "done alone")
+    program_steps = sequence(table(tables, "mbist-run-program", columns), "program run", instructions, status_pass,
+                             "done alone")
+    refused_steps = sequence(table(tables, "mbist-run-refused", columns), "refused start", instructions,
+                             status_refused, "done, fail and no program")
+    reset_steps = sequence(table(tables, "mbist-run-reset", columns), "decode reset run", instructions, 0, "idle")
     element_length = instructions_by_name(instructions)["MBIST_PROG"]
-    loaded = [tdi for op, length, tdi, _, _ in program_steps if op == "dr" and length == element_length]
+    loaded = [tdi for op, length, tdi, _, _, _ in program_steps if op == "dr" and length == element_length]
     if loaded != words:
         fail("the program run does not load the element table's words in order")
-    write_sequence(default_steps, out / "default.seq")
-    write_sequence(program_steps, out / "program.seq")
+
+    # A refused start needs a decode reset, then no program word, then a start with the program bit. The
+    # decode reset run needs a start, then a decode reset, then a status read.
+    def command(step, *names):
+        wanted = sum(1 << commands[name][1] for name in names)
+        mask = sum(1 << commands[name][1] for name in ("start", "abort", "program"))
+        return step[0] == "dr" and step[5] == "MBIST_CTRL" and step[2] & mask == wanted
+
+    cleared = find_step(refused_steps, "refused start", "decode reset", lambda step: step[0] == "decode_reset")
+    started = find_step(refused_steps, "refused start", "start with the program bit after the decode reset",
+                        lambda step: command(step, "start", "program"), cleared)
+    if any(step[0] == "dr" and step[5] == "MBIST_PROG" for step in refused_steps[cleared:started]):
+        fail("refused start: a program word is loaded between the decode reset and the start")
+    find_step(refused_steps, "refused start", "status read after the start", lambda step: step[4] == "status", started)
+    started = find_step(reset_steps, "decode reset run", "start", lambda step: command(step, "start"))
+    ended = find_step(reset_steps, "decode reset run", "decode reset after the start",
+                      lambda step: step[0] == "decode_reset", started)
+    find_step(reset_steps, "decode reset run", "status read after the decode reset",
+              lambda step: step[4] == "status", ended)
+
+    sequences = {"default": default_steps, "program": program_steps, "refused": refused_steps, "reset": reset_steps}
+    for name, steps in sequences.items():
+        write_sequence(steps, out / f"{name}.seq")
     print(f"mbist-guide: {args.guide}: default run {len(default_steps)} steps, program run {len(program_steps)} "
-          f"steps, {len(words)} element words")
+          f"steps, {len(words)} element words, refused start {len(refused_steps)} steps, decode reset run "
+          f"{len(reset_steps)} steps")
 
     # FAULTS
     faults = []
@@ -254,23 +298,26 @@ def main():
     write_file_list(out, files)
 
     # RUN
-    # The default run's fault is armed in the second window and the program run's in the third.
+    # One window a run: clean, fault, program, refused, reset and reset_fault. The default run's fault
+    # is armed in the second window and again in the sixth, where the decode reset comes after the run
+    # has found it; the program run's fault is armed in the third.
+    windows = [(1, faults[0]), (2, faults[1]), (5, faults[0])]
     arms = ";".join(f"{path},{address},{bit},{value},{window}"
-                    for window, (_, _, address, bit, value, path) in enumerate(faults, start=1))
-    command = shlex.split(args.sim) + (["--netlist"] if netlist else []) + [
+                    for window, (_, _, address, bit, value, path) in windows)
+    simulate = shlex.split(args.sim) + (["--netlist"] if netlist else []) + [
         "-f", str(out / "files.f"), "--top", "mbist_guide_tb", "--seed", "1",
-        f"+sequence={out / 'default.seq'}", f"+program_sequence={out / 'program.seq'}",
+        *(f"+{name}_sequence={out / (name + '.seq')}" for name in sequences),
         f"+ram_fault_window_ns={args.window_ns}", f"+ram_fault={arms}",
         "+fault_expect={}.{}.{}".format(*expect), "+program_expect={}.{}.{}".format(*faults[1][:3]),
-        f"+watchdog_ns={4 * args.window_ns}"]
+        f"+watchdog_ns={7 * args.window_ns}"]
     log = out / "sim.log"
     try:
-        status, seconds = run(command, log, out, args.timeout)
+        status, seconds = run(simulate, log, out, args.timeout)
     except RunError as error:
         fail(f"simulation: {error}")
     log_text = log.read_text(errors="replace")
     for line in log_text.splitlines():
-        if line.startswith(("guide:", "ram_fault:", "probe:")) and " step " not in line:
+        if line.startswith(("guide:", "ram_fault:", "probe:")) and " step " not in line and "TAP status" not in line:
             print(line)
 
     # VERDICT
@@ -280,15 +327,17 @@ def main():
     if "guide: bench finished, no error" not in log_text:
         problems.append("the bench reported errors or did not finish")
     armed = re.findall(r"^ram_fault: (\S+) address (\d+) bit (\d+)", log_text, re.M)
-    wanted = sorted(plain_path(path) for *_, path in faults)
+    wanted = sorted(plain_path(path) for _, (*_, path) in windows)
     found = sorted(plain_path(path) for path, _, _ in armed)
     if len(found) != len(wanted) or any(not have.endswith(want) for have, want in zip(found, wanted)):
         problems.append(f"the faults armed {found}, expected {wanted}")
 
     # The bench must have run each sequence exactly as written.
-    for name, steps in (("clean", default_steps), ("fault", default_steps), ("program", program_steps)):
+    runs = (("clean", default_steps), ("fault", default_steps), ("program", program_steps),
+            ("refused", refused_steps), ("reset", reset_steps), ("reset_fault", reset_steps))
+    for name, steps in runs:
         ran = re.findall(rf"^guide: {name} step (\d+) (\w+) (\d+) tdi (\w+) tdo", log_text, re.M)
-        plan = [(str(k + 1), op, str(length), format(tdi, "x")) for k, (op, length, tdi, _, _) in enumerate(steps)]
+        plan = [(str(k + 1), op, str(length), format(tdi, "x")) for k, (op, length, tdi, *_) in enumerate(steps)]
         if ran != plan:
             problems.append(f"the {name} run did not follow its sequence ({len(ran)} of {len(plan)} steps)")
 
@@ -298,13 +347,16 @@ def main():
         return (word >> low) & ((1 << (high - low + 1)) - 1)
 
     reads = dict(re.findall(r"^guide: (\w+) MBIST_STATUS (\w+)", log_text, re.M))
-    for name, want in (("clean", None), ("fault", expect), ("program", faults[1][:3])):
+    plain = {"clean": (status_pass, "a pass"), "refused": (status_refused, "a refusal"),
+             "reset": (0, "idle"), "reset_fault": (0, "idle")}
+    for name, want in (("clean", None), ("fault", expect), ("program", faults[1][:3]), ("refused", None),
+                       ("reset", None), ("reset_fault", None)):
         if name not in reads:
             problems.append(f"no MBIST_STATUS read in the {name} run")
             continue
         word = int(reads[name], 16)
-        if want is None and word != status_pass:
-            problems.append(f"clean run MBIST_STATUS {word:06x}, not a pass")
+        if want is None and word != plain[name][0]:
+            problems.append(f"{name} run MBIST_STATUS {word:06x}, not {plain[name][1]} ({plain[name][0]:06x})")
         elif want is not None:
             got = tuple(field(word, k) for k in ("partition", "macro", "address"))
             if not (field(word, "done") and field(word, "fail")):
@@ -312,6 +364,22 @@ def main():
             elif got != tuple(want):
                 problems.append(f"{name} run reported partition {got[0]} macro {got[1]} address {got[2]}, "
                                 f"expected partition {want[0]} macro {want[1]} address {want[2]}")
+
+    # STATUS over APB, read by the bench ahead of each decode reset and at the end of each run: [8]
+    # running, [9] done, [10] fail. The decode reset must have come while the run was going on, and in
+    # reset_fault after it had found its fault.
+    apb = {(name, when): int(word, 16) & 0x700 for name, word, when in
+           re.findall(r"^guide: (\w+) APB STATUS (\w+) (ahead of the decode reset|at the end)", log_text, re.M)}
+    for name, when, want, meaning in (
+            ("refused", "at the end", 0x600, "done and fail"),
+            ("reset", "ahead of the decode reset", 0x100, "running without a fail"),
+            ("reset", "at the end", 0x000, "idle"),
+            ("reset_fault", "ahead of the decode reset", 0x500, "running with a fail"),
+            ("reset_fault", "at the end", 0x000, "idle")):
+        if (name, when) not in apb:
+            problems.append(f"no APB STATUS read {when} of the {name} run")
+        elif apb[name, when] != want:
+            problems.append(f"{name} run APB STATUS {when} reads [10:8] {apb[name, when] >> 8:03b}, not {meaning}")
 
     # Controller cycles from the start's Update-DR, where the RTL probe can see them.
     updates = re.findall(r"^guide: clean step \d+ dr 3 tdi 1 tdo \w+ update (\d+)$", log_text, re.M)
@@ -323,13 +391,35 @@ def main():
     elif not netlist:
         problems.append("no cycle count from the RTL probe")
 
+    # Where the TAP's status went through a decode reset, from the RTL probe.
+    changes = [(int(cycle), int(word, 16)) for word, cycle in
+               re.findall(r"^probe: TAP status ([0-9a-f]+) in clk cycle (\d+)", log_text, re.M)]
+    for name in ("reset", "reset_fault"):
+        rises = re.findall(rf"^guide: {name} step \d+ decode_reset \d+ tdi \w+ tdo \w+ update (\d+)$", log_text, re.M)
+        if not rises or not changes:
+            continue
+        rise = int(rises[0])
+        before = [word for cycle, word in changes if cycle < rise - 100]
+        after = []
+        for cycle, word in changes:
+            if cycle >= rise - 100 and (not after or after[-1][1] != 0):
+                after.append((cycle - rise, word))
+        if before and after:
+            print(f"mbist-guide: {name} run, TAP status {before[-1]:06x} ahead of the decode reset, then "
+                  + ", ".join(f"{word:06x} at {offset:+d}" for offset, word in after)
+                  + " clk cycles from the rise of rst_n")
+        elif before:
+            print(f"mbist-guide: {name} run, TAP status {before[-1]:06x} ahead of the decode reset and unchanged "
+                  f"after it")
+
     design = f"netlists {Path(args.top_netlist).name} + {Path(args.part_netlist).name}" if netlist else "RTL"
     inputs = f"{design}, {seconds:.0f} s"
     if problems:
         fail("; ".join(problems) + f" ({inputs}, see {log})")
-    print(f"PASS mbist-guide: the guide's sequences pass clean, and find partition {expect[0]} macro {expect[1]} "
+    print(f"PASS mbist-guide: the guide's sequences pass clean, find partition {expect[0]} macro {expect[1]} "
           f"address {expect[2]} (default) and partition {faults[1][0]} macro {faults[1][1]} address {faults[1][2]} "
-          f"(loaded program) ({inputs})")
+          f"(loaded program), read the refused start as 0x{status_refused:06X}, and read idle after a decode "
+          f"reset with and without a fault found ({inputs})")
 
 
 if __name__ == "__main__":
