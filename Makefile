@@ -62,14 +62,14 @@ signoff: layouts handoff
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-checks > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/pdcch_part.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/pdcch_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pdcch_top_patch.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/checks.log; \
 	$(MAKE) --no-print-directory ir-top || status=1; \
 	exit $$status
 
 signoff-checks: bump-check x-check-netlist slvt-check scan-check scan-check-top mbist-netlist mbist-guide-netlist \
-                mbist-power flat-timing clock-report
+                mbist-power flat-timing clock-report same-layouts
 
 # CONTINUOUS INTEGRATION
 # The steps run side by side on about 12 cores, at most CI_JOBS at a time. The top's mutants take
@@ -89,8 +89,9 @@ ci-place:
 	$(MAKE) --no-print-directory -j1 ci-flow
 
 ci-top: ci-place
-	$(MAKE) --no-print-directory -j1 synth-top
+	$(MAKE) --no-print-directory -j1 synth-top synth-patch
 	$(MAKE) --no-print-directory early-top
+	$(MAKE) --no-print-directory patch-plan PATCH_PART_LEF=$(PART_EARLY_VIEWS)/pdcch_part.lef
 
 ci-placed: ci-place
 	$(MAKE) --no-print-directory equiv-part slvt-check scan-check early-part

@@ -106,7 +106,7 @@ $(addprefix check-handoff-bad-,$(HANDOFF_FAULTS)): check-handoff-bad-%:
 # whole block on those layers, as the abstract did before the keep-out was cut out, must fail. The
 # table gives each placed copy's keep-out in the top's coordinates.
 KEEPOUT_LEF     ?= $(HANDOFF_DIR)/pdcch_part/pdcch_part.lef
-KEEPOUT_TOP_DEF ?= $(PROJECT_DIR)/build/flow/pdcch_top/results/asap7/pdcch_top/base/6_final.def
+KEEPOUT_TOP_DEF ?= $(PROJECT_DIR)/build/flow/pdcch_top/results/asap7/pdcch_top/patch/6_final.def
 KEEPOUT_BAD      = $(HANDOFF_LOG)/keepout
 
 check-keepout:

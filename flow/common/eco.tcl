@@ -69,7 +69,9 @@ if {$fix_setup} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
         -skip_buffer_removal -skip_cell_moves -skip_placing_again
 }
-if {$fix_hold || $fix_setup} {
+# Hold is repaired only when it is below its margin after any setup repair. Otherwise the router's hold
+# repair pads every endpoint that meets hold narrowly, all over a routed block.
+if {$fix_hold || ($fix_setup && [sta::worst_slack -min] < $hold_margin)} {
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
 }
 
