@@ -383,9 +383,12 @@ pictures-part:
 	$(call picture,pdcch_part,$(PART_PLACED),pdcch_part_placed)
 	if [ -f $(call results,pdcch_part)/final.def ]; then \
 	  $(call picture,pdcch_part,$(call results,pdcch_part)/final.def,pdcch_part_routed); fi
+# The top's routed picture is release 1.1's patched layout once it is made.
 pictures-top:
 	$(call picture,pdcch_top,$(TOP_PLACED),pdcch_top_placed)
-	if [ -f $(call results,pdcch_top)/final.def ]; then \
+	if [ -f $(PATCH_RESULTS)/final.def ]; then \
+	  $(call picture,pdcch_top,$(PATCH_RESULTS)/final.def,pdcch_top_routed); \
+	elif [ -f $(call results,pdcch_top)/final.def ]; then \
 	  $(call picture,pdcch_top,$(call results,pdcch_top)/final.def,pdcch_top_routed); fi
 
 # CHECKS

@@ -37,15 +37,28 @@ proc must_find {kind name} {
     return $object
 }
 
-# An input port's net is taken after its input buffer, where the flow put one.
+# An input port's signal is taken behind the buffers or inverter pairs that the flow put after the port,
+# or behind a new buffer, so that no port meets logic directly.
 proc port_net {name} {
-    set net [[must_find BTerm $name] getNet]
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] == 1} {
+    global block db prefix
+    set port [must_find BTerm $name]
+    set net [$port getNet]
+    set inverted 0
+    for {set stage 0} {$stage < 4} {incr stage} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} break
         set inst [[lindex $loads 0] getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} { return [[$inst findITerm Y] getNet] }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|HB|INV)} $master]} break
+        set net [[$inst findITerm Y] getNet]
+        if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+        if {!$inverted} { return $net }
     }
-    return $net
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${prefix}port_$name]
+    set out [odb::dbNet_create $block ${prefix}port_${name}_net]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $out
+    return $out
 }
 
 set ties 0
@@ -86,7 +99,8 @@ foreach entry $patch_registers {
     if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} { error "patch: register $name is a $master" }
     set beside [must_find Inst $template]
     if {![string match SDFH* [[$beside getMaster] getName]]} { error "patch: $template is not a scan flop" }
-    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    # The layout keeps a register's bus index escaped, as the netlist reader stored the old ones.
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] [string map {[ \\[ ] \\]} $name]]
     foreach {pin reference} $connections {
         if {$pin eq "CLK"} continue
         [$flop findITerm $pin] connect [reference_net $reference]
@@ -107,9 +121,6 @@ foreach entry $patch_cells {
     set cell [odb::dbInst_create $block [$db findMaster $master] $name]
     foreach {pin reference} $connections { [$cell findITerm $pin] connect [reference_net $reference] }
     lappend new_cells $cell
-}
-foreach inst [$block getInsts] {
-    if {[string match ${prefix}tie* [$inst getName]]} { lappend new_cells $inst }
 }
 
 # CHANGED REGISTERS
@@ -159,6 +170,13 @@ while {[llength $orphans]} {
     lappend orphans {*}$inputs
 }
 puts "patch: [llength $patch_endpoints] register pins moved to new logic, [llength $swept] old cells removed"
+
+# Ties and port buffers made while connecting are placed with the cones.
+foreach inst [$block getInsts] {
+    if {[string match ${prefix}tie* [$inst getName]] || [string match ${prefix}port_* [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
 
 # PLACEMENT
 # A new cell starts at the mean place of the cells it connects to, relaxed a few times over the new
