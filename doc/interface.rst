@@ -340,7 +340,9 @@ the run is aborted.
 ``trst_n`` also clears the status held on the ``tck`` side. After it,
 ``MBIST_STATUS`` captures 0 until the ``clk`` side hands over a status again,
 which it does each time the status changes (a run starts, finds a fail, ends
-or is aborted, or a start is refused).
+or is aborted, or a start is refused). Where the handshake stood with a
+request outstanding against the cleared acknowledge, the current status is
+handed over at once, so the first read after ``trst_n`` may already show it.
 
 ``rst_n`` clears the status on the ``clk`` side, which holds 0x000008
 (aborted) in reset, so the first cycle after the decode reset hands over the

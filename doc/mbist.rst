@@ -224,7 +224,8 @@ and read as a pass (``design_review.rst``, R24).
 
 The status is taken across to ``tck`` each time it changes, and Capture-DR
 loads the last value taken. After ``trst_n`` it reads 0 until the status next
-changes, so a ``trst_n`` must come before a start and never between a run and
+changes, or the current status at once where the handshake stood in the other
+phase. So a ``trst_n`` must come before a start and never between a run and
 its read.
 
 ``rst_n`` ends a run and clears the status, and the idle status then crosses
