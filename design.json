@@ -85,18 +85,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload",
+      "+test=workload +case=workload +decode_cycles_max=18296",
       "+test=stream +case=basic +gaps=30 +seed=11",
-      "+test=stream +case=nedge +gaps=10 +seed=12",
+      "+test=stream +case=nedge,malformed +gaps=10 +seed=12",
       "+test=stream +case=highsnr",
-      "+test=stream +case=malformed +gaps=10 +seed=13",
       "+test=stream +case=threshold",
-      "+test=stalls +case=nedge +seed=21",
+      "+test=stalls +case=nedge,malformed +seed=21",
       "+test=resets +case=basic",
       "+test=apb +case=apb",
       "+test=mbist +case=basic",
       "+test=mbist_fault +ram_fault_window_ns=6500 +ram_fault=u_part0.g_buffer[0].,20,3,1,1;g_array[1].,100,60,0,2;u_part2.g_buffer[1].,37,5,1,3;u_part2.g_buffer[1].,12,9,1,3;u_part5.g_buffer[1].,50,40,0,4;u_part7.g_buffer[2].,3,63,1,5;u_part3.,100,7,1,6;u_part0.g_array[0].u_array.g_surv[1].,70,33,1,7 +fault_expect=0.0.20;0.6.100;2.1.37;5.1.50;7.2.3;3.4.100;0.5.70",
-      "+test=stalls +case=malformed +seed=22"
+      "+test=mbist_refused",
+      "+test=mbist_rst_n +ram_fault=u_part6.g_array[1].u_array.g_surv[0].,100,7,1"
     ]
   },
   "spec": "doc/spec.rst",

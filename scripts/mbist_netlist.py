@@ -101,13 +101,15 @@ def main():
     write_file_list(out, files)
 
     # RUN
-    # The fault is armed in the second window only, so that one run gives both results.
+    # The fault is armed in the second window, so that one run gives both results, and again in the
+    # third for the runs that rst_n cuts.
     fault_path = f"u_part{part}.{instance}"
+    fault = f"{fault_path},{address},{args.bit},{args.value}"
     command = shlex.split(args.sim) + ["--netlist", "-f", str(out / "files.f"), "--top", "mbist_netlist",
                                        "--seed", "1", f"+ram_fault_window_ns={args.window_ns}",
-                                       f"+ram_fault={fault_path},{address},{args.bit},{args.value},1",
+                                       f"+ram_fault={fault},1;{fault},2",
                                        f"+fault_expect={part}.{macro}.{address}",
-                                       f"+watchdog_ns={3 * args.window_ns}"]
+                                       f"+watchdog_ns={4 * args.window_ns}"]
     if args.vcd:
         command += [f"+vcd={Path(args.vcd).resolve()}", f"+vcd_from={args.vcd_from}", f"+vcd_cycles={args.vcd_cycles}"]
     log = out / "sim.log"
@@ -127,8 +129,8 @@ def main():
     if "mbist: bench finished, no error" not in text:
         faults.append("the bench reported errors or did not finish")
     armed = re.findall(r"^ram_fault: (\S+) address (\d+) bit (\d+)", text, re.M)
-    if len(armed) != 1 or not plain_path(armed[0][0]).endswith(plain_path(fault_path)):
-        faults.append(f"the fault armed {len(armed)} macros, expected {fault_path} alone")
+    if len(armed) != 2 or not all(plain_path(path).endswith(plain_path(fault_path)) for path, _, _ in armed):
+        faults.append(f"the fault armed {len(armed)} times, expected twice in {fault_path} alone")
     if not re.search(r"^mbist: IDCODE 0d0cc0c1$", text, re.M):
         faults.append("IDCODE not read")
     clean = re.search(r"^mbist: clean done between (\d+) and (\d+) clk cycles", text, re.M)
@@ -146,6 +148,15 @@ def main():
         reported = tuple(int(fault_status.group(k)) for k in (2, 3, 4))
         if reported != (part, macro, address):
             faults.append(f"fault reported at {reported}, injected at {(part, macro, address)}")
+
+    # A refused program start, then rst_n in five runs at both phases of the status handshake
+    refused = re.search(r"^mbist: refused MBIST_STATUS (\w+)", text, re.M)
+    resets = re.findall(r"^mbist: rst_n (\S+) \((\d+) status changes\) MBIST_STATUS (\w+)", text, re.M)
+    if not refused or refused.group(1) != "020003":
+        faults.append(f"refused start MBIST_STATUS {refused.group(1) if refused else 'not read'}, expected 020003")
+    wrong = [f"{name} {status}" for name, _, status in resets if status not in ("000000", "000008")]
+    if len(resets) != 5 or wrong:
+        faults.append(f"{len(resets)} of 5 rst_n cases read" + (f", running or another status: {', '.join(wrong)}" if wrong else ""))
 
     # Every macro must have seen the whole March in the clean run.
     counts = {}
@@ -169,7 +180,8 @@ def main():
     if faults:
         fail("; ".join(faults) + f" ({inputs}, see {log})")
     print(f"PASS mbist-netlist: clean run done within {clean.group(2)} clk cycles (limit {LIMIT}), "
-          f"64 macros pass; fault at partition {part} macro {macro} address {address} reported exactly ({inputs})")
+          f"64 macros pass; fault at partition {part} macro {macro} address {address} reported exactly; "
+          f"program start without a program refused; idle or aborted after rst_n in 5 runs ({inputs})")
 
 
 if __name__ == "__main__":

@@ -50,6 +50,10 @@ module mbist_netlist;
 
   int errors = 0;
 
+  longint tck_count = 0;
+  always @(posedge tck)
+    tck_count <= tck_count + 1;
+
   task automatic fail(string text);
     $display("mbist: ERROR %s", text);
     errors++;
@@ -152,6 +156,87 @@ module mbist_netlist;
              name, status, status[0], status[1], status[2], status[3], status[6:4], status[9:7], status[16:10]);
   endtask
 
+  // REFUSED START AND RST_N
+  task automatic ctrl_update(logic [2:0] command);
+    logic [31:0] unused;
+    longint update;
+    tap_dr(3, {29'd0, command}, unused, update);
+  endtask
+
+  task automatic read_status(output logic [23:0] status);
+    logic [31:0] data;
+    longint update;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_dr(24, 0, data, update);
+    status = data[23:0];
+  endtask
+
+  task automatic expect_apb(logic [2:0] bits, string what);
+    logic [31:0] apb_status;
+    apb_read(A_STATUS, apb_status);
+    if (apb_status[10:8] !== bits)
+      fail($sformatf("%s: STATUS %08h, expected fail, done, running %03b", what, apb_status, bits));
+  endtask
+
+  task automatic wait_fail(string what);
+    logic [31:0] apb_status;
+    longint start = cycle;
+    do
+      apb_read(A_STATUS, apb_status);
+    while (apb_status[10] !== 1'b1 && cycle - start < LIMIT);
+    if (apb_status[10:8] !== 3'b101)
+      fail($sformatf("%s: no fail while running, STATUS %08h", what, apb_status));
+  endtask
+
+  // With MBIST_CTRL selected and no program word taken since rst_n
+  task automatic refused_start();
+    logic [23:0] status;
+    logic [31:0] apb_status;
+    longint start;
+    int running = 0;
+    int closed = 0;
+    ctrl_update(3'b101);
+    start = cycle;
+    fork
+      while (cycle - start < 600) begin
+        apb_read(A_STATUS, apb_status);
+        running += (apb_status[8] !== 1'b0) ? 1 : 0;
+      end
+      while (cycle - start < 600) begin
+        @(posedge clk);
+        closed += (s_axis_tready !== 1'b1) ? 1 : 0;
+      end
+    join
+    read_status(status);
+    $display("mbist: refused MBIST_STATUS %06h STATUS %08h running in %0d reads s_axis_tready low %0d cycles",
+             status, apb_status, running, closed);
+    if (status !== 24'h020003 || apb_status[10:8] !== 3'b110 || running != 0 || closed != 0)
+      fail($sformatf("refused start: MBIST_STATUS %06h (expected 020003), STATUS %08h, running seen %0d times, s_axis_tready low %0d cycles",
+                     status, apb_status, running, closed));
+    tap_instruction(IR_MBIST_CTRL);
+  endtask
+
+  // rst_n alone, trst_n kept high; MBIST_STATUS from the 10th tck after rst_n rises must read idle or aborted
+  task automatic status_after_rst_n(string name, int changes);
+    logic [31:0] data;
+    longint rise;
+    longint capture;
+    longint unused;
+    @(posedge clk);
+    #0.37 rst_n = 1'b0;
+    #5.0 rst_n = 1'b1;
+    rise = tck_count;
+    tap_instruction(IR_MBIST_STATUS);
+    capture = tck_count + 3;
+    tap_dr(24, 0, data, unused);
+    $display("mbist: rst_n %s (%0d status changes) MBIST_STATUS %06h %0d tck after rst_n rose",
+             name, changes, data[23:0], capture - rise);
+    if (data[2] !== 1'b0 || (data[23:0] !== 24'h000000 && data[23:0] !== 24'h000008))
+      fail($sformatf("rst_n %s: MBIST_STATUS %06h after %0d status changes", name, data[23:0], changes));
+    repeat (40) @(posedge clk);
+    tap_instruction(IR_MBIST_CTRL);
+  endtask
+
   // MAIN
   // +fault_expect=P.M.A asks for a second run, which must report partition P, macro M and address A.
   // It starts 100 ns into the second window of +ram_fault_window_ns, where the models arm the fault.
@@ -204,6 +289,51 @@ module mbist_netlist;
         fail($sformatf("fault run MBIST_STATUS %06h, expected a fail at partition %0d macro %0d address %0d",
                        status, expect_part, expect_macro, expect_addr));
     end
+
+    // REFUSED START, THEN RST_N DURING RUNS
+    // In the third window the fault is armed again, so that runs fail early. A run's status changes
+    // at its start, its first fail, its end and its abort, and each case leaves the handshake at
+    // another phase when rst_n falls.
+    if ($realtime < 2 * window_ns + 100.0)
+      #(2 * window_ns + 100.0 - $realtime);
+    tap_instruction(IR_MBIST_CTRL);
+    refused_start();
+    ctrl_update(3'b001);
+    repeat (100) @(posedge clk);
+    ctrl_update(3'b010);
+    repeat (100) @(posedge clk);
+    read_status(status);
+    $display("mbist: aborted after the refused start MBIST_STATUS %06h", status);
+    if (status !== 24'h000008)
+      fail($sformatf("run after the refused start, aborted: MBIST_STATUS %06h, expected 000008", status));
+    tap_instruction(IR_MBIST_CTRL);
+    status_after_rst_n("after_abort", 8);
+
+    ctrl_update(3'b001);
+    repeat (40) @(posedge clk);
+    expect_apb(3'b001, "rst_n running");
+    status_after_rst_n("running", 1);
+
+    ctrl_update(3'b001);
+    wait_fail("rst_n failed");
+    status_after_rst_n("failed", 2);
+
+    ctrl_update(3'b001);
+    wait_fail("rst_n failed_aborted");
+    ctrl_update(3'b010);
+    repeat (100) @(posedge clk);
+    expect_apb(3'b100, "rst_n failed_aborted");
+    status_after_rst_n("failed_aborted", 3);
+
+    ctrl_update(3'b001);
+    repeat (100) @(posedge clk);
+    ctrl_update(3'b010);
+    repeat (100) @(posedge clk);
+    ctrl_update(3'b001);
+    wait_fail("rst_n restarted_failed");
+    status_after_rst_n("restarted_failed", 4);
+    if ($realtime > 3 * window_ns)
+      fail($sformatf("rst_n cases ended at %.0f ns, after their window", $realtime));
 
     if (errors == 0)
       $display("mbist: bench finished, no error");

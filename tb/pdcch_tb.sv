@@ -619,7 +619,11 @@ module pdcch_tb;
 
   // TAP MASTER
   longint tap_neg_cycle = 0;
+  longint tck_cycle = 0;
   int     ir_capture_bad = 0;
+
+  always @(posedge tck)
+    tck_cycle <= tck_cycle + 1;
 
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
@@ -680,6 +684,12 @@ module pdcch_tb;
   task automatic mbist_command(logic [2:0] command, output longint update_cycle);
     logic [31:0] unused;
     tap_ir(IR_MBIST_CTRL);
+    mbist_update(command, update_cycle);
+  endtask
+
+  // with MBIST_CTRL already in the instruction register, so that a running MBIST goes on
+  task automatic mbist_update(logic [2:0] command, output longint update_cycle);
+    logic [31:0] unused;
     tap_dr(3, {29'd0, command}, unused, update_cycle);
   endtask
 
@@ -797,9 +807,11 @@ module pdcch_tb;
     check(carrier_count == done_seen, {name, "_count"},
           $sformatf("%0d completions for %0d carriers", done_seen, carrier_count));
     check_records(name);
+    $display("NOTE %s: %0d clk cycles from the first beat to the last completion", name, last_done_cycle - first_beat_cycle);
   endtask
 
   task automatic test_workload();
+    int limit;
     load_case();
     bring_up();
     ready_mode = 0;
@@ -808,25 +820,62 @@ module pdcch_tb;
     run_traffic("workload_records", 200000, 0);
     $display("FIGURE decode_cycles %0d", last_done_cycle - first_beat_cycle);
     $display("NOTE decode cycles %0d, planned %0d", last_done_cycle - first_beat_cycle, plan_cycles);
+    if (!$value$plusargs("decode_cycles_max=%d", limit))
+      limit = plan_cycles;
+    check(last_done_cycle - first_beat_cycle <= limit, "decode_cycles",
+          $sformatf("%0d clk cycles from the first beat to the last completion, at most %0d",
+                    last_done_cycle - first_beat_cycle, limit));
+  endtask
+
+  // +case may name several cases, separated by commas, each run from its own bring-up
+  string case_list [$];
+
+  function automatic void split_cases(string text);
+    string item = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.substr(i, i) == ",") begin
+        case_list.push_back(item);
+        item = "";
+      end else begin
+        item = {item, text.substr(i, i)};
+      end
+    end
+  endfunction
+
+  task automatic next_case(int k);
+    case_name = case_list[k];
+    dci_seen = 0;
+    done_seen = 0;
+    beats_taken = 0;
+    first_beat_cycle = -1;
+    stall_checks = 0;
+    load_case();
+    // away from the clk edge that ended the last case, whose port checks sample rst_n
+    if (k > 0)
+      @(negedge clk);
+    bring_up();
   endtask
 
   task automatic test_stream();
-    load_case();
-    bring_up();
-    ready_mode = 0;
-    ready_level = 1;
-    run_traffic({case_name, "_records"}, 50000);
-    check_error_registers();
+    foreach (case_list[k]) begin
+      next_case(k);
+      ready_mode = 0;
+      ready_level = 1;
+      run_traffic({case_name, "_records"}, 50000);
+      check_error_registers();
+    end
   endtask
 
   task automatic test_stalls();
-    load_case();
-    bring_up();
-    ready_mode = 1;
     if (gap_pct == 0)
       gap_pct = 20;
-    run_traffic({case_name, "_stalled_records"}, 200000);
-    check(stall_checks > 100, "stall_hold", $sformatf("%0d clk cycles with a record held against dci_ready low", stall_checks));
+    foreach (case_list[k]) begin
+      next_case(k);
+      ready_mode = 1;
+      run_traffic({case_name, "_stalled_records"}, 200000);
+      check(stall_checks > 100, {case_name, "_stall_hold"},
+            $sformatf("%0d clk cycles with a record held against dci_ready low", stall_checks));
+    end
   endtask
 
   // beat b offered from before the reset ends must be taken soon after it, and emits nothing
@@ -1006,6 +1055,90 @@ module pdcch_tb;
     check_records("resets_records");
   endtask
 
+  // BENCH-MADE DECODES
+  // A carrier of one CCE has a single decode (L = 1, UE-specific, CCE 0). With all its LLRs 0 every
+  // path ties and the tie rules give the all-zero word, whose CRC residue is 0. With all of them
+  // negative the all-one word wins, whose residue is the CRC of A ones, inverted.
+  function automatic logic [15:0] crc_of_ones(int count);
+    logic [15:0] register = 0;
+    for (int i = 0; i < count; i++) begin
+      logic feedback = 1'b1 ^ register[15];
+      register = {register[14:0], 1'b0} ^ (feedback ? 16'h1021 : 16'h0000);
+    end
+    return register;
+  endfunction
+
+  function automatic int single_decode_carrier(int entry, logic [7:0] llr, int rnti_index, int size);
+    logic [127:0] hit = '0;
+    int g;
+    hit[REC_KIND +: 2]     = REC_HIT;
+    hit[REC_CARRIER +: 5]  = 5'(entry);
+    hit[REC_RNTI_IDX +: 3] = 3'(rnti_index);
+    hit[REC_SPACE]         = 1'b1;
+    hit[REC_CCE +: 7]      = 7'd0;
+    hit[REC_SIZE +: 7]     = 7'(size);
+    if (llr[7])
+      hit[63 -: 64] = ~(64'hFFFF_FFFF_FFFF_FFFF >> size);
+    expect_recs[custom_records] = hit;
+    custom_records++;
+    g = add_group({REC_COMPLETE, 3'd0, 5'(entry), 1'b0, 6'd1, 6'd1, 105'd0});
+    group_first[g] = custom_records - 2;
+    for (int b = 0; b < 5; b++)
+      void'(add_beat({b == 4, b == 0, 5'(entry), 1'b0, {16{llr}}}, b == 0 ? g : -1));
+    return custom_beats - 5;
+  endfunction
+
+  // Decodes of bench-made carriers:
+  // - A = 40 from LLRs of -2 on the idle decoder, so that 72 of the 168 coded bits are received
+  //   and the rest are punctured. Unreceived soft values must be 0 for the all-one word to win.
+  // - Six of the all-zero word and then one of the all-one word while dci_ready is low. Their
+  //   records wait at the DCI port and in the collection chain while the RNTI of the all-one word
+  //   is disabled, and must keep the match of their CRC check.
+  task automatic bench_made_decodes();
+    logic [31:0] rnti_en;
+    logic [15:0] residue_40 = ~crc_of_ones(40);
+    logic [15:0] residue_8 = ~crc_of_ones(8);
+    int prior = errors;
+    int first;
+    apb_read(A_RNTI_EN, rnti_en);
+    apb_write(A_RNTI0 + 4 * 5, {16'd0, residue_40});
+    apb_write(A_RNTI0 + 4 * 6, {16'd0, residue_8});
+    apb_write(A_RNTI0 + 4 * 7, 32'h0);
+    apb_write(A_RNTI_EN, rnti_en | 32'hE0);
+    apb_write(A_CARRIER + 16 * 29, 32'h1234_0001);
+    apb_write(A_CARRIER + 16 * 29 + 4, 32'h2828_2828);
+    apb_write(A_CARRIER + 16 * 30, 32'h1234_0001);
+    apb_write(A_CARRIER + 16 * 30 + 4, 32'h0808_0808);
+    apb_write(A_CARRIER + 16 * 31, 32'h1234_0001);
+    apb_write(A_CARRIER + 16 * 31 + 4, 32'h0808_0808);
+    repeat (200) @(posedge clk);
+
+    first = single_decode_carrier(29, 8'hFE, 5, 40);
+    stream(first, first + 4);
+    wait_stream();
+    wait_drained(5000, "punctured_all_one_word");
+    check(errors == prior, "punctured_all_one_word", $sformatf("A = 40, LLRs -2, residue %04h", residue_40));
+
+    prior = errors;
+    ready_level = 0;
+    repeat (6) begin
+      first = single_decode_carrier(30, 8'h00, 7, 8);
+      stream(first, first + 4);
+      wait_stream();
+      repeat (500) @(posedge clk);
+    end
+    first = single_decode_carrier(31, 8'hD8, 6, 8);
+    stream(first, first + 4);
+    wait_stream();
+    repeat (500) @(posedge clk);
+    apb_write(A_RNTI_EN, rnti_en | 32'hA0);
+    ready_level = 1;
+    wait_drained(5000, "records_kept_across_rnti_write");
+    apb_write(A_RNTI_EN, rnti_en);
+    check(errors == prior, "records_kept_across_rnti_write",
+          $sformatf("six carriers of the all-zero word, then one of the all-one word (residue %04h)", residue_8));
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     int cfg;
@@ -1087,6 +1220,36 @@ module pdcch_tb;
     apb_expect(A_STATUS, 0, 32'h3, "carrier_error_cleared");
     repeat (4) @(posedge pclk);
     check(!irq, "irq_cleared_again", $sformatf("irq %0b", irq));
+
+    bench_made_decodes();
+
+    // reads that meet a falling rst_n: the register's value without PSLVERR, or 0 with it
+    begin
+      int okay = 0;
+      int refused = 0;
+      int wrong = 0;
+      for (int step = 0; step < 32; step++) begin
+        bit err;
+        apb_write(A_RNTI_EN, 32'hA5);
+        fork
+          apb_xfer(0, A_RNTI_EN, 0, data, err);
+          begin
+            @(posedge pclk);
+            #(15.0 + 1.25 * step) rst_n = 0;
+            #12.0 rst_n = 1;
+          end
+        join
+        if (!err && data == 32'hA5)
+          okay++;
+        else if (err && data == 0)
+          refused++;
+        else
+          wrong++;
+        wait_clk_reset_end();
+      end
+      check(wrong == 0 && okay > 0 && refused > 0, "apb_read_across_rst_n",
+            $sformatf("%0d reads gave the value, %0d PSLVERR and 0, %0d anything else", okay, refused, wrong));
+    end
     check_records("apb_records");
   endtask
 
@@ -1199,13 +1362,14 @@ module pdcch_tb;
     check(status[3:0] == 4'b0001, "mbist_program_pass",
           $sformatf("MBIST_STATUS %06h, done within %0d clk cycles of Update-DR", status, cycles));
 
-    // trst_n drops the status of the finished run
+    // trst_n clears the tck side's copy. The clk side hands the finished run's status over again
+    // at once when the handshake stood at an odd phase, so 0 and 000001 are both right here.
     @(posedge tck);
     #3.1 trst_n = 0;
     #47.0 trst_n = 1;
     tap_idle();
     mbist_status(status);
-    check(status == 0, "mbist_status_cleared_by_trst_n", $sformatf("MBIST_STATUS %06h", status));
+    check(status == 0 || status == 24'h000001, "mbist_status_after_trst_n", $sformatf("MBIST_STATUS %06h", status));
 
     // rst_n loses a running MBIST
     mbist_command(3'b001, update);
@@ -1273,6 +1437,255 @@ module pdcch_tb;
     check(run > 0, "mbist_fault_runs", $sformatf("%0d runs", run));
   endtask
 
+  // REFUSED PROGRAM START
+  task automatic mbist_apb(logic [2:0] bits, string what);
+    logic [31:0] apb_status;
+    apb_read(A_STATUS, apb_status);
+    if (apb_status[10:8] != bits)
+      fail($sformatf("%s: STATUS %08h, expected fail, done, running %03b", what, apb_status, bits));
+  endtask
+
+  // A program start with no program taken since rst_n: it must read done and fail, never run and
+  // never close the stream port.
+  task automatic refused_start(string name);
+    logic [23:0] status;
+    logic [31:0] apb_status;
+    longint update;
+    int running = 0;
+    int reads = 0;
+    int closed = 0;
+    mbist_update(3'b101, update);
+    fork
+      while (cycle - update < 600) begin
+        apb_read(A_STATUS, apb_status);
+        running += apb_status[8] ? 1 : 0;
+        reads++;
+      end
+      while (cycle - update < 600) begin
+        @(posedge clk);
+        closed += s_axis_tready ? 0 : 1;
+      end
+    join
+    check(apb_status[10:8] == 3'b110 && running == 0, {name, "_apb"},
+          $sformatf("STATUS %08h, mbist_running in %0d of %0d reads over 600 clk cycles", apb_status, running, reads));
+    check(closed == 0, {name, "_no_hold"},
+          $sformatf("s_axis_tready low in %0d of the 600 clk cycles after the start", closed));
+    mbist_status(status);
+    check(status == 24'h020003, name, $sformatf("MBIST_STATUS %06h, expected 020003", status));
+    tap_ir(IR_MBIST_CTRL);
+  endtask
+
+  task automatic test_mbist_refused();
+    logic [23:0] status;
+    logic [31:0] apb_status;
+    logic [31:0] unused;
+    longint update;
+    longint cycles;
+    bring_up();
+    tap_idle();
+    tap_ir(IR_MBIST_CTRL);
+    refused_start("refused_start");
+
+    // abort while idle keeps the report
+    mbist_update(3'b010, update);
+    repeat (200) @(posedge clk);
+    mbist_status(status);
+    check(status == 24'h020003, "refused_kept_by_abort", $sformatf("MBIST_STATUS %06h", status));
+
+    // a word for element 12 loads nothing
+    tap_ir(IR_MBIST_PROG);
+    tap_dr(18, {14'd0, 4'd12, 1'b1, 1'b0, 9'd0, 3'b110}, unused, update);
+    tap_ir(IR_MBIST_CTRL);
+    refused_start("refused_after_element_12");
+
+    // built-in March C- runs and clears no_program
+    mbist_update(3'b001, update);
+    mbist_wait(update, MARCH_CYCLES, cycles, apb_status);
+    mbist_status(status);
+    check(apb_status[10:8] == 3'b010 && status == 24'h000001, "builtin_after_refused",
+          $sformatf("STATUS %08h after %0d clk cycles, MBIST_STATUS %06h", apb_status, cycles, status));
+
+    // loaded program, kept across trst_n
+    tap_ir(IR_MBIST_CTRL);
+    refused_start("refused_before_load");
+    load_program();
+    @(posedge tck);
+    #3.1 trst_n = 0;
+    #47.0 trst_n = 1;
+    tap_idle();
+    mbist_command(3'b101, update);
+    mbist_wait(update, PROGRAM_CYCLES, cycles, apb_status);
+    mbist_status(status);
+    check(apb_status[10:8] == 3'b010 && status == 24'h000001 && cycles >= PROGRAM_CYCLES, "program_after_load",
+          $sformatf("STATUS %08h after %0d clk cycles, MBIST_STATUS %06h", apb_status, cycles, status));
+
+    // rst_n drops the program
+    @(posedge clk);
+    #0.41 rst_n = 0;
+    #20.0 rst_n = 1;
+    wait_clk_reset_end();
+    tap_ir(IR_MBIST_CTRL);
+    refused_start("refused_after_rst_n");
+
+    // The idle status that rst_n hands over and the refusal leave the handshake at rest, so after
+    // trst_n nothing is handed over again and MBIST_STATUS reads 0.
+    @(posedge tck);
+    #3.1 trst_n = 0;
+    #47.0 trst_n = 1;
+    tap_idle();
+    mbist_status(status);
+    check(status == 0, "status_cleared_by_trst_n", $sformatf("MBIST_STATUS %06h", status));
+  endtask
+
+  // MBIST STATUS ACROSS RST_N
+  // MBIST_PROG elements: up (w0), up (r0), so that a stuck-at-1 cell fails early in a short run
+  task automatic load_short_program();
+    logic [31:0] unused;
+    longint ignored;
+    tap_ir(IR_MBIST_PROG);
+    tap_dr(18, {14'd0, 4'd0, 1'b0, 1'b0, 9'd0, 3'b110}, unused, ignored);
+    tap_dr(18, {14'd0, 4'd1, 1'b1, 1'b0, 9'd0, 3'b100}, unused, ignored);
+    tap_ir(IR_MBIST_CTRL);
+  endtask
+
+  task automatic wait_mbist_flag(longint update, int bit_index, string what);
+    logic [31:0] apb_status;
+    do
+      apb_read(A_STATUS, apb_status);
+    while (!apb_status[bit_index] && cycle - update < MBIST_LIMIT);
+    if (!apb_status[bit_index])
+      fail($sformatf("%s: STATUS %08h %0d clk cycles after the start", what, apb_status, cycle - update));
+  endtask
+
+  // rst_n alone, trst_n kept high: MBIST_STATUS captured 10 tck or more after rst_n rises must read
+  // idle or aborted, whatever the parity of the status changes before it
+  task automatic status_after_rst_n(string name, int changes, real offset_ns, real width_ns);
+    logic [31:0] data;
+    longint rise;
+    longint capture;
+    longint unused;
+    @(posedge clk);
+    #(offset_ns) rst_n = 0;
+    #(width_ns) rst_n = 1;
+    rise = tck_cycle;
+    tap_ir(IR_MBIST_STATUS);
+    capture = tck_cycle + 3;
+    tap_dr(24, 0, data, unused);
+    check(!data[2] && (data[23:0] == 24'h000000 || data[23:0] == 24'h000008), name,
+          $sformatf("MBIST_STATUS %06h captured %0d tck after rst_n rose, %0d status changes before it",
+                    data[23:0], capture - rise, changes));
+    wait_clk_reset_end();
+    tap_ir(IR_MBIST_CTRL);
+  endtask
+
+  task automatic test_mbist_rst_n();
+    logic [23:0] status;
+    longint update;
+    bring_up();
+    tap_idle();
+    tap_ir(IR_MBIST_CTRL);
+
+    // running
+    mbist_update(3'b001, update);
+    repeat (40) @(posedge clk);
+    mbist_apb(3'b001, "running before its fail");
+    status_after_rst_n("rst_n_running", 1, 0.31, 2.0);
+
+    // running, failed
+    mbist_update(3'b001, update);
+    wait_mbist_flag(update, 10, "no fail flagged");
+    mbist_apb(3'b101, "failed and running");
+    status_after_rst_n("rst_n_failed", 2, 0.12, 30.0);
+
+    // running, aborted
+    mbist_update(3'b001, update);
+    repeat (100) @(posedge clk);
+    mbist_update(3'b010, update);
+    repeat (100) @(posedge clk);
+    mbist_apb(3'b000, "aborted before its fail");
+    status_after_rst_n("rst_n_aborted", 2, 0.77, 1.0);
+
+    // running, failed, aborted
+    mbist_update(3'b001, update);
+    wait_mbist_flag(update, 10, "no fail flagged");
+    mbist_update(3'b010, update);
+    repeat (100) @(posedge clk);
+    mbist_apb(3'b100, "failed and aborted");
+    status_after_rst_n("rst_n_failed_aborted", 3, 0.45, 7.0);
+
+    // running, aborted, running, failed
+    mbist_update(3'b001, update);
+    repeat (100) @(posedge clk);
+    mbist_update(3'b010, update);
+    repeat (100) @(posedge clk);
+    mbist_update(3'b001, update);
+    wait_mbist_flag(update, 10, "no fail flagged");
+    mbist_apb(3'b101, "restarted, failed and running");
+    status_after_rst_n("rst_n_restarted_failed", 4, 0.63, 3.0);
+
+    // running, aborted, running
+    mbist_update(3'b001, update);
+    repeat (100) @(posedge clk);
+    mbist_update(3'b010, update);
+    repeat (100) @(posedge clk);
+    mbist_update(3'b001, update);
+    repeat (40) @(posedge clk);
+    mbist_apb(3'b001, "restarted and running");
+    status_after_rst_n("rst_n_restarted", 3, 0.19, 60.0);
+
+    // running, failed, done
+    load_short_program();
+    mbist_update(3'b101, update);
+    wait_mbist_flag(update, 9, "not done");
+    mbist_status(status);
+    check(status == {7'd0, 7'd100, 3'd6, 3'd6, 4'b0011}, "rst_n_fault_report",
+          $sformatf("MBIST_STATUS %06h: partition %0d macro %0d address %0d", status, status[6:4], status[9:7], status[16:10]));
+    status_after_rst_n("rst_n_done", 3, 0.55, 5.0);
+
+    // running, failed, done, running
+    load_short_program();
+    mbist_update(3'b101, update);
+    wait_mbist_flag(update, 9, "not done");
+    mbist_apb(3'b110, "failed and done");
+    mbist_update(3'b101, update);
+    repeat (40) @(posedge clk);
+    mbist_apb(3'b001, "run after a done run");
+    status_after_rst_n("rst_n_done_restarted", 4, 0.88, 12.0);
+
+    // failed, aborted, refused: the refusal clears the fail report. While rst_n is low the status
+    // reads the last one taken or aborted.
+    mbist_update(3'b001, update);
+    wait_mbist_flag(update, 10, "no fail flagged");
+    mbist_update(3'b010, update);
+    repeat (100) @(posedge clk);
+    refused_start("refused_after_fail");
+    tap_ir(IR_MBIST_STATUS);
+    begin
+      logic [31:0] data;
+      longint fall;
+      longint rise;
+      longint capture;
+      longint unused;
+      @(posedge clk);
+      #0.53 rst_n = 0;
+      fall = tck_cycle;
+      repeat (6) @(posedge tck);
+      capture = tck_cycle + 3;
+      tap_dr(24, 0, data, unused);
+      check(data[23:0] == 24'h020003 || data[23:0] == 24'h000008, "status_in_rst_n",
+            $sformatf("MBIST_STATUS %06h captured %0d tck after rst_n fell", data[23:0], capture - fall));
+      rst_n = 1;
+      rise = tck_cycle;
+      repeat (8) @(posedge tck);
+      capture = tck_cycle + 3;
+      tap_dr(24, 0, data, unused);
+      check(!data[2] && (data[23:0] == 24'h000000 || data[23:0] == 24'h000008), "rst_n_refused",
+            $sformatf("MBIST_STATUS %06h captured %0d tck after rst_n rose, 4 status changes before it",
+                      data[23:0], capture - rise));
+    end
+    wait_clk_reset_end();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_ns;
@@ -1297,6 +1710,7 @@ module pdcch_tb;
     void'($value$plusargs("gaps=%d", gap_pct));
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     void'($urandom(seed));
+    split_cases(case_name);
     $display("RUN test=%s case=%s seed=%0d gaps=%0d%% clk period %.3f ns", test_name, case_name, seed, gap_pct, period_ns);
     case (test_name)
       "workload":   test_workload();
@@ -1306,6 +1720,8 @@ module pdcch_tb;
       "apb":        test_apb();
       "mbist":      test_mbist();
       "mbist_fault": test_mbist_fault();
+      "mbist_refused": test_mbist_refused();
+      "mbist_rst_n": test_mbist_rst_n();
       default:      fail($sformatf("unknown +test=%s", test_name));
     endcase
     finish_bench("end of test");
