@@ -796,22 +796,27 @@ module pdcch_tb;
   endfunction
 
   // TESTS
-  task automatic run_traffic(string name, int limit, bit hashing_check = 1);
+  task automatic run_traffic(string name, int drain_limit, bit hashing_check = 1);
+    int limit;
     apply_apb(0);
     if (hashing_check)
       wait_hashing();
     stream(0, beat_count - 1);
     wait_stream();
-    wait_drained(limit, name);
+    wait_drained(drain_limit, name);
     repeat (200) @(posedge clk);
     check(carrier_count == done_seen, {name, "_count"},
           $sformatf("%0d completions for %0d carriers", done_seen, carrier_count));
     check_records(name);
-    $display("NOTE %s: %0d clk cycles from the first beat to the last completion", name, last_done_cycle - first_beat_cycle);
+    if (!$value$plusargs("decode_cycles_max=%d", limit))
+      limit = plan_cycles;
+    if (limit > 0)
+      check(last_done_cycle - first_beat_cycle <= limit, {name, "_cycles"},
+            $sformatf("%0d clk cycles from the first beat to the last completion, at most %0d",
+                      last_done_cycle - first_beat_cycle, limit));
   endtask
 
   task automatic test_workload();
-    int limit;
     load_case();
     bring_up();
     ready_mode = 0;
@@ -820,11 +825,6 @@ module pdcch_tb;
     run_traffic("workload_records", 200000, 0);
     $display("FIGURE decode_cycles %0d", last_done_cycle - first_beat_cycle);
     $display("NOTE decode cycles %0d, planned %0d", last_done_cycle - first_beat_cycle, plan_cycles);
-    if (!$value$plusargs("decode_cycles_max=%d", limit))
-      limit = plan_cycles;
-    check(last_done_cycle - first_beat_cycle <= limit, "decode_cycles",
-          $sformatf("%0d clk cycles from the first beat to the last completion, at most %0d",
-                    last_done_cycle - first_beat_cycle, limit));
   endtask
 
   // +case may name several cases, separated by commas, each run from its own bring-up
