@@ -300,7 +300,7 @@ IR_PART_LEF   ?= $(CHECK_FLOW)/pdcch_part/views/pdcch_part.lef
 IR_PART_RUN   ?= $(PROJECT_DIR)/build/signoff/pdcch_part/report.json
 IR_TOP_RUN    ?= $(PROJECT_DIR)/build/signoff/pdcch_top_patch/report.json
 ir_top = PLATFORM_DIR=$(PLATFORM_DIR) python3 $(CHECKS_DIR)/ir_top.py --def $(IR_TOP_DEF) --part-lef $(IR_PART_LEF) \
-         --part-report $(IR_PART_RUN) --top-report $(IR_TOP_RUN)
+         --part-report $(IR_PART_RUN) --top-report $(IR_TOP_RUN) --config $(PROJECT_DIR)/signoff/pdcch_top.common.toml
 
 .PHONY: ir-top ir-top-bad
 ir-top:
