@@ -203,7 +203,7 @@ requirement was relaxed for any of them.
        (``mbist.rst``, Refused start), ``make mbist-netlist``.
        The guide's bench read 0x000001 on release 1.0's RTL (``make
        mbist-guide``) and netlists (``make mbist-guide-netlist``), and
-       0x020003 on 1.1's RTL.
+       0x020003 on 1.1's RTL and patched netlists, runs/012.
    * - R25
      - ``rst_n`` during a run could leave ``MBIST_STATUS`` reading the lost
        run's status, running included, until the next run or ``trst_n``.
@@ -225,7 +225,7 @@ requirement was relaxed for any of them.
        mbist-guide`` with and without a fault found before the reset (one
        phase each), ``make mbist-netlist``. With the fault the guide's bench
        read 0x00A8B6 (running and fail) on release 1.0's RTL and netlists,
-       and 0x000000 on 1.1's RTL.
+       and 0x000000 on 1.1's RTL and patched netlists, runs/012.
    * - R26
      - The documents called the TAP an IEEE 1149.1 TAP. The standard also
        requires a boundary register and EXTEST, SAMPLE and PRELOAD, which

@@ -59,17 +59,18 @@ below replace that estimate as the plan of record.
 Level           First estimate  Synthesis  After routing
 ==============  ==============  =========  ===============
 Partition       27,000          45,571     51,551
-Top, own cells  16,000          18,905     30,663
-All levels      232,000         383,473    443,071
+Top, own cells  16,000          18,911     30,824
+All levels      232,000         383,479    443,232
 ==============  ==============  =========  ===============
 
 A synthesis count is the standard cells of the level's netlist, and a routed
 count is the components of its final DEF less fillers, decaps and tap cells.
 Neither includes the macros or the partitions. Both are sign-off figures
 (``synth_cells``, ``placed_cells``) from the whole runs of both levels in
-``runs/011-clean-signoff.rst``. The total counts every partition copy,
-8 x 45,571 + 18,905 at synthesis. The sign-off's own figure for all levels,
-383,047, leaves out buffers and tie cells. ``runs/001-first-synthesis.rst``
+``runs/012-release-1-1.rst``, the top's from release 1.1's synthesis and
+patched layout (release 1.0: 18,905 and 30,663). The total counts every
+partition copy, 8 x 45,571 + 18,911 at synthesis. The sign-off's own figure
+for all levels, 383,053, leaves out buffers and tie cells. ``runs/001-first-synthesis.rst``
 gives 45,579 for the partition because it counts the eight macros as well.
 
 Two things set the size.

@@ -218,3 +218,25 @@ something are beside this file, and ``signoff.csv`` holds the sign-off command's
      - 0
      - 4,900
      - 011-clean-signoff.rst
+   * - 12
+     - 53a38f6
+     - pdcch_part
+     - clean clone, ``make signoff``: SIGNOFF PASS (release 1.0's layout, unchanged)
+     - +26.8
+     - 0
+     - +7.9
+     - 2 edges over by 2 tracks
+     - 0
+     - 7,844
+     - 012-release-1-1.rst
+   * - 12
+     - 53a38f6
+     - pdcch_top_patch
+     - clean clone, release 1.1's patch of the routed 1.0 top: SIGNOFF OPEN (IR, tool item); frozen and equiv pass
+     - +57.2
+     - 0
+     - +8.0
+     - release 1.0's routing, 494 nets routed again
+     - 0
+     - 4,914
+     - 012-release-1-1.rst

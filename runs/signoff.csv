@@ -28,3 +28,18 @@ pdcch_top,setup_slack_ns,0.111073
 pdcch_top,synth_cells,18905
 pdcch_top,timed_endpoints,72840
 pdcch_top,wire_length_um,619333
+pdcch_top_patch,bench_decode_cycles,18296
+pdcch_top_patch,bench_mbist_cycles,9101
+pdcch_top_patch,cell_area_um2,4914.04
+pdcch_top_patch,core_area_um2,222188
+pdcch_top_patch,die_area_um2,224419
+pdcch_top_patch,excepted_endpoints,1384
+pdcch_top_patch,exceptions,49
+pdcch_top_patch,hold_slack_ns,0.007979
+pdcch_top_patch,max_delays_ns,1
+pdcch_top_patch,period_ns,1
+pdcch_top_patch,power_mw,604.735
+pdcch_top_patch,setup_slack_ns,0.057168
+pdcch_top_patch,synth_cells,18911
+pdcch_top_patch,timed_endpoints,72872
+pdcch_top_patch,wire_length_um,623426
