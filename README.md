@@ -135,7 +135,7 @@ integration notes are `doc/integration.rst`.
 
 ## Release 1.1
 
-Release 1.1 is commit 53a38f6 with the records and documents of the commits after it; its sign-off run is 012 (`runs/012-release-1-1.rst`), where the top stays open on its drop, a tool item, so the design is not signed off. It fixes two
+Release 1.1 is commit 53a38f6, whose sign-off run is 012 (`runs/012-release-1-1.rst`), where the top stays open on its drop, a tool item, so the design is not signed off. The commits after it add that run's records and documents, the path fix of `make ir-top` (74a240c, which the run's last step needed; rerun on the run's build) and a cycle bound on one bench run (9044bad, bench and mutants rerun, not the whole sign-off). It fixes two
 faults of the top's MBIST controller that the programming guide listed for release 1.0, as a
 functional patch of the released, routed top rather than a new layout (`doc/design_review.rst`,
 R24 to R26):
