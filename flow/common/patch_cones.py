@@ -5,7 +5,6 @@ whose logic changed, and the registers that are new."""
 
 import argparse
 import gzip
-import hashlib
 import random
 import re
 import sys
@@ -15,7 +14,6 @@ from collections import defaultdict
 # Pin directions come from the LEF macros; sequential cells, clock gates and hard macros end a cone.
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL|ICG|ASYNC)")
 BUFFER = re.compile(r"^BUFx\d+f?_ASAP7")
-SIZE = re.compile(r"x(p?\d+)(p\d+)?f?_ASAP7_75t_(R|L|SL)$")
 
 
 def read_lef_pins(paths):
@@ -94,12 +92,9 @@ def compile_function(text):
     return compile(" ".join(output), text, "eval")
 
 
-def function(master):
-    return SIZE.sub("", master)
 
 
 # NETLIST
-TOKEN = re.compile(r"\\\S+|\w+(?:\[\d+\])?|'[01]|\d+'[bh][0-9a-fA-F]+|[().,;=\[\]:{}]")
 
 
 def net_name(text):
@@ -225,7 +220,6 @@ class Design:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
-        self.memo = {}
         self.values = {}
         self.supports = {}
 
@@ -257,26 +251,6 @@ class Design:
         if self.is_boundary(master):
             return ("pin", name, pin)
         return None
-
-    def signature(self, net, depth=0):
-        net = self.resolve(net)
-        if net in self.memo:
-            return self.memo[net]
-        leaf = self.leaf(net)
-        if leaf is not None:
-            result = "|".join(leaf)
-        else:
-            name, pin = self.driver[net]
-            master, pins = self.instances[name]
-            if BUFFER.match(master):
-                result = self.signature(pins["A"], depth + 1)
-            else:
-                inputs = {p: self.signature(n, depth + 1) for p, n in pins.items()
-                          if self.directions[master][p] != "OUTPUT"}
-                text = function(master) + "." + pin + "(" + symmetric(function(master), inputs) + ")"
-                result = hashlib.sha1(text.encode()).hexdigest()
-        self.memo[net] = result
-        return result
 
     def evaluate(self, net, words, functions, ones):
         """The net's value as a word of random patterns, with every leaf drawn from words by its name."""
@@ -347,18 +321,6 @@ class Design:
                 self.cone(input_net, cells)
 
 
-def symmetric(kind, inputs):
-    """Inputs in an order that does not depend on which of two equal pins synthesis used."""
-    if re.match(r"^(AND|OR|NAND|NOR|XOR|XNOR|MAJ|MAJI)\d", kind):
-        return ",".join(sorted(inputs.values()))
-    if re.match(r"^(AO|OA|AOI|OAI)\d", kind):
-        groups = defaultdict(list)
-        for pin, value in inputs.items():
-            groups[pin.rstrip("0123456789")].append(value)
-        return ",".join(sorted("(" + ",".join(sorted(group)) + ")" for group in groups.values()))
-    return ",".join(f"{pin}={value}" for pin, value in sorted(inputs.items()))
-
-
 def tcl(text):
     return "{" + text + "}"
 
@@ -421,7 +383,6 @@ def main():
     # CONES
     cells = set()
     for name, pin in changed + new:
-        cells_before = len(cells)
         after.cone(after.instances[name][1][pin], cells)
 
     # Nets driven inside the patch become new nets; the rest are read from the layout.
@@ -451,12 +412,7 @@ def main():
     lines.append("set patch_registers {")
     for name in new_registers:
         master, pins = after.instances[name]
-        connections = []
-        for pin, net in sorted(pins.items()):
-            if directions[master][pin] == "OUTPUT":
-                connections.append(f"{pin} {{{reference(net) if after.resolve(net) in net_ids or True else ''}}}")
-            else:
-                connections.append(f"{pin} {{{reference(net)}}}")
+        connections = [f"{pin} {{{reference(net)}}}" for pin, net in sorted(pins.items())]
         # The register whose clock net and scan chain the new one joins: the nearest name that shares its clock.
         clock = after.resolve(pins["CLK"])
         siblings = [other for other, (m, p) in after.instances.items()
