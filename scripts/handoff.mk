@@ -102,21 +102,54 @@ $(addprefix check-handoff-bad-,$(HANDOFF_FAULTS)): check-handoff-bad-%:
 	@echo "check-handoff-bad: $* found"
 
 # KEEP-OUT
-# The partition's abstract must leave the sensor's keep-out free on M1 to M4. A copy that obstructs the
-# whole block on those layers, as the abstract did before the keep-out was cut out, must fail. The
-# table gives each placed copy's keep-out in the top's coordinates.
-KEEPOUT_LEF     ?= $(HANDOFF_DIR)/pdcch_part/pdcch_part.lef
-KEEPOUT_TOP_DEF ?= $(PROJECT_DIR)/build/flow/pdcch_top/results/asap7/pdcch_top/patch/6_final.def
-KEEPOUT_BAD      = $(HANDOFF_LOG)/keepout
+# The sensor's box in each partition, its clear region on M1 to M4 and V1 to V3 (the box and an apron to the
+# south and west edges), and at the top every copy's clear region and the two corridors along the spine
+# edges hold no cell, pin, wire or via in the level's final DEF and no OBS or PIN shape in its abstract. The
+# abstract must also leave a path 0.5 um wide from a die edge (west or east at the top) to every box, and
+# its .keepout file must list the clear regions. The corridors' height is SENSOR_CORRIDOR of the top's
+# config.mk unless KEEPOUT_CORRIDOR is given. The table gives the boxes and corridors at the top.
+KEEPOUT_PART_LEF ?= $(HANDOFF_DIR)/pdcch_part/pdcch_part.lef
+KEEPOUT_TOP_LEF  ?= $(HANDOFF_DIR)/pdcch_top/pdcch_top.lef
+KEEPOUT_PART_DEF ?= $(PROJECT_DIR)/build/flow/pdcch_part/results/asap7/pdcch_part/base/6_final.def
+KEEPOUT_TOP_DEF  ?= $(PROJECT_DIR)/build/flow/pdcch_top/results/asap7/pdcch_top/base/6_final.def
+KEEPOUT_CORRIDOR ?=
+KEEPOUT_BAD       = $(HANDOFF_LOG)/keepout
+KEEPOUT_ARGS      = $(if $(KEEPOUT_CORRIDOR),--corridor $(KEEPOUT_CORRIDOR))
+check_keepout_part = python3 $(HANDOFF_MK_DIR)/check_keepout.py pdcch_part
+check_keepout_top  = python3 $(HANDOFF_MK_DIR)/check_keepout.py pdcch_top --part-lef $(KEEPOUT_PART_LEF) $(KEEPOUT_ARGS)
 
 check-keepout:
-	python3 $(HANDOFF_MK_DIR)/check_keepout.py $(KEEPOUT_LEF)
-	python3 $(HANDOFF_MK_DIR)/keepout_table.py $(KEEPOUT_TOP_DEF) --lef $(KEEPOUT_LEF)
+	status=0; \
+	$(check_keepout_part) --lef $(KEEPOUT_PART_LEF) --keepout $(KEEPOUT_PART_LEF:.lef=.keepout) \
+	  --def $(KEEPOUT_PART_DEF) || status=1; \
+	$(check_keepout_top) --lef $(KEEPOUT_TOP_LEF) --keepout $(KEEPOUT_TOP_LEF:.lef=.keepout) \
+	  --def $(KEEPOUT_TOP_DEF) || status=1; \
+	python3 $(HANDOFF_MK_DIR)/keepout_table.py $(KEEPOUT_TOP_DEF) --lef $(KEEPOUT_PART_LEF) $(KEEPOUT_ARGS) || status=1; \
+	exit $$status
+
+# Copies of both abstracts that obstruct the whole block on M1 to M4, as the abstracts did before the
+# keep-outs were cut out, must fail on the shapes in the clear regions and on the closed path, and a copy
+# of the partition's final DEF with one wire and one filler moved into the clear region must fail on both.
+keepout_whole_block = awk '/^ *SIZE / { width = $$2; height = $$4 } /^ *OBS/ { obs = 1 } \
+  obs && /^ *LAYER / { whole = ($$2 ~ /^M[1-4]$$/); print; if (whole) print "     RECT  0 0 " width " " height " ;"; next } \
+  whole && /^ *RECT / { next } /^ *END *$$/ { obs = 0; whole = 0 } { print }' $(1) > $(2)
+keepout_found = grep -q "$(2)" $(KEEPOUT_BAD)/$(1).log || { echo "FAIL check-keepout-bad: $(1) not found"; exit 1; }
 
 check-keepout-bad:
 	mkdir -p $(KEEPOUT_BAD)
-	awk '/^ *SIZE / { width = $$2; height = $$4 } /^ *OBS/ { obs = 1 } \
-	  obs && /^ *LAYER / { whole = ($$2 ~ /^M[1-4]$$/); print; if (whole) print "     RECT  0 0 " width " " height " ;"; next } \
-	  whole && /^ *RECT / { next } /^ *END *$$/ { obs = 0; whole = 0 } { print }' $(KEEPOUT_LEF) > $(KEEPOUT_BAD)/whole_block.lef
-	! python3 $(HANDOFF_MK_DIR)/check_keepout.py $(KEEPOUT_BAD)/whole_block.lef
-	@echo "check-keepout-bad: the whole-block abstract fails"
+	$(call keepout_whole_block,$(KEEPOUT_PART_LEF),$(KEEPOUT_BAD)/whole_part.lef)
+	$(call keepout_whole_block,$(KEEPOUT_TOP_LEF),$(KEEPOUT_BAD)/whole_top.lef)
+	awk '/^COMPONENTS/ { cells = 1 } cells && !moved && /^ *- FILLER_/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 2160 2160 )"); moved = 1 } \
+	  /^NETS/ { nets = 1 } nets && !wired && sub(/\+ ROUTED /, "+ ROUTED M3 ( 500 500 ) ( * 9000 ) NEW ") { wired = 1 } \
+	  { print }' $(KEEPOUT_PART_DEF) > $(KEEPOUT_BAD)/moved_part.def
+	! $(check_keepout_part) --lef $(KEEPOUT_BAD)/whole_part.lef > $(KEEPOUT_BAD)/part_lef.log
+	! $(check_keepout_top) --lef $(KEEPOUT_BAD)/whole_top.lef --placements $(KEEPOUT_TOP_DEF) > $(KEEPOUT_BAD)/top_lef.log
+	! $(check_keepout_part) --def $(KEEPOUT_BAD)/moved_part.def > $(KEEPOUT_BAD)/part_def.log
+	grep -h "^FAIL" $(KEEPOUT_BAD)/part_lef.log $(KEEPOUT_BAD)/top_lef.log $(KEEPOUT_BAD)/part_def.log
+	@$(call keepout_found,part_lef,^FAIL abstract pdcch_part: .* shapes on M1 to M4 or V1 to V3 in a clear region)
+	@$(call keepout_found,part_lef,^FAIL abstract pdcch_part: no open path)
+	@$(call keepout_found,top_lef,^FAIL abstract pdcch_top: .* shapes on M1 to M4 or V1 to V3 in a clear region)
+	@$(call keepout_found,top_lef,^FAIL abstract pdcch_top: no open path .* u_part6. u_part7$$)
+	@$(call keepout_found,part_def,^FAIL layout pdcch_part: 1 wire and via shapes in clear regions)
+	@$(call keepout_found,part_def,^FAIL layout pdcch_part: 1 components in clear regions)
+	@echo "check-keepout-bad: the whole-block abstracts and the moved wire and filler fail"
