@@ -313,3 +313,90 @@ ir-top-bad:
 	grep "^FAIL" $(CHECK_OUT)/ir_top_bad.log
 	grep -qE "^FAIL ir-top VDD: [0-9.]+ %" $(CHECK_OUT)/ir_top_bad.log && grep -qE "^FAIL ir-top VSS: [0-9.]+ %" $(CHECK_OUT)/ir_top_bad.log
 	@echo "ir-top-bad: with whole straps both nets exceed the limit"
+
+# FOOTPRINT
+# Outline, ports and their directions, every signal pin's layer and rectangle, the supply pins' shapes
+# in the abstract, and the pin order along each edge, of each level against a reference build. Set
+# FOOTPRINT_REF to the reference's folder, which holds both final DEFs and part_views/ and top_views/ with
+# the abstracts (release 1.1's top is its patched layout).
+FOOTPRINT_REF          ?=
+FOOTPRINT_REF_PART_DEF ?= $(FOOTPRINT_REF)/pdcch_part.def
+FOOTPRINT_REF_TOP_DEF  ?= $(FOOTPRINT_REF)/pdcch_top_patch.def
+FOOTPRINT_REF_PART_LEF ?= $(FOOTPRINT_REF)/part_views/pdcch_part.lef
+FOOTPRINT_REF_TOP_LEF  ?= $(FOOTPRINT_REF)/top_views/pdcch_top.lef
+FOOTPRINT_PART_DEF     ?= $(CHECK_FLOW)/pdcch_part/results/asap7/pdcch_part/base/6_final.def
+FOOTPRINT_TOP_DEF      ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/base/6_final.def
+FOOTPRINT_PART_LEF     ?= $(CHECK_FLOW)/pdcch_part/views/pdcch_part.lef
+FOOTPRINT_TOP_LEF      ?= $(CHECK_FLOW)/pdcch_top/views/pdcch_top.lef
+footprint = python3 $(CHECKS_DIR)/footprint.py $(1) --ref-def $(2) --ref-lef $(3) --def $(4) --lef $(5)
+
+.PHONY: footprint footprint-bad
+footprint:
+	@test -n "$(FOOTPRINT_REF)" || \
+	  { echo "FAIL footprint: FOOTPRINT_REF is not set"; exit 1; }
+	status=0; \
+	$(call footprint,pdcch_part,$(FOOTPRINT_REF_PART_DEF),$(FOOTPRINT_REF_PART_LEF),$(FOOTPRINT_PART_DEF),$(FOOTPRINT_PART_LEF)) || status=1; \
+	$(call footprint,pdcch_top,$(FOOTPRINT_REF_TOP_DEF),$(FOOTPRINT_REF_TOP_LEF),$(FOOTPRINT_TOP_DEF),$(FOOTPRINT_TOP_LEF)) || status=1; \
+	exit $$status
+
+# The partition against a reference that is its own final DEF with its first signal pin moved east by
+# 0.432 um, one and a half pin pitches, past its neighbour, must fail on that pin and on the order.
+FOOTPRINT_BAD = $(CHECK_OUT)/footprint_bad
+footprint-bad:
+	mkdir -p $(FOOTPRINT_BAD)
+	awk '/^PINS/ { pins = 1 } pins && /^ *- / { signal = /USE SIGNAL/ } \
+	  pins && signal && !moved && /\+ (FIXED|PLACED) \(/ { $$4 = $$4 + 432; moved = 1; print "        " $$0; next } \
+	  { print }' $(FOOTPRINT_PART_DEF) > $(FOOTPRINT_BAD)/moved_pin.def
+	! $(call footprint,pdcch_part,$(FOOTPRINT_BAD)/moved_pin.def,$(FOOTPRINT_PART_LEF),$(FOOTPRINT_PART_DEF),$(FOOTPRINT_PART_LEF)) \
+	  > $(FOOTPRINT_BAD)/check.log
+	cat $(FOOTPRINT_BAD)/check.log
+	@grep -q "^    DEF pin .* in the reference" $(FOOTPRINT_BAD)/check.log && grep -q "^    order on the south edge" $(FOOTPRINT_BAD)/check.log || \
+	  { echo "FAIL footprint-bad: the moved pin was not found"; exit 1; }
+	@echo "footprint-bad: the moved pin was found"
+
+# SPARE CELLS
+# Spares (instances named spare_*) of each level's final DEF by master and kind, their share of the cells,
+# utilization with and without them, and the spares within SPARE_REACH um of the control modules against
+# what release 1.1's change of the top would take of each kind (the table in spare_report.py). Fails where
+# a kind falls short.
+SPARE_CHANGES  ?= $(PROJECT_DIR)/runs/release-1.1-change.txt
+SPARE_REACH    ?= 25
+SPARE_PART_DEF ?= $(CHECK_FLOW)/pdcch_part/results/asap7/pdcch_part/base/6_final.def
+SPARE_TOP_DEF  ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/base/6_final.def
+SPARE_PART_LEF ?= $(CHECK_FLOW)/pdcch_part/views/pdcch_part.lef
+spare_report = python3 $(CHECKS_DIR)/spare_report.py $(1) $(2) --changes $(SPARE_CHANGES) --reach $(SPARE_REACH)
+
+.PHONY: spare-report
+spare-report:
+	status=0; \
+	$(call spare_report,pdcch_part,$(SPARE_PART_DEF)) || status=1; \
+	$(call spare_report,pdcch_top,$(SPARE_TOP_DEF)) --lef $(SPARE_PART_LEF) || status=1; \
+	exit $$status
+
+# FLAT DROP OF THE HIERARCHY
+# The top's grid and bumps with each partition copy's own grid and cells, placed and mirrored as in the
+# top, at 1.25 times the power case against 1.25 x (0.5 + 1.9)% from the two limits files. Cells draw
+# their level's power by area, and the register files their part of the partition's in the ratio of
+# their fixed figures. The comparison with the levels' shares reads the partition's run and ir-top's
+# analysis logs, so it runs after ir-top; IR_FLAT_LEVELS= leaves it out. ir-flat-bad leaves out the
+# partitions' M5 straps, which must exceed the limit.
+IR_FLAT_TOP_DEF  ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/base/6_final.def
+IR_FLAT_PART_DEF ?= $(CHECK_FLOW)/pdcch_part/results/asap7/pdcch_part/base/6_final.def
+IR_FLAT_PART_RUN ?= $(PROJECT_DIR)/build/signoff/pdcch_part/report.json
+IR_FLAT_TOP_RUN  ?= $(PROJECT_DIR)/build/signoff/pdcch_top/report.json
+IR_FLAT_LEVELS   ?= --part-drop $(IR_FLAT_PART_RUN) --top-drop $(CHECK_OUT)/ir_top/VDD.log $(CHECK_OUT)/ir_top/VSS.log
+ir_flat = PLATFORM_DIR=$(PLATFORM_DIR) python3 $(CHECKS_DIR)/ir_flat.py --top-def $(IR_FLAT_TOP_DEF) \
+          --part-def $(IR_FLAT_PART_DEF) --part-report $(IR_FLAT_PART_RUN) --top-report $(IR_FLAT_TOP_RUN) \
+          --config $(PROJECT_DIR)/signoff/pdcch_top.common.toml
+
+.PHONY: ir-flat ir-flat-bad
+ir-flat:
+	$(ir_flat) $(IR_FLAT_LEVELS) --out $(CHECK_OUT)/ir_flat
+
+ir-flat-bad:
+	mkdir -p $(CHECK_OUT)
+	$(ir_flat) --leave-out part:M5 --out $(CHECK_OUT)/ir_flat_bad > $(CHECK_OUT)/ir_flat_bad.log 2>&1 && \
+	  { cat $(CHECK_OUT)/ir_flat_bad.log; echo "FAIL ir-flat-bad: the grid without the partitions' M5 straps passed"; exit 1; } || true
+	grep "^FAIL" $(CHECK_OUT)/ir_flat_bad.log
+	grep -qE "^FAIL ir-flat VDD: [0-9.]+ %" $(CHECK_OUT)/ir_flat_bad.log && grep -qE "^FAIL ir-flat VSS: [0-9.]+ %" $(CHECK_OUT)/ir_flat_bad.log
+	@echo "ir-flat-bad: without the partitions' M5 straps both nets exceed the limit"
