@@ -55,21 +55,23 @@ early-top:
 # SIGN-OFF
 # Every level from a clean checkout to GDS and its hand-off views, then the sign-off command on the
 # partition, beside the project's own checks of the layouts, and on the top, whose levels check reads
-# the partition's run. The top's drop with spread partition current needs both runs' power. Each part
-# runs even if one before it failed, and any failure fails the target.
+# the partition's run. The drops with spread partition current (top alone, and flat over the whole
+# hierarchy) need both runs' power. Each part runs even if one before it failed, and any failure fails
+# the target.
 signoff: layouts handoff
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-checks > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/pdcch_part.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/pdcch_top_patch.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pdcch_top.toml -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
 	cat $(SIGNOFF_OUT)/checks.log; \
 	$(MAKE) --no-print-directory ir-top || status=1; \
+	$(MAKE) --no-print-directory ir-flat || status=1; \
 	exit $$status
 
 signoff-checks: bump-check x-check-netlist slvt-check scan-check scan-check-top mbist-netlist mbist-guide-netlist \
-                mbist-power flat-timing clock-report same-layouts
+                mbist-power flat-timing clock-report spare-report
 
 # CONTINUOUS INTEGRATION
 # The steps run side by side on about 12 cores, at most CI_JOBS at a time. The top's mutants take

@@ -13,12 +13,11 @@ COMMON        = $(PROJECT_DIR)/flow/common
 # SOURCES
 PART_RTL ?= $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
             $(wildcard $(PROJECT_DIR)/rtl/part/*.sv)
-# The top was laid out from release 1.0's RTL, whose changed files rtl/v1_0 keeps; release 1.1 patches
-# that layout from the current RTL (TOP_RTL_PATCHED).
-TOP_RTL_PATCHED ?= $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
+# The top is laid out from the current RTL. A functional fix patches that layout from the changed RTL
+# (TOP_RTL_PATCHED).
+TOP_RTL         ?= $(PROJECT_DIR)/rtl/pdcch_pkg.sv $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
                    $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)
-TOP_RTL_1_0      = $(wildcard $(PROJECT_DIR)/rtl/v1_0/*.sv)
-TOP_RTL         ?= $(foreach file,$(TOP_RTL_PATCHED),$(or $(filter %/$(notdir $(file)),$(TOP_RTL_1_0)),$(file)))
+TOP_RTL_PATCHED ?= $(TOP_RTL)
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # The platform's list is replaced on the command line, since its config.mk sets it outright. Its weak
@@ -93,7 +92,7 @@ STEPS_final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 # Targets STAGE-SUFFIX for the stages after the floorplan; each writes its figures and runtime.
 define stage_rules
 $(call hash_rule,$(1),place,floorplan,$(COMMON)/global_place.tcl $(COMMON)/scan_stitch.tcl \
-    $(COMMON)/detail_place.tcl $(COMMON)/stage_report.tcl \
+    $(COMMON)/spares.tcl $(COMMON)/detail_place.tcl $(COMMON)/stage_report.tcl \
     $(wildcard $(PROJECT_DIR)/flow/$(1)/global_place.tcl $(PROJECT_DIR)/flow/$(1)/scan_stitch.tcl),PLACEMENT)
 $(call hash_rule,$(1),cts,place,$(COMMON)/cts_pre.tcl $(COMMON)/cts_post.tcl $(COMMON)/stage_report.tcl \
     $(PROJECT_DIR)/tools/tools.mk,CLOCK TREE)
@@ -251,10 +250,11 @@ $(call stamp,pdcch_top,floorplan.done): $(call stamp,pdcch_top,floorplan.hash) $
 	$(call floorplan,pdcch_top)
 	touch $@
 
-# FUNCTIONAL PATCH OF THE ROUTED TOP (RELEASE 1.1)
-# The current RTL is synthesized on its own. The registers and macro inputs whose logic differs from the
+# FUNCTIONAL PATCH OF THE ROUTED TOP
+# The changed RTL is synthesized on its own. The registers and macro inputs whose logic differs from the
 # layout's synthesis get the new netlist's cones in a copy of the routed top (flow variant 'patch'),
-# which then takes the normal ECO and finishing stages. The variant's results replace nothing of 1.0.
+# which then takes the normal ECO and finishing stages. The variant's results replace nothing of the
+# base layout.
 PATCH_SYNTH   = $(FLOW_OUT)/pdcch_top/synth_patch
 PATCH_NETLIST = $(PATCH_SYNTH)/pdcch_top.v
 PATCH_PLAN    = $(PATCH_SYNTH)/patch.tcl
@@ -299,7 +299,7 @@ patch-plan: $(call stamp,pdcch_top,synth.done) $(call stamp,pdcch_top,synth_patc
 	  > $(PATCH_SYNTH)/plan.log || (cat $(PATCH_SYNTH)/plan.log; false)
 	grep -v "^patch: changed" $(PATCH_SYNTH)/plan.log
 
-# The patch starts from the 1.0 top after its ECO stage, with its constraints.
+# The patch starts from the routed top after its ECO stage, with its constraints.
 $(call stamp,pdcch_top,patch.done): $(call stamp,pdcch_top,patch.hash) $(call stamp,pdcch_top,eco.done) \
                                     $(call stamp,pdcch_top,synth_patch.done)
 	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile patch-plan
@@ -316,7 +316,8 @@ $(call stamp,pdcch_top,patch_eco.done): $(call stamp,pdcch_top,patch_eco.hash) $
 	touch $@
 
 # The patched top's sign-off names every cell that the patch and ECO stages changed (scripts/patch_frozen.py);
-# the committed list must be this build's.
+# the patch's own sign-off configuration includes the list, which is committed with it and must be this
+# build's.
 PATCH_FROZEN = $(PROJECT_DIR)/signoff/pdcch_top_patch.frozen.toml
 patch_frozen = python3 $(PROJECT_DIR)/scripts/patch_frozen.py $(PATCH_REPORTS)/5_5_patch.changes.txt \
                $(PATCH_REPORTS)/5_4_eco.changes.txt --start build/flow/pdcch_top/results/asap7/pdcch_top/base/final.def \
@@ -343,7 +344,7 @@ $(call stamp,pdcch_top,patch_views.done): $(call stamp,pdcch_top,patch_views.has
 # hand-off folder holds each level's GDS, abstract LEF with its keep-outs, Liberty for each corner,
 # netlist, SPEF and the constraints of every mode.
 .PHONY: layouts handoff
-layouts: final-part views-part final-top final-patch
+layouts: final-part views-part final-top views-top
 
 HANDOFF = $(PROJECT_DIR)/build/handoff
 # $(call handoff_level,LEVEL,VIEWS,RESULTS)
@@ -357,10 +358,9 @@ endef
 
 # The constraints of each mode are written to stand alone (scripts/handoff.mk), then every view is read
 # back in a plain session and the partition's abstract is checked for its keep-out.
-# The top is handed off as release 1.1's patched layout.
-handoff: views-part views-patch
+handoff: views-part views-top
 	$(call handoff_level,pdcch_part,$(PART_VIEWS),$(call results,pdcch_part))
-	$(call handoff_level,pdcch_top,$(TOP_VIEWS_PATCHED),$(PATCH_RESULTS))
+	$(call handoff_level,pdcch_top,$(TOP_VIEWS),$(call results,pdcch_top))
 	$(MAKE) --no-print-directory -j3 handoff-sdc HANDOFF_DIR=$(HANDOFF)
 	$(MAKE) --no-print-directory -j3 check-handoff check-keepout HANDOFF_DIR=$(HANDOFF)
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST.sha256
@@ -371,25 +371,25 @@ handoff: views-part views-patch
 PICTURES = $(PROJECT_DIR)/runs/pictures
 define picture
 	mkdir -p $(PICTURES) && cd $(FLOW_OUT)/$(1) && PICTURE_DEF=$(2) PICTURE_PNG=$(PICTURES)/$(3).png PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PICTURE_WIDTH=$(or $(PICTURE_WIDTH_$(3)),800) \
+	  PICTURE_WIDTH=$(or $(PICTURE_WIDTH_$(3)),800) $(if $(filter %_spares,$(3)),PICTURE_KEEP='spare_*') \
 	  PICTURE_LEFS="$(if $(filter pdcch_top,$(1)),$(TOP_PART_VIEWS)/pdcch_part.lef)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(COMMON)/picture.tcl > picture_$(3).log 2>&1 || (tail -5 picture_$(3).log; false)
 endef
-# The placed picture always, the routed one once the level is routed. The top's routed picture heads the
-# README, so it is kept small.
+# The placed picture always, the routed ones once the level is routed: the layout, and the spares with
+# the keep-outs and macros alone. The top's routed picture heads the README, so it is kept small.
 PICTURE_WIDTH_pdcch_top_routed = 640
+PICTURE_WIDTH_pdcch_top_spares = 1400
 .PHONY: pictures-part pictures-top
 pictures-part:
 	$(call picture,pdcch_part,$(PART_PLACED),pdcch_part_placed)
 	if [ -f $(call results,pdcch_part)/final.def ]; then \
-	  $(call picture,pdcch_part,$(call results,pdcch_part)/final.def,pdcch_part_routed); fi
-# The top's routed picture is release 1.1's patched layout once it is made.
+	  $(call picture,pdcch_part,$(call results,pdcch_part)/final.def,pdcch_part_routed) && \
+	  $(call picture,pdcch_part,$(call results,pdcch_part)/final.def,pdcch_part_spares); fi
 pictures-top:
 	$(call picture,pdcch_top,$(TOP_PLACED),pdcch_top_placed)
-	if [ -f $(PATCH_RESULTS)/final.def ]; then \
-	  $(call picture,pdcch_top,$(PATCH_RESULTS)/final.def,pdcch_top_routed); \
-	elif [ -f $(call results,pdcch_top)/final.def ]; then \
-	  $(call picture,pdcch_top,$(call results,pdcch_top)/final.def,pdcch_top_routed); fi
+	if [ -f $(call results,pdcch_top)/final.def ]; then \
+	  $(call picture,pdcch_top,$(call results,pdcch_top)/final.def,pdcch_top_routed) && \
+	  $(call picture,pdcch_top,$(call results,pdcch_top)/final.def,pdcch_top_spares); fi
 
 # CHECKS
 # The partition always; the top once it is placed. The floorplan targets hold at global placement,

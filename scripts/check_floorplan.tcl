@@ -45,25 +45,35 @@ set core_width [expr {[$core dx] / $um}]
 set core_height [expr {[$core dy] / $um}]
 
 # UTILIZATION
-# Cells, taps and macros over the core, as the sign-off placement figure counts it.
+# Cells, taps and macros over the core, as the sign-off placement figure counts it. The target holds
+# for the design's own cells; the spare clusters come on top.
 set area 0.0
+set spare_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
-    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($um * $um)}]
+    set cell_area [expr {[$master getWidth] * double([$master getHeight]) / ($um * $um)}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $cell_area}]
+        continue
+    }
+    set area [expr {$area + $cell_area}]
     if {[$master isBlock]} { lappend macros $inst }
 }
 set used [expr {$area / ($core_width * $core_height)}]
+set with_spares [expr {($area + $spare_area) / ($core_width * $core_height)}]
 if {$level eq "pdcch_part"} {
     check {abs($used - $utilization) <= $utilization_tolerance} \
-        [format "utilization %.1f%% (target %.0f%%)" [expr {100 * $used}] [expr {100 * $utilization}]]
+        [format "utilization %.1f%% without spares, %.1f%% with them (target %.0f%%)" [expr {100 * $used}] \
+            [expr {100 * $with_spares}] [expr {100 * $utilization}]]
     check {abs($core_width / $core_height - $aspect) <= 0.02} \
         [format "core %.1f x %.1f um, aspect %.3f (target %.1f)" $core_width $core_height [expr {$core_width / $core_height}] $aspect]
     check {[dict get $settings PART_UTILIZATION] == $utilization && [dict get $settings PART_ASPECT] == $aspect} \
         "flow settings PART_UTILIZATION [dict get $settings PART_UTILIZATION] and PART_ASPECT [dict get $settings PART_ASPECT]"
 } else {
-    puts [format "INFO top utilization %.1f%%, core %.1f x %.1f um" [expr {100 * $used}] $core_width $core_height]
+    puts [format "INFO top utilization %.1f%% without spares, %.1f%% with them, core %.1f x %.1f um" \
+        [expr {100 * $used}] [expr {100 * $with_spares}] $core_width $core_height]
 }
 
 # ROUTING LAYERS
@@ -109,7 +119,8 @@ foreach port [$block getBTerms] {
 check {[llength $misplaced] == 0} "ports on their edges[expr {[llength $misplaced] ? ": [lrange $misplaced 0 7]" : ""}]"
 
 # KEEP-OUT
-# At the west corner of the port edge: a placement blockage and M1 to M4 obstructions, with nothing in it.
+# At the west corner of the port edge: a placement blockage with nothing in it, and M1 to M4 obstructions
+# over it and out to the die's corner.
 if {$level eq "pdcch_part"} {
     set x1 [$core xMin]
     set y1 [$core yMin]
@@ -124,11 +135,11 @@ if {$level eq "pdcch_part"} {
     set layers {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        if {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
+        if {[$box xMin] <= [$die xMin] && [$box yMin] <= [$die yMin] && [$box xMax] >= $x2 && [$box yMax] >= $y2} {
             lappend layers [[$box getTechLayer] getName]
         }
     }
-    check {[llength [lsort -unique [lsearch -all -inline -regexp $layers {^M[1-4]$}]]] == 4} "routing obstructions on M1 to M4 over the keep-out ([lsort -unique $layers])"
+    check {[llength [lsort -unique [lsearch -all -inline -regexp $layers {^M[1-4]$}]]] == 4} "routing obstructions on M1 to M4 over the keep-out and out to the spine and west edges ([lsort -unique $layers])"
     set inside {}
     foreach inst [$block getInsts] {
         set box [$inst getBBox]

@@ -197,10 +197,15 @@ def main():
             lengths = [trace(cells, sinks, aliases, drivers, chain) for chain in range(count)]
         except ValueError as error:
             fail(f"{label}: {error}")
-        scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
+        # Spare flops stay off the chains until a fix uses them.
+        scan_flops = sum(1 for name, (master, _) in cells.items()
+                         if SCAN_FLOP.match(master) and not name.startswith("spare_"))
+        spare_flops = sum(1 for name, (master, _) in cells.items()
+                          if SCAN_FLOP.match(master) and name.startswith("spare_"))
         chained = sum(length for length, _ in lengths)
         if scan_flops == 0 or chained != scan_flops:
             fail(f"{chained} flops in chains, {scan_flops} scan flops in the {label}")
+        print(f"scan-check: {level} has {spare_flops} spare flops off the chains")
         traced[level] = lengths
     if top:
         parts = sorted(name for name, (master, _) in cells.items() if master == "pdcch_part")

@@ -1,3 +1,72 @@
+# HARDENED BLOCKS
+# A block's registers are clocked at its clock pin's arrival plus the tree inside it, which its view
+# gives as max_clock_tree_path over the pin's slew. The tree builder balanced the pins without it, and the
+# blocks' registers came up to 30 ps after the mean of the top's. Each block's clock pin goes onto its
+# tree buffer's output or onto the net that feeds that buffer, whichever brings its registers nearer the
+# top's mean at the slow corner; a buffer left with no load is removed.
+proc tree_path_latency {lib_file slew} {
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "cts: no max_clock_tree_path in $lib_file"
+    }
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
+    if {![regexp $pattern $text -> index]} { error "cts: no table $template in $lib_file" }
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+        if {$slew <= [lindex $index $i] || $i == [llength $index] - 1} {
+            lassign [lrange $index [expr {$i - 1}] $i] x0 x1
+            lassign [lrange $values [expr {$i - 1}] $i] y0 y1
+            return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        }
+    }
+}
+if {[info exists ::env(CTS_BLOCK_BALANCE)]} {
+    set block [ord::get_db_block]
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set master [get_property [get_property [get_property $pin instance] liberty_cell] name]
+        if {[string match fakeregfile* $master] || $master eq "pdcch_part"} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set mean [expr {$sum / $count}]
+    set lib_file $::env(CTS_BLOCK_BALANCE)
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "pdcch_part"} continue
+        set iterm [$inst findITerm clk]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        set buffer [$driver getInst]
+        set pin [get_pins [$inst getName]/clk]
+        set input [get_pins [$buffer getName]/A]
+        set here [expr {[get_property $pin arrival_max_rise] + [tree_path_latency $lib_file [get_property $pin slew_max_rise]]}]
+        set above [expr {[get_property $input arrival_max_rise] + [tree_path_latency $lib_file [get_property $input slew_max_rise]]}]
+        puts [format "cts: %s/clk registers at %.1f ps on %s, %.1f ps one stage up; top's mean %.1f ps" \
+            [$inst getName] $here [$buffer getName] $above $mean]
+        if {abs($above - $mean) < abs($here - $mean)} { lappend moved [list $iterm $net $buffer] }
+    }
+    foreach entry $moved {
+        lassign $entry iterm net buffer
+        set feed [[$buffer findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $feed
+        puts "cts: [[$iterm getInst] getName]/clk moved from [$buffer getName] onto [$feed getName]"
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
 # MACRO CLOCKS
 # Each register file gets a clock buffer of its own beside its clock pins, fed from the net above the
 # nearest leaf of the register tree that no clock gate lies behind, so that it is clocked with the

@@ -17,4 +17,16 @@ foreach net [$block getNets] {
         foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
     }
 }
+# SPARES
+# With PICTURE_KEEP, only the matching cells and the macros stay, with no signal wires, so that the
+# spares and the keep-outs stand out.
+if {[info exists ::env(PICTURE_KEEP)]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [string match $::env(PICTURE_KEEP) [$inst getName]]} continue
+        odb::dbInst_destroy $inst
+    }
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
 save_image -resolution $resolution $::env(PICTURE_PNG)

@@ -44,7 +44,7 @@ proc clock_domain {net} {
 # FLOPS
 set flops {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set clock_net [[$inst findITerm CLK] getNet]
     lappend flops [list $inst $x $y [clock_domain $clock_net]]
@@ -234,6 +234,7 @@ while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         if {![string match TIE* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set used 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -36,16 +36,18 @@ write_timing_model -library_name ${level}_$corner $::env(VIEW_OUT)/${level}_$cor
 if {$corner ne "slow"} { exit }
 
 # KEEP-OUTS
-# The thermal sensor's keep-out is the partition's hard obstruction on M1. The abstract obstructs every
-# layer over the whole die, so M1 to M4 get the die less each keep-out, in the partition and at the top
-# for each placed copy.
+# The thermal sensor's keep-out with its apron is the partition's hard obstruction on M1, and the top's
+# own M1 obstructions are the sensor corridors. The abstract obstructs every layer over the whole die,
+# so M1 to M4 get the die less each of them: at the top, each placed copy's keep-out, then the
+# corridors.
 set block [ord::get_db_block]
-set keep_outs {}
+set own_boxes {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[[$box getTechLayer] getName] ne "M1"} continue
-    lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend own_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+set keep_outs {}
 if {[info exists ::env(VIEW_BLOCK_VIEWS)]} {
     set file [open $::env(VIEW_BLOCK_VIEWS)/pdcch_part.keepout]
     set part_boxes [lmap line [split [string trim [read $file]] \n] {
@@ -71,6 +73,7 @@ if {[info exists ::env(VIEW_BLOCK_VIEWS)]} {
         }
     }
 }
+lappend keep_outs {*}$own_boxes
 set file [open $::env(VIEW_OUT)/$level.keepout w]
 foreach box $keep_outs { puts $file [lmap value $box { ord::dbu_to_microns $value }] }
 close $file

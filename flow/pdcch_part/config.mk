@@ -59,6 +59,17 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Spare clusters on a 13 um grid (doc/spec.rst, Spare cells), fixed before global placement.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export SPARE_PITCH        = 13
+export SPARE_CELLS        = SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R \
+                            INVx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+                            NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R \
+                            OR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+                            OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+export SPARE_TIE          = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT   = 8
+
 # CLOCK TREE
 # A tree of LVT BUFx12 cells priced on M5 wires (cts_pre.tcl), which keeps short the latency that the
 # top must allow for. The register files come off the clock net for the build and hang on the register

@@ -52,14 +52,15 @@ source $::env(MAKE_TRACKS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # KEEP-OUT
-# Reserved for the thermal sensor and process monitor at the west corner of the port edge: no cells,
-# and no wires on M1 to M4.
+# Reserved for the thermal sensor and process monitor at the west corner of the port edge: no cells.
+# M1 to M4 stay clear from the box out to the spine edge and the west edge, so that the chip can wire
+# the sensor from the spine without crossing the partition's own shapes.
 set keep_out $::env(KEEP_OUT_SIZE)
 set box [list [ord::microns_to_dbu $margin] [ord::microns_to_dbu $margin] \
     [ord::microns_to_dbu [expr {$margin + $keep_out}]] [ord::microns_to_dbu [expr {$margin + $keep_out}]]]
 odb::dbBlockage_create $block {*}$box
 foreach layer {M1 M2 M3 M4} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 {*}[lrange $box 2 3]
 }
 
 # Rows under the keep-out start at its east edge, so that no tap or endcap lands inside it.

@@ -36,6 +36,8 @@ export CORE_MARGIN        = 1.08
 # over what detailed routing can fill; at 64 none, and routing is clean).
 export SPINE_HEIGHT       = 64
 export PART_CHANNEL       = 5
+# Each spine edge carries a corridor for the sensors' wires (macro_place.tcl).
+export SENSOR_CORRIDOR    = 0.8
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/dont_use.tcl
@@ -65,6 +67,18 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
+# Spare clusters as in the partition, on a 15 um grid: the top holds the control logic that a fix is
+# most likely to touch (MBIST, TAP, crossings, registers), and its spine has room.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/spares.tcl
+export SPARE_PITCH        = 15
+export SPARE_CELLS        = SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R \
+                            INVx4_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+                            NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_R \
+                            OR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+                            OAI22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R
+export SPARE_TIE          = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT   = 8
+
 # CLOCK TREE
 # A tree of LVT BUFx12 cells priced on M5 wires (cts_pre.tcl). The partitions' clock pins are sinks whose
 # latency inside comes from their views. Timing is repaired after the tree with the constraints read
@@ -76,6 +90,9 @@ export POST_CTS_TCL       = $(PROJECT_DIR)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC           = $(PROJECT_DIR)/flow/pdcch_top/flow.sdc
 export HOLD_SLACK_MARGIN  = 5
+# Each partition's clock pin stays on its tree buffer or goes one stage up, whichever puts its registers
+# nearer the top's mean arrival with the tree inside it from the slow view (cts_post.tcl).
+export CTS_BLOCK_BALANCE  = $(PART_VIEWS)/pdcch_part_slow.lib
 
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/global_route.tcl

@@ -32,3 +32,30 @@ foreach inst $partitions {
     }
     $inst setPlacementStatus FIRM
 }
+
+# SENSOR CORRIDORS
+# The chip wires the sensor in each partition's keep-out from the top's west or east edge, along a
+# corridor at each spine edge, into the partition's apron (doc/spec.rst, Keep-out). The corridors get
+# no cells and no wires on M1 to M4, and the rows across them go.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set corridor [ord::microns_to_dbu $::env(SENSOR_CORRIDOR)]
+set north [$die yMax]
+set south [$die yMin]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} { set north [expr {min($north, [$box yMin])}] } \
+    else { set south [expr {max($south, [$box yMax])}] }
+}
+foreach {y1 y2} [list [expr {$north - $corridor}] $north $south [expr {$south + $corridor}]] {
+    odb::dbBlockage_create $block [$die xMin] $y1 [$die xMax] $y2
+    foreach layer {M1 M2 M3 M4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] $y1 [$die xMax] $y2
+    }
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] > $y1 && [$box yMin] < $y2} { odb::dbRow_destroy $row }
+    }
+}
+puts [format "macro placement: sensor corridors of %.2f um below %.3f and above %.3f um" \
+    $::env(SENSOR_CORRIDOR) [ord::dbu_to_microns $north] [ord::dbu_to_microns $south]]
