@@ -374,34 +374,6 @@ spare-report:
 	exit $$status
 
 # FLAT DROP OF THE HIERARCHY
-# The top's grid and bumps with each partition copy's own grid and cells, placed and mirrored as in the
-# top, at 1.25 times the power case against 1.25 x (0.5 + 1.9)% from the two limits files. Cells draw
-# their level's power by area, and the register files their part of the partition's in the ratio of
-# their fixed figures. The comparison with the levels' shares reads the partition's run and ir-top's
-# analysis logs, so it runs after ir-top; IR_FLAT_LEVELS= leaves it out. ir-flat-bad leaves out the
-# partitions' M5 straps, which must exceed the limit.
-IR_FLAT_TOP_DEF  ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/base/6_final.def
-IR_FLAT_PART_DEF ?= $(CHECK_FLOW)/pdcch_part/results/asap7/pdcch_part/base/6_final.def
-IR_FLAT_PART_RUN ?= $(PROJECT_DIR)/build/signoff/pdcch_part/report.json
-IR_FLAT_TOP_RUN  ?= $(PROJECT_DIR)/build/signoff/pdcch_top/report.json
-IR_FLAT_LEVELS   ?= --part-drop $(IR_FLAT_PART_RUN) --top-drop $(CHECK_OUT)/ir_top/VDD.log $(CHECK_OUT)/ir_top/VSS.log
-ir_flat = PLATFORM_DIR=$(PLATFORM_DIR) python3 $(CHECKS_DIR)/ir_flat.py --top-def $(IR_FLAT_TOP_DEF) \
-          --part-def $(IR_FLAT_PART_DEF) --part-report $(IR_FLAT_PART_RUN) --top-report $(IR_FLAT_TOP_RUN) \
-          --config $(PROJECT_DIR)/signoff/pdcch_top.common.toml
-
-.PHONY: ir-flat ir-flat-bad
-ir-flat:
-	$(ir_flat) $(IR_FLAT_LEVELS) --out $(CHECK_OUT)/ir_flat
-
-ir-flat-bad:
-	mkdir -p $(CHECK_OUT)
-	$(ir_flat) --leave-out part:M5 --out $(CHECK_OUT)/ir_flat_bad > $(CHECK_OUT)/ir_flat_bad.log 2>&1 && \
-	  { cat $(CHECK_OUT)/ir_flat_bad.log; echo "FAIL ir-flat-bad: the grid without the partitions' M5 straps passed"; exit 1; } || true
-	grep "^FAIL" $(CHECK_OUT)/ir_flat_bad.log
-	grep -qE "^FAIL ir-flat VDD: [0-9.]+ %" $(CHECK_OUT)/ir_flat_bad.log && grep -qE "^FAIL ir-flat VSS: [0-9.]+ %" $(CHECK_OUT)/ir_flat_bad.log
-	@echo "ir-flat-bad: without the partitions' M5 straps both nets exceed the limit"
-
-# FLAT DROP OF THE HIERARCHY
 # The top's grid and bumps with every partition copy's own grid and cells, placed and mirrored as in
 # the top, at 1.25 times the power case against 1.25 x (0.5 + 1.9)% from the two limits files. Cells
 # draw their level's power by area, and the register files their part of the partition's power in the
