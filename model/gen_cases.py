@@ -702,8 +702,115 @@ def case_threshold():
     return case
 
 
+# start and puncture sensitivity
+def start_class(state):
+    code = model.OUT0[state]
+    return (~code & 3) if code & 4 else code & 3
+
+
+def lowered_start(bm, metrics):
+    """Step 0's metrics with the magnitude of class 0 (codes 0 and 7) 16 lower.
+
+    This is the start that a magnitude missing its bit 4 gives, where the
+    branch metric of code 0 is negative.
+    """
+    if bm[0] >= 0 or not (-bm[0]) & 16:
+        return metrics
+    return [value - 16 if start_class(s) == 0 else value for s, value in enumerate(metrics)]
+
+
+def punctured_one(y, level):
+    """y with every punctured stream-0 entry of the second row set to +1."""
+    order = model.interleaver(len(y))
+    limit = min(72 * level, 80)
+    y = [list(v) for v in y]
+    for j, t in enumerate(order):
+        if j >= limit and t >> 5 == 1:
+            y[t][0] = 1
+    return [tuple(v) for v in y]
+
+
+def find_start_sensitive(rng, size, tries=2000):
+    """72 LLRs of an L1 candidate whose decoded word changes with the start metrics.
+
+    The LLRs are small, so that 16 at step 0 decides, and the one LLR of y0 at
+    t = 0 is -20, so that the branch metric of code 0 is negative with bit 4
+    set in its magnitude.
+    """
+    k = size + 16
+    buffer = model.pruned_buffer(k)
+    first = [j for j in range(72) if buffer[j % len(buffer)] == (0, 0)]
+    for _ in range(tries):
+        soft = [rng.randint(-3, 3) for _ in range(72)]
+        for j in first:
+            soft[j] = 0
+        soft[first[0]] = -20
+        y = model.dematch(soft, k)
+        bits = model.viterbi(y)
+        if model.viterbi(y, start=lowered_start) != bits:
+            return soft, bits
+    raise AssertionError("punctured: no start-sensitive LLRs at A%d" % size)
+
+
+def find_puncture_sensitive(rng, size, tries=2000):
+    """72 LLRs of an L1 candidate (K over 72) whose word changes if punctured entries read +1."""
+    k = size + 16
+    assert k > 72
+    for _ in range(tries):
+        word = [rng.randint(0, 1) for _ in range(k)]
+        amplitude = rng.choice((20, 28, 52))
+        soft = [amplitude * (1 - 2 * bit) for bit in model.rate_match(model.encode(word), 1)]
+        y = model.dematch(soft, k)
+        bits = model.viterbi(y)
+        if model.viterbi(punctured_one(y, 1)) != bits:
+            return soft, bits
+    raise AssertionError("punctured: no puncture-sensitive LLRs at A%d" % size)
+
+
+def residue(bits, size):
+    return model.crc16(bits[:size]) ^ model.bits_to_int(bits[size:])
+
+
+def case_punctured():
+    case = Case("punctured", 1008)
+    start_size = 40
+    punctured_size = 64
+    start_soft, start_bits = find_start_sensitive(case.rng, start_size)
+    punctured_soft, punctured_bits = find_puncture_sensitive(case.rng, punctured_size)
+
+    # Each pattern's RNTI is the residue of its decoded word, so every copy is a hit.
+    start_rnti = residue(start_bits, start_size)
+    punctured_rnti = residue(punctured_bits, punctured_size)
+    assert start_rnti != punctured_rnti
+    others = [r for r in distinct_rntis(case.rng, 8) if r not in (start_rnti, punctured_rnti)]
+    rntis = others[:6] + [start_rnti, punctured_rnti]
+    case.set_rntis(rntis, 0xFF)
+
+    # Carriers of one CCE sent back to back. The first eight carry the start-sensitive LLRs and
+    # two decodes each (A = 40 and 41), so that sixteen decodes are in flight and the last four
+    # carriers' decodes take array 1. The next eight carry the puncture-sensitive LLRs and one
+    # decode each, which an idle engine 0 takes.
+    plan = []
+    for carrier in range(16):
+        if carrier < 8:
+            size, soft, bits, rnti = start_size, start_soft, start_bits, start_rnti
+            sizes = (size, size + 1, size, size + 1)
+        else:
+            size, soft, bits, rnti = punctured_size, punctured_soft, punctured_bits, punctured_rnti
+            sizes = (size, size, size, size)
+        entry = {"ncce": 1, "subframe": carrier % 10, "rnti": case.rng.randint(1, 0xFFFF),
+                 "sizes": sizes}
+        case.set_carrier(carrier, entry)
+        plan.append((carrier, size, soft, bits, rnti))
+    for carrier, size, soft, bits, rnti in plan:
+        llrs = list(soft)
+        case.store(carrier, llrs, 0, 1, size, rnti, bits[:size], soft, True)
+        case.send(carrier, llrs)
+    return case
+
+
 CASES = (case_workload, case_basic, case_nedge, case_highsnr, case_malformed, case_apb,
-         case_threshold)
+         case_threshold, case_punctured)
 
 
 def main():

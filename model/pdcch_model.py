@@ -225,11 +225,13 @@ def modulo_at_least(a, b):
     return ((a - b) % PM_MOD) < PM_HALF
 
 
-def viterbi(y, exact=False):
+def viterbi(y, exact=False, start=None):
     """Decoded bits c_hat[0..K-1].
 
     With exact=True the path metrics are also run without the modulo and the
     call returns (bits, largest spread), failing if the two runs differ.
+    start, when given, maps step 0's 64 metrics to the ones the run goes on
+    from, so that a case can show how much a decode depends on them.
     """
     size = len(y)
     table = branch_table(y)
@@ -251,6 +253,8 @@ def viterbi(y, exact=False):
             else:
                 new[s] = b
                 word |= 1 << s
+        if step == 0 and start is not None:
+            new = start(bm, new)
         metrics = new
         if exact:
             new_wide = [0] * 64
