@@ -67,7 +67,7 @@
       "+test=workload +case=workload +decode_cycles_max=18296",
       "+test=stream +case=basic +gaps=30 +seed=11",
       "+test=stream +case=nedge,malformed +gaps=10 +seed=12",
-      "+test=stream +case=highsnr",
+      "+test=stream +case=highsnr,punctured",
       "+test=stream +case=threshold +decode_cycles_max=30585",
       "+test=stalls +case=nedge,malformed +seed=21",
       "+test=resets +case=basic",

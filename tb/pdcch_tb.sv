@@ -496,6 +496,23 @@ module pdcch_tb;
     end
   end
 
+  // The MBIST command and program crossings take their data three clk edges after the toggle, so
+  // each tck phase must hold at least four clk rising edges.
+  int clk_edges_in_phase = 0;
+  int short_tck_phases = 0;
+
+  always @(posedge clk)
+    clk_edges_in_phase++;
+
+  always @(tck) begin
+    if ($realtime > 100.0 && clk_edges_in_phase < 4) begin
+      short_tck_phases++;
+      if (short_tck_phases == 1)
+        fail($sformatf("tck phase of %0d clk edges, at least 4 needed by the MBIST crossings", clk_edges_in_phase));
+    end
+    clk_edges_in_phase = 0;
+  end
+
   // APB MASTER
   // with now set, the setup phase is driven at once, so that the next pclk edge takes it
   task automatic apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
@@ -1088,6 +1105,52 @@ module pdcch_tb;
     return custom_beats - 5;
   endfunction
 
+  // A carrier of ncce CCEs with sizes of 8 and 9 in both spaces and all LLRs 0: every decode gives
+  // the all-zero word. Hashing RNTI 1234, subframe 0.
+  function automatic int zero_carrier(int entry, int ncce, int rnti_index);
+    bit seen [int];
+    int common_m [4] = '{0, 0, 4, 2};
+    int ue_m [4] = '{6, 6, 2, 2};
+    int y = hash_y(32'h1234, 0);
+    int count = 0;
+    int first_record = custom_records;
+    int beats_needed = (9 * ncce + 1) / 2;
+    int g;
+    logic [127:0] hit;
+    for (int space = 0; space < 2; space++) begin
+      for (int code = 0; code < 4; code++) begin
+        int level = 1 << code;
+        int q = ncce / level;
+        if (q == 0)
+          continue;
+        for (int m = 0; m < (space == 0 ? common_m[code] : ue_m[code]); m++) begin
+          int cce = level * (((space == 0 ? 0 : y) + m) % q);
+          for (int size = 8; size <= 9; size++) begin
+            if (seen.exists(cce * 1024 + code * 128 + size))
+              continue;
+            seen[cce * 1024 + code * 128 + size] = 1;
+            hit = '0;
+            hit[REC_KIND +: 2]     = REC_HIT;
+            hit[REC_CARRIER +: 5]  = 5'(entry);
+            hit[REC_RNTI_IDX +: 3] = 3'(rnti_index);
+            hit[REC_SPACE]         = 1'(space);
+            hit[REC_LEVEL +: 2]    = 2'(code);
+            hit[REC_CCE +: 7]      = 7'(cce);
+            hit[REC_SIZE +: 7]     = 7'(size);
+            expect_recs[custom_records] = hit;
+            custom_records++;
+            count++;
+          end
+        end
+      end
+    end
+    g = add_group({REC_COMPLETE, 3'd0, 5'(entry), 1'b0, 6'(count), 6'(count), 105'd0});
+    group_first[g] = first_record;
+    for (int b = 0; b < beats_needed; b++)
+      void'(add_beat({b == beats_needed - 1, b == 0, 5'(entry), 1'b0, 128'd0}, b == 0 ? g : -1));
+    return custom_beats - beats_needed;
+  endfunction
+
   // Decodes of bench-made carriers:
   // - A = 40 from LLRs of -2 on the idle decoder, so that 72 of the 168 coded bits are received
   //   and the rest are punctured. Unreceived soft values must be 0 for the all-one word to win.
@@ -1137,6 +1200,28 @@ module pdcch_tb;
     apb_write(A_RNTI_EN, rnti_en);
     check(errors == prior, "records_kept_across_rnti_write",
           $sformatf("six carriers of the all-zero word, then one of the all-one word (residue %04h)", residue_8));
+
+    // Four carriers of four CCEs (56 decodes) behind a low dci_ready fill the collection path up to
+    // the CRC units, so that the last record checked waits in the CRC unit of an array 0 when RNTI 7
+    // is disabled. A fifth carrier would leave decodes unchecked at that write.
+    prior = errors;
+    apb_write(A_CARRIER + 16 * 28, 32'h1234_0004);
+    apb_write(A_CARRIER + 16 * 28 + 4, 32'h0908_0908);
+    apb_write(A_RNTI_EN, rnti_en | 32'h80);
+    repeat (200) @(posedge clk);
+    ready_level = 0;
+    repeat (4) begin
+      first = zero_carrier(28, 4, 7);
+      stream(first, custom_beats - 1);
+      wait_stream();
+      repeat (400) @(posedge clk);
+    end
+    apb_write(A_RNTI_EN, rnti_en & ~32'h80);
+    ready_level = 1;
+    wait_drained(5000, "records_kept_in_crc_units");
+    apb_write(A_RNTI_EN, rnti_en);
+    check(errors == prior, "records_kept_in_crc_units",
+          "four carriers of 14 all-zero words each, RNTI 7 disabled while the last one waits");
   endtask
 
   task automatic test_apb();
