@@ -371,25 +371,30 @@ handoff: views-part views-top
 PICTURES = $(PROJECT_DIR)/runs/pictures
 define picture
 	mkdir -p $(PICTURES) && cd $(FLOW_OUT)/$(1) && PICTURE_DEF=$(2) PICTURE_PNG=$(PICTURES)/$(3).png PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PICTURE_WIDTH=$(or $(PICTURE_WIDTH_$(3)),800) $(if $(filter %_spares,$(3)),PICTURE_KEEP='spare_*') \
+	  PICTURE_WIDTH=$(or $(PICTURE_WIDTH_$(3)),800) \
 	  PICTURE_LEFS="$(if $(filter pdcch_top,$(1)),$(TOP_PART_VIEWS)/pdcch_part.lef)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(COMMON)/picture.tcl > picture_$(3).log 2>&1 || (tail -5 picture_$(3).log; false)
 endef
-# The placed picture always, the routed ones once the level is routed: the layout, and the spares with
-# the keep-outs and macros alone. The top's routed picture heads the README, so it is kept small.
+# $(call spare_map,LEVEL,VIEWS,WIDTH,LEFS): macros, cells, keep-outs and spares of the routed level
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+define spare_map
+	python3 $(PROJECT_DIR)/scripts/spare_map.py $(call results,$(1))/final.def --keepout $(2)/$(1).keepout \
+	  $(addprefix --lef ,$(CELL_LEFS) $(4)) --width $(3) --out $(PICTURES)/$(1)_spares.png
+endef
+# The placed picture always, the routed one and the map of spares and keep-outs once the level is
+# routed. The top's routed picture heads the README, so it is kept small.
 PICTURE_WIDTH_pdcch_top_routed = 640
-PICTURE_WIDTH_pdcch_top_spares = 1400
 .PHONY: pictures-part pictures-top
 pictures-part:
 	$(call picture,pdcch_part,$(PART_PLACED),pdcch_part_placed)
 	if [ -f $(call results,pdcch_part)/final.def ]; then \
 	  $(call picture,pdcch_part,$(call results,pdcch_part)/final.def,pdcch_part_routed) && \
-	  $(call picture,pdcch_part,$(call results,pdcch_part)/final.def,pdcch_part_spares); fi
+	  $(call spare_map,pdcch_part,$(PART_VIEWS),900,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef); fi
 pictures-top:
 	$(call picture,pdcch_top,$(TOP_PLACED),pdcch_top_placed)
 	if [ -f $(call results,pdcch_top)/final.def ]; then \
 	  $(call picture,pdcch_top,$(call results,pdcch_top)/final.def,pdcch_top_routed) && \
-	  $(call picture,pdcch_top,$(call results,pdcch_top)/final.def,pdcch_top_spares); fi
+	  $(call spare_map,pdcch_top,$(TOP_VIEWS),1400,$(PART_VIEWS)/pdcch_part.lef); fi
 
 # CHECKS
 # The partition always; the top once it is placed. The floorplan targets hold at global placement,

@@ -98,12 +98,9 @@ scan-check-top-bad:
 # LATEST LAYOUT
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
-# $(call flow_db,LEVEL): the database of the last stage that the flow has finished, else nothing. The
-# top's latest layout is release 1.1's patched one once the flow has made it.
+# $(call flow_db,LEVEL): the database of the last stage that the flow has finished, else nothing.
 FLOW_STAGES  = final:base/6_final route:base/5_route grt:base/5_1_grt cts:base/4_cts place:base/3_place
-PATCH_STAGES = patch_final:patch/6_final
-level_stages = $(if $(filter pdcch_top,$(1)),$(PATCH_STAGES)) $(2)
-flow_db = $(firstword $(foreach stage,$(call level_stages,$(1),$(FLOW_STAGES)),$(if $(wildcard $(CHECK_FLOW)/$(1)/stamps/$(word 1,$(subst :, ,$(stage))).done),$(wildcard $(CHECK_FLOW)/$(1)/results/asap7/$(1)/$(word 2,$(subst :, ,$(stage))).odb))))
+flow_db = $(firstword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard $(CHECK_FLOW)/$(1)/stamps/$(word 1,$(subst :, ,$(stage))).done),$(wildcard $(CHECK_FLOW)/$(1)/results/asap7/$(1)/$(word 2,$(subst :, ,$(stage))).odb))))
 
 # $(call db_netlist,DATABASE,NETLIST,LOG)
 define db_netlist
@@ -211,7 +208,7 @@ mbist-power:
 # Latency and skew of clk at each level from its latest database with a tree; a database without one
 # fails. The top adds the tree inside each partition from the partition's view.
 TREE_STAGES = $(filter-out place:%,$(FLOW_STAGES))
-tree_db = $(firstword $(foreach stage,$(call level_stages,$(1),$(TREE_STAGES)),$(if $(wildcard $(CHECK_FLOW)/$(1)/stamps/$(word 1,$(subst :, ,$(stage))).done),$(wildcard $(CHECK_FLOW)/$(1)/results/asap7/$(1)/$(word 2,$(subst :, ,$(stage))).odb))))
+tree_db = $(firstword $(foreach stage,$(TREE_STAGES),$(if $(wildcard $(CHECK_FLOW)/$(1)/stamps/$(word 1,$(subst :, ,$(stage))).done),$(wildcard $(CHECK_FLOW)/$(1)/results/asap7/$(1)/$(word 2,$(subst :, ,$(stage))).odb))))
 # $(call final_spef,DATABASE): the flow's extracted parasitics beside a final database
 final_spef = $(if $(filter %/6_final.odb,$(1)),$(wildcard $(dir $(1))6_final.spef))
 
@@ -274,20 +271,12 @@ flat-timing:
 # BUMP SOURCES
 # The power source points in the top's configuration against the bump array over the top's final
 # layout; bump-sources rewrites them.
-BUMP_DEF ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/patch/final.def
+BUMP_DEF ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/base/final.def
 .PHONY: bump-check bump-sources
 bump-check:
 	python3 $(CHECKS_DIR)/bump_sources.py $(BUMP_DEF) $(PROJECT_DIR)/signoff/pdcch_top.common.toml --check
 bump-sources:
 	python3 $(CHECKS_DIR)/bump_sources.py $(BUMP_DEF) $(PROJECT_DIR)/signoff/pdcch_top.common.toml --write
-
-# RELEASE 1.0 LAYOUTS
-# The partition and release 1.0's top, rebuilt from the committed sources, against the digests of run
-# 011's (final DEF byte for byte, GDS with its header dates left out): the partition's layout is then
-# 1.0's, and the patch starts from the released top.
-.PHONY: same-layouts
-same-layouts:
-	python3 $(CHECKS_DIR)/same_layouts.py $(PROJECT_DIR)/runs/release-1.0-layouts.txt $(PROJECT_DIR)
 
 # TOP DROP WITH SPREAD PARTITION CURRENT
 # Sign-off's drop analysis takes a hardened block's current at the middle of each supply pin shape, so
@@ -295,10 +284,10 @@ same-layouts:
 # same layout, bumps, powers and limit, with the partition's straps given in pieces of 5.4 um, the M7
 # strap pitch, so that the current spreads along them as the partition draws it. ir-top-bad keeps the
 # straps whole, which must exceed the limit as sign-off's analysis does.
-IR_TOP_DEF    ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/patch/final.def
+IR_TOP_DEF    ?= $(CHECK_FLOW)/pdcch_top/results/asap7/pdcch_top/base/final.def
 IR_PART_LEF   ?= $(CHECK_FLOW)/pdcch_part/views/pdcch_part.lef
 IR_PART_RUN   ?= $(PROJECT_DIR)/build/signoff/pdcch_part/report.json
-IR_TOP_RUN    ?= $(PROJECT_DIR)/build/signoff/pdcch_top_patch/report.json
+IR_TOP_RUN    ?= $(PROJECT_DIR)/build/signoff/pdcch_top/report.json
 ir_top = PLATFORM_DIR=$(PLATFORM_DIR) python3 $(CHECKS_DIR)/ir_top.py --def $(IR_TOP_DEF) --part-lef $(IR_PART_LEF) \
          --part-report $(IR_PART_RUN) --top-report $(IR_TOP_RUN) --config $(PROJECT_DIR)/signoff/pdcch_top.common.toml
 

@@ -94,9 +94,9 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route.tcl
 # ECO
 # The routed database is timed on its extracted wires at both corners; any setup or hold slack under
 # these margins (ps), and any slew or capacitance violation, is repaired by sizing and buffering with
-# incremental routing (flow/common/eco.tcl). Hold keeps 5 ps, which
-# a partition loses when timed flat at the top.
-export ECO_SETUP_MARGIN   = 0
+# incremental routing (flow/common/eco.tcl). Setup keeps 20 ps and hold 5 ps: timed flat at the top,
+# the partition's search paths read about 12 ps worse than alone, and its hold 4 to 6 ps.
+export ECO_SETUP_MARGIN   = 20
 export ECO_HOLD_MARGIN    = 5
 
 # FINISH

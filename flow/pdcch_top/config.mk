@@ -103,9 +103,10 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/detail_route.tcl
 # ECO
 # The routed database is timed on its extracted wires at both corners; any setup or hold slack under
 # these margins (ps), and any slew or capacitance violation, is repaired by sizing and buffering with
-# incremental routing (flow/common/eco.tcl).
+# incremental routing (flow/common/eco.tcl). Hold keeps 3 ps, so that hold stays met if sign-off's
+# extraction reads a few picoseconds below the router's.
 export ECO_SETUP_MARGIN   = 0
-export ECO_HOLD_MARGIN    = 0
+export ECO_HOLD_MARGIN    = 3
 
 # FINISH
 # The partitions' layout goes into the top's GDS. The platform gives M8 and M9 no resistance, which stops
