@@ -5,8 +5,10 @@ Each row is a fault in the plan shown by a concrete failing case, with its fix
 and the run that covers it. R1 to R14 come from the review of the plan before
 design work, and R15 to R19 were found later and settled in
 ``interface.rst``. R20 to R23 come from the review of the routed design.
-R24 to R26 were found in release 1.0 and are closed in release 1.1. No
-requirement was relaxed for any of them.
+R24 to R26 were found in release 1.0 and are closed in release 1.1. R27 to
+R34 come from the review of release 1.2's plan for spare cells and sensor
+access (``spec.rst``, Spare cells and Sensor access), read against the
+requirements alone. No requirement was relaxed for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +242,92 @@ requirement was relaxed for any of them.
      - ``+test=mbist`` (IDCODE, BYPASS on 0xF and an unused code,
        instruction capture), ``make mbist-guide`` (IDCODE and the
        instruction capture in every step table)
+   * - R27
+     - Spares put in after global placement push placed cells aside. At a
+       14 um pitch the partition's setup margin after the ECO stage fell to
+       9.4 ps (34.6 ps at 18 um), on the path-metric to best-state paths of
+       the ACS arrays.
+     - medium
+     - The clusters are fixed before global placement, so the placer
+       spreads the logic around them, on a grid that starts half a pitch
+       inside the core.
+     - The partition's stage reports and sign-off slack, run 013.
+   * - R28
+     - A cluster could land in a macro's pin-edge channel, which must stay
+       free for the hold buffers of about 80 inputs a macro. The plan did not
+       say what keeps spares out of it.
+     - medium
+     - The spare search treats every placement blockage as taken, soft ones
+       too, which covers the 3 um hold-buffer strips along the partition
+       macros' pin edges, and keeps 3 um clear around every macro.
+     - Hold repair and hold slack of the partition, run 013.
+   * - R29
+     - The reach derivation pooled three modules and assumed they fill a
+       330 x 64 um band, and the partition's pitch followed no demand. At
+       an 18 um pitch only 479 of the partition's spares lay within 25 um of
+       its control logic, short of the 1.1-sized demand in inverters (78
+       of 146), ANDs and ORs (100 of 229) and AOI and OAI gates (49 of 73).
+     - high
+     - Reach is measured from each module's own cells, per kind, against
+       release 1.1's change mapped onto the spare kinds. The cluster mix
+       follows that demand (6 ANDs and ORs, 4 inverters, 2 AOI and OAI in
+       18 cells). At 14 um in the partition and 16 um at the top each
+       level still fell 5 to 10% short in reach (210 and 208 ANDs and ORs),
+       so the pitches are 13 um and 15 um.
+     - ``make spare-report`` in ``make signoff``, which fails where a kind
+       falls short, run 013.
+   * - R30
+     - A spare flop's clock pin is a clock pin, not a signal input, so the
+       first spare stage left it unconnected. Sign-off's structure check
+       failed on 57 undriven clock pins (``spare_000_sdfhx1_1.CLK`` and
+       more), and unclocked or unmatched spare registers could fail
+       equivalence.
+     - medium
+     - Every input of a spare, clock included, is tied low.
+     - Sign-off ``structure``, ``equiv`` and ``rtl`` on the layouts with
+       spares, run 013.
+   * - R31
+     - A fix that uses a spare flop can break a crossing or a chain: the
+       nearest leaf in the MBIST crossing may be ``clk`` for a ``tck``
+       register, a chain crossing trees needs a lockup latch that no cluster
+       holds, and no spare has an asynchronous reset.
+     - medium
+     - Rules for a fix in ``spec.rst`` (Spare cells): the leaf of the same
+       clock and gate, chains joined only between flops of one leaf,
+       registers with an asynchronous reset not made from spares. Release
+       1.1's four registers had no reset.
+     - None yet. No metal-only fix has been made on release 1.2.
+   * - R32
+     - The sensor has no supply. Its box has no supply shapes, and a supply
+       wire through up to 720 um of corridor at minimum width would drop
+       0.13 to 3 V at 100 uA.
+     - high
+     - Not fixed in this release. Feeding the box from the partition's M5
+       straps over it adds supply pin shapes to both abstracts, which this
+       release keeps as released. The integration notes say the chip must
+       bring the sensor's supply, and the item stays open.
+     - None.
+   * - R33
+     - What the chip must do was not written down: placing a cell inside the
+       top's outline, the sensor's layer limit, the usable tracks (about 15
+       M4 and 20 M2 once spacing to both corridor edges is kept) and keeping
+       other chip nets out of the corridors. Top ports in a corridor, or
+       followpins and taps in the box, would close the path.
+     - medium
+     - ``integration.rst`` (Keep-outs and sensor access) lists the chip's
+       steps and limits. The top's ports stop 1 um short of each corridor,
+       rows are removed in the box and corridors, so no followpin or tap is
+       drawn there.
+     - ``make check-keepout`` (pins, cells and shapes in every clear
+       region and corridor, open paths in both abstracts). No chip-level
+       trial route was made.
+   * - R34
+     - A metal fix spreads a wide gate over several spares up to 25 um
+       apart. Each added level costs its gate delay and tens of picoseconds
+       of wire at SS, so a five-input AND on a 1 GHz path can cost 100 ps or
+       more.
+     - medium
+     - ``spec.rst`` states the cost and that a fix's paths need the slack.
+       The MBIST state paths had +57 ps in release 1.1.
+     - None yet. The 1.1 change was not replayed as a metal fix on this
+       layout.

@@ -187,35 +187,52 @@ runs. We bring the block up as follows.
 ``trst_n`` is released only when the TAP is to be used. While it is low MBIST
 never starts (``mbist.rst``).
 
-Keep-outs
----------
+Keep-outs and sensor access
+---------------------------
 
 Each partition reserves a 14 x 14 um box for the thermal sensor and process
 monitor at the west corner of its spine edge, (1.08, 1.08) to (15.08, 15.08) um
-in its own coordinates. Nothing is placed there and the block has no shapes
-on M1 to M4 (or V1 to V3) inside it, while the partition's M5 and M6 pass
-over it. Both abstracts leave the boxes open on M1 to M4 and obstruct the rest
-of those layers. ``make check-keepout`` checks the partition's abstract and
-``scripts/keepout_table.py`` gives the boxes in the top's coordinates from the
-top's final DEF (record 011).
+in its own coordinates. Nothing is placed there. The chip places the sensor
+and wires it, since it is not part of the block, and both levels leave its
+wires a path on M1 to M4:
 
-========  ===========  =======  =======  =======  =======
-Instance  Orientation  x1 (um)  y1 (um)  x2 (um)  y2 (um)
-========  ===========  =======  =======  =======  =======
-u_part0   R0             6.120  187.530   20.120  201.530
-u_part1   R0           186.312  187.530  200.312  201.530
-u_part2   R0           366.552  187.530  380.552  201.530
-u_part3   R0           546.792  187.530  560.792  201.530
-u_part4   MX             6.120  107.370   20.120  121.370
-u_part5   MX           186.312  107.370  200.312  121.370
-u_part6   MX           366.552  107.370  380.552  121.370
-u_part7   MX           546.792  107.370  560.792  121.370
-========  ===========  =======  =======  =======  =======
+- The partition has no shapes on M1 to M4 (or V1 to V3) from (0, 0) to
+  (15.08, 15.08) um, the box with a 1.08 um apron out to its spine edge and
+  its west edge. Its M5 and M6 pass over.
+- The top has a sensor corridor 0.8 um high along each spine edge, over the
+  whole die width: y = 185.65 to 186.45 um under the upper row of partitions
+  and y = 122.45 to 123.25 um over the lower row. The corridors hold no cells
+  and no top shapes on M1 to M4, and each partition's apron opens onto one of
+  them. Its M5 and above pass over.
+- Both abstracts leave the boxes, aprons and corridors open on M1 to M4 and
+  obstruct the rest of those layers. The top's ``.keepout`` file lists the
+  eight boxes with their aprons in the top's coordinates, then the two
+  corridors.
 
-The sensor itself is not part of the block. Note that the abstracts give it
-no way out, because M5 and above are obstructed over each box and M1 to M4
-around it, so the path of its connections has to be agreed before the chip
-floorplan is drawn.
+The chip enters a corridor at the top's west or east edge on M2 or M4, runs
+along it and turns up (M3) into the box of each partition of that row. What
+the chip must do:
+
+- place the sensor inside the top's outline, in the box, which its placer
+  must accept as an opening in the top's abstract on M1 to M4 (not tried
+  with a chip-level tool here);
+- keep the sensor's layout on M4 and below, and its devices clear of the
+  box edge, where the partition's cells start;
+- use about 15 M4 and 20 M2 tracks a corridor (about 8 wires for each
+  sensor of a row), for low-rate digital signals, and route no other chip
+  net through the corridors;
+- bring the sensor's supply itself. The box has no supply shapes, and a
+  supply through the corridor drops too much over its length (open item).
+
+The top's ports stop 1 um short of each corridor on the west and east edges.
+``make check-keepout`` checks
+both abstracts, the open path from a die edge to every box, and both final
+layouts for cells and shapes inside the clear regions; it fails on release
+1.1's abstracts, which gave the sensor no way out.
+``scripts/keepout_table.py`` gives the regions in the top's coordinates from
+the top's final DEF:
+
+KEEPOUT_TABLE
 
 Supplies
 --------
@@ -229,9 +246,10 @@ There is one domain, VDD and VSS, with no switched or retained supply.
 - Top (``flow/pdcch_top/pdn.tcl``). The spine has the partition's grid. M7
   straps (0.544 um, a pair every 5.4 um) run north to south and drop onto the
   partitions' M6 pins. An M8 (east to west) and M9 (north to south) mesh of
-  1.6 um straps, a pair every 12.5 um, carries the supply from the bumps, and
-  its M9 straps are the block's supply pins, 59 for each net. Signals use M1
-  to M7. The abstract obstructs M1 to M9 apart from the keep-outs.
+  1.6 um straps, a pair every 5 um, carries the supply from the bumps, and
+  its M9 straps are the block's supply pins, 144 for VDD and 145 for VSS
+  (release 1.1: a pair every 12.5 um, 58 for each net). Signals use M1 to M7.
+  The abstract obstructs M1 to M9 apart from the keep-outs and corridors.
 
 Power
 -----
@@ -300,14 +318,14 @@ VDD where *i* + *j* is even and VSS elsewhere, so the nets alternate in both
 directions (45 of each). The package is not given, so we assume 16 um pads.
 Sign-off takes a source point every 4 um along each M9 strap under a pad, and
 the script writes them into the generated block of
-``signoff/pdcch_top.toml`` from the top's final DEF (``make bump-check``
+``signoff/pdcch_top.common.toml`` from the top's final DEF (``make bump-check``
 compares the two).
 
-The M9 straps of one net repeat every 12.5 um and VSS lies 3.6 um from VDD.
-Each VDD pad therefore lands on two VDD straps and each VSS pad on one VSS
-strap, which gives 360 VDD points and 180 VSS points. VSS is fed through half
-the contact of VDD, and it reads the larger drop in both analyses above. The
-chip must put its bumps on these sites, and the drop must be run again once the
+The M9 straps of one net repeat every 5 um and VSS lies 2.5 um from VDD, so
+every pad lands on at least two straps of its net: each VDD pad on four and
+each VSS pad on three, which gives 720 VDD points and 540 VSS points. In
+release 1.1 (a pair every 12.5 um) each VSS pad landed on one strap. The chip
+must put its bumps on these sites, and the drop must be run again once the
 package fixes the pad size and position.
 
 Test

@@ -287,7 +287,8 @@ The partition is a 1.5:1 rectangle at 48% utilization (cells, taps and macros
 over the core), routed on M1 to M6, with every port on the long edge that
 faces the spine. A 14 x 14 um keep-out (placement and M1 to M4 routing
 blockage) at the west corner of that edge holds the thermal sensor and
-process monitor.
+process monitor. M1 to M4 stay clear from it out to the spine edge and the
+west edge (Sensor access).
 
 The outline comes from the area to be placed:
 
@@ -306,7 +307,8 @@ Total                                                                        6,2
 Flops are counted as SDFHx1 (1.35 x 0.27 um, 0.3645 um2). At 48% the core
 needs 6,200 / 0.48 = 12,900 um2, and at 1.5:1 that is
 sqrt(1.5 x 12,900) = 139 by 93 um. We start from 140 x 93 um and set the
-outline from the first placed run. The keep-out takes 1.5% of that area.
+outline from the first placed run (175.23 x 117.45 um at RTL freeze, Size of
+record). The keep-out takes 1.0% of that core.
 
 Placement, with the port edge drawn at the bottom:
 
@@ -359,6 +361,119 @@ with a register stage about every 150 um, which is one cycle from flop to flop
 across each hop. M7 carries signals at the top, and M8 and M9 carry power from
 bumps at 50 um pitch.
 
+Sensor access
+-------------
+
+The chip places the thermal sensor and process monitor in each partition's
+keep-out and wires them, since neither is part of this block. Both levels
+leave the wires a path on M1 to M4 from the top's west or east edge:
+
+- In the partition, M1 to M4 stay clear from (0, 0) to (15.08, 15.08) um, the
+  14 x 14 um keep-out with a 1.08 um apron out to the spine edge and the west
+  edge. Only the keep-out itself bars placement, and the apron lies outside
+  the core, so the outline and the utilization do not change.
+- At the top, a corridor 0.8 um high runs along each spine edge over the
+  whole die width, just inside the spine. It holds no cells, no rows and no
+  top wires on M1 to M4, and every partition's apron opens onto it. The
+  corridor lies in the 1 um row halo that the partitions already leave, so it
+  costs the spine no placement sites there, only the M2 and M4 tracks next to
+  the partition edge, which no top route needs since the partition pins are
+  on M5.
+- Both abstracts leave the clear regions and the corridors open on M1 to M4,
+  and the top's ``.keepout`` file lists the eight clear regions, then the two
+  corridors. ``make check-keepout`` checks both levels' abstracts and layouts.
+
+Once spacing to both edges is kept, a corridor has about 15 M4 and 20 M2
+tracks, about 8 wires for each of the four sensors of a row, for low-rate
+digital signals. The sensor's supply is not provided: the box has no supply
+shapes, and a supply through up to 720 um of corridor would drop too much.
+Feeding the box from the partition's M5 straps over it would add supply pin
+shapes to both abstracts, which this release keeps as released (open item).
+The partition's buffer-to-branch-metric paths do not pass the west corner
+(Partition floorplan), so the wider clear region does not move them.
+
+Spare cells
+-----------
+
+Both levels carry spare clusters so that a later functional fix can be made
+in metal only. The plan is sized from a real fix, release 1.1's MBIST change
+at the top's ``u_mbist``, ``u_mbist_crossing`` and ``u_tap``: 4 registers
+(plain enable flops, no reset) and 231 gates as synthesized (87 inverters,
+80 ANDs and ORs of two to five inputs, 60 AND-OR and OR-AND gates, 3 NANDs
+and NORs and 1 XOR). In metal the same logic must be built from the spare
+kinds. An n-input AND or OR then takes n - 1 two-input gates, and an AND-OR
+gate takes an AOI22 or OAI22 for each two terms, a two-input gate for each
+input beyond two in a term and an inverter. Mapped so
+(``scripts/spare_report.py`` on ``runs/release-1.1-change.txt``), the change
+needs 146 inverters, 229 two-input ANDs and ORs, 73 AOI22 and OAI22 gates,
+3 NANDs and NORs, 1 XOR and 4 flops. A NAND2 or NOR2 with an inverter can
+stand in for an AND2 or OR2. The partition is sized for a change of the same
+size in its control logic (context scheduler, CRC check, traceback control).
+
+Each cluster holds 18 cells and 5 tie cells (2.14 um2, two rows of 4 um), in
+about the proportions of that demand:
+
+=============  =========  ==================================================
+Kind           Cells      Use
+=============  =========  ==================================================
+SDFHx1         1          a new register, as scan flop like every other
+INVx1, INVx4   3, 1       inversions, and a stronger driver
+BUFx2, BUFx4   1, 1       repeaters on a new long wire, hold delay
+NAND2x1        1          general logic, AND with an inverter
+NOR2x1         1          general logic, OR with an inverter
+AND2x2         3          wide ANDs as trees
+OR2x2          3          wide ORs as trees
+AOI22x1        1          AND-OR, a two-input mux with an inverter
+OAI22x1        1          OR-AND
+XOR2x1         1          parity and compare
+TIELOx1        5          ties the 36 inputs, at most 8 on each
+=============  =========  ==================================================
+
+A spare counts as within reach of a module when it lies within 25 um of one
+of the module's own cells. The demand in reach is 38 clusters (229 / 6 ANDs
+and ORs, 146 / 4 inverters, 73 / 2 AOI22 and OAI22). At the top the three
+modules of the 1.1 change spread over x = 3 to 305 um of the 64 um spine,
+which at a 16 um grid would put about 80 clusters in reach if the modules
+filled that band. They do not, and the laid-out 16 um grid gave 35 clusters
+in reach (208 ANDs and ORs, 136 inverters). In the partition the control
+logic lies among the arrays. An 18 um grid gave 479 spares in reach of it
+(25 clusters), and a 14 um grid 35 clusters (210 ANDs and ORs, 141
+inverters). Each level's pitch is the one that covers the demand with some
+room: 15 um at the top and 13 um in the partition, where the count in reach
+grows with the square of the pitch. The top's utilization is low, and it
+holds the control logic that a fix is most likely to touch. The figures of record, spares by kind and level,
+utilization with and without spares and the count in reach against the
+demand, come from ``make spare-report`` on the routed layouts, which fails
+where a kind falls short.
+
+The stage ``flow/common/spares.tcl`` runs before global placement. It steps
+the grid over the core, from half a pitch inside it, finds two abutting rows
+with room at each point by query (rows, fixed cells, placement blockages,
+and 3 um around each macro, which keeps the macros' pin-edge channels free
+for hold buffers), places the cluster there as fixed and dont-touch, ties its
+inputs low and leaves its outputs open. The placer then spreads the logic
+around the clusters, and repair, the ECO stage and fill leave them alone.
+Every spare cell is named ``spare_<cluster>_<kind>_<n>``, its tie nets
+``spare_<cluster>_lo<n>``, so ``spare_*`` finds all of them.
+
+The spare flops have D, SE, SI and the clock tied low, so they are in no
+clock tree, add no load to a leaf and do not enter the clock report. A
+dont-touch flop on a clock net stops the tree builder, and spares on the
+leaves would load them unevenly. Spare flops stay off the scan chains, so
+the chains keep their lengths. A fix that uses spares keeps to these rules:
+
+- A spare flop's clock goes onto the nearest leaf of the same clock and clock
+  gate as the registers it joins, never the nearest leaf alone (in the MBIST
+  crossing both ``clk`` and ``tck`` leaves lie close).
+- A used flop joins a scan chain only between two flops of the same leaf, so
+  that no lockup latch is needed. The clusters hold none. Otherwise it stays
+  off the chains, and the scan check reports it.
+- A register with an asynchronous reset cannot be made from a spare, since
+  ASAP7's scan flops have none. Release 1.1's four registers had no reset.
+- Each spare gate is a logic level with up to 25 um of wire on each side, so
+  the fix's paths must have the slack for it. At the top the MBIST state
+  paths had +57 ps in release 1.1.
+
 Power grid and IR drop
 ----------------------
 
@@ -380,6 +495,22 @@ straps over each macro down to its M4 supply pins, and its M6 straps are its
 supply pins. The top has M7 straps down to those pins and an M8 and M9 mesh
 fed at about 12 x 5 bump sites, VDD and VSS alternating. Sign-off is given
 several source points under each bump pad.
+
+The M8 and M9 mesh has a VDD and a VSS strap of 1.6 um every 5 um. A pad is
+16 um wide and takes a strap of its net when the strap's centre lies within
+8 um of its own, so at a pitch P a pad takes at least two straps of each net
+wherever it lies when 2P <= 16 um. With a pair every 12.5 um (release 1.1),
+VSS 3.6 um from VDD, a pad took two straps of both nets only if
+12.5 + 3.6 <= 16 um, so no pad did, and every VSS pad landed on one strap. At
+5 um each VDD pad lands on four VDD straps and each VSS pad on three.
+
+The denser mesh is set by the whole hierarchy's drop, with each partition's
+current where its cells and register files draw it (``make ir-flat``). The
+register files draw 58 of each partition's 74 mW and sit in its centre
+column and along its north edge, and a pair of M8 and M9 straps every
+12.5 um read 4.4% VDD and 5.4% VSS at 1.25 times the power. A pair every
+6.25 um read 2.7% and 3.2%, and every 5 um 2.4% and 2.4%, against 3%. The
+M9 straps are the top's supply pins, so their shapes change with the mesh.
 
 Test
 ----
