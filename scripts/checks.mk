@@ -303,6 +303,17 @@ ir-top-bad:
 	grep -qE "^FAIL ir-top VDD: [0-9.]+ %" $(CHECK_OUT)/ir_top_bad.log && grep -qE "^FAIL ir-top VSS: [0-9.]+ %" $(CHECK_OUT)/ir_top_bad.log
 	@echo "ir-top-bad: with whole straps both nets exceed the limit"
 
+# BUFFER PATHS
+# A report of the setup margin from the candidate buffers to the branch metric at SS, the paths that
+# pass the sensor keep-out's corner. BUFFER_PATHS_RESULTS may name another build's results folder.
+BUFFER_PATHS_RESULTS ?= $(CHECK_FLOW)/pdcch_part/results/asap7/pdcch_part/base
+.PHONY: buffer-paths
+buffer-paths:
+	mkdir -p $(CHECK_OUT)/buffer_paths
+	cd $(CHECK_OUT)/buffer_paths && BUFFER_PATHS_RESULTS=$(BUFFER_PATHS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_CMD) $(CHECKS_DIR)/buffer_paths.tcl > buffer_paths.log 2>&1 || { tail -5 buffer_paths.log; exit 1; }
+	grep -E "^buffer-paths|MET|VIOL" $(CHECK_OUT)/buffer_paths/buffer_paths.log
+
 # FOOTPRINT
 # Outline, ports and their directions, every signal pin's layer and rectangle, the supply pins' shapes
 # in the abstract, and the pin order along each edge, of each level against a reference build. Set
