@@ -42,9 +42,32 @@ if {[info exists ::env(CHECK_MODE)]} {
     set unmatched [regexp -all -inline -line {^.*(?:not found|match(?:es)? nothing).*$} $sdc_log]
     check {[llength $unmatched] == 0} "$mode: every name in [file tail $sdc] matches[expr {[llength $unmatched] ? ": [first $unmatched]" : ""}]"
 
+    # The spare flops have their clock tied low (doc/spec.rst, Spare cells), so check_setup lists
+    # their clock pins as unclocked. That warning passes only when every pin that it lists is a
+    # spare's; any other warning, or any other unclocked pin, fails.
     tee -variable setup_log {check_setup -verbose}
-    set warnings [regexp -all -inline -line {^\s*Warning.*$|^\[WARNING.*$} $setup_log]
+    set warnings {}
+    set spare_pins 0
+    set lines [split $setup_log \n]
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        set line [lindex $lines $i]
+        if {![regexp {^\s*Warning|^\[WARNING} $line]} continue
+        if {[regexp {unclocked register/latch pins} $line]} {
+            set pins {}
+            while {[regexp {^\s+(\S+)$} [lindex $lines [expr {$i + 1}]] -> pin]} {
+                lappend pins $pin
+                incr i
+            }
+            set others [lsearch -all -inline -not -glob $pins spare_*]
+            if {[llength $pins] > 0 && [llength $others] == 0} {
+                set spare_pins [llength $pins]
+                continue
+            }
+        }
+        lappend warnings $line
+    }
     check {[llength $warnings] == 0} "$mode: check_setup clean, no unconstrained endpoint[expr {[llength $warnings] ? ": [first $warnings]" : ""}]"
+    if {$spare_pins > 0} { puts "check_placed: $mode: $spare_pins unclocked pins, all of spare flops, let through" }
 }
 
 # MACROS
