@@ -8,7 +8,8 @@ design work, and R15 to R19 were found later and settled in
 R24 to R26 were found in release 1.0 and are closed in release 1.1. R27 to
 R34 come from the review of release 1.2's plan for spare cells and sensor
 access (``spec.rst``, Spare cells and Sensor access), read against the
-requirements alone. No requirement was relaxed for any of them.
+requirements alone. R35 was found by the first sign-off run of release 1.2's
+top. No requirement was relaxed for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +332,14 @@ requirements alone. No requirement was relaxed for any of them.
        The MBIST state paths had +57 ps in release 1.1.
      - None yet. The 1.1 change was not replayed as a metal fix on this
        layout.
+   * - R35
+     - The denser top mesh planned for the flat drop, 1.6 um M8 and M9
+       straps 0.9 um apart every 5 um, breaks the deck's M8.S.8 and M9.S.8:
+       a strap of 1 um or wider needs 1 um to its neighbour. The router's
+       check did not report it; sign-off's DRC of the top found it in every
+       window it had checked.
+     - high
+     - Straps of 1.96 um, 1.04 um apart, a pair every 6 um: the most metal a
+       net gets under the 2 um width limit and the 1 um spacing, and every
+       16 um pad still lands on two or three straps of its net.
+     - Sign-off ``drc`` and ``ir`` of the top, ``make ir-flat``, run 013.

@@ -493,24 +493,29 @@ The drops of the two levels add, so we share out the 2.4%:
 The partition grid has M1 and M2 followpins and M5 and M6 straps, with M5
 straps over each macro down to its M4 supply pins, and its M6 straps are its
 supply pins. The top has M7 straps down to those pins and an M8 and M9 mesh
-fed at about 12 x 5 bump sites, VDD and VSS alternating. Sign-off is given
+fed at 15 x 6 bump sites, VDD and VSS alternating. Sign-off is given
 several source points under each bump pad.
 
-The M8 and M9 mesh has a VDD and a VSS strap of 1.6 um every 5 um. A pad is
-16 um wide and takes a strap of its net when the strap's centre lies within
-8 um of its own, so at a pitch P a pad takes at least two straps of each net
-wherever it lies when 2P <= 16 um. With a pair every 12.5 um (release 1.1),
-VSS 3.6 um from VDD, a pad took two straps of both nets only if
-12.5 + 3.6 <= 16 um, so no pad did, and every VSS pad landed on one strap. At
-5 um each VDD pad lands on four VDD straps and each VSS pad on three.
+The M8 and M9 mesh has a VDD and a VSS strap of 1.96 um every 6 um, 1.04 um
+apart. On M8 and M9 a strap of 1 um or wider needs 1 um to its neighbour
+(the deck's M8.S.8 and M9.S.8) and may be at most 2 um wide, so 1.96 um is
+about the most metal that a 6 um pair gives each net (32.7% of the layer). A
+pad is 16 um wide and takes a strap of its net when the strap's centre lies
+within 8 um of its own, so at a pitch P a pad takes at least two straps of
+each net wherever it lies when 2P <= 16 um. With a pair every 12.5 um
+(release 1.1), VSS 3.6 um from VDD, a pad took two straps of both nets only
+if 12.5 + 3.6 <= 16 um, so no pad did, and every VSS pad landed on one
+strap. At 6 um, 30 pads of each net land on three straps and 15 on two.
 
 The denser mesh is set by the whole hierarchy's drop, with each partition's
 current where its cells and register files draw it (``make ir-flat``). The
 register files draw 58 of each partition's 74 mW and sit in its centre
-column and along its north edge, and a pair of M8 and M9 straps every
+column and along its north edge, and a pair of 1.6 um M8 and M9 straps every
 12.5 um read 4.4% VDD and 5.4% VSS at 1.25 times the power. A pair every
-6.25 um read 2.7% and 3.2%, and every 5 um 2.4% and 2.4%, against 3%. The
-M9 straps are the top's supply pins, so their shapes change with the mesh.
+6.25 um read 2.7% and 3.2%, and every 5 um 2.4% and 2.4%, against 3%; that
+mesh had its straps 0.9 um apart, which the deck forbids. The mesh of
+record, 1.96 um every 6 um, reads 2.40% VDD and 2.50% VSS at 1.25 times the power (record 013). The M9 straps are
+the top's supply pins, so their shapes change with the mesh.
 
 Test
 ----
