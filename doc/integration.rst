@@ -13,10 +13,11 @@ own. Its ports, registers and reset behaviour are specified in
 ``interface.rst``. The partition is handed off as well, because the top's
 views are built on its views and timing across the hierarchy needs both.
 
-Every figure below comes from one ``make signoff`` on a clean clone of commit
-751f7db (record 011, ``runs/011-clean-signoff.rst``), which rebuilt both levels
-from the frozen RTL, signed them off and ran the project checks, unless
-another run is named.
+The figures below name their run. Record 013 (``runs/013-release-1-2.rst``)
+is one ``make signoff`` on a clean clone of commit 993ca4c, which built
+release 1.2's layouts of both levels, signed them off and ran the project
+checks; record 011 (``runs/011-clean-signoff.rst``) did the same for release
+1.0.
 
 The kit gives the register files a typical Liberty view only, which stands in
 at SS and FF with a 10% derate. Figures marked *est.* rest on that view.
@@ -119,70 +120,32 @@ between the clocks in mission mode. The partition has ``clk`` only.
 
 Each level's views start at its clock pins with no source latency, so the
 chip's own insertion delay to ``clk`` adds to the figures below. They come from
-``make clock-report`` (record 011), at the typical corner with the 5%
+``make clock-report`` (record 013), at the typical corner with the 5%
 derates.
 
 ========================================  ==============  =========================================
 Clock pins                                Latency (ps)    Note
 ========================================  ==============  =========================================
-the top's own registers (7,520)           351.2 to 426.8  late mean of all 418.8, all within 30.0 ps
-``clk`` of ``u_part0`` to ``u_part7``     201.9 to 244.1  slew 8.3 to 9.3 ps
-registers inside the partitions,          368.8 to 448.8  166.8 to 204.9 ps inside the
+the top's own registers (7,525)           348.4 to 423.7  late mean of all 415.5, all within 14.0 ps
+``clk`` of ``u_part0`` to ``u_part7``     198.8 to 237.5  slew 17.5 to 20.9 ps
+registers inside the partitions,          352.2 to 429.4  153.4 to 192.3 ps inside the
 through those pins                                        partition's view
-the partition's flops, from its own       170.2 to 218.4  the partition alone, late mean
-``clk`` pin                                               208.4
-the partition's register files, likewise  192.6 to 229.2  *est.*
+the partition's flops, from its own       149.5 to 197.5  the partition alone, late mean
+``clk`` pin                                               183.9
+the partition's register files, likewise  173.8 to 207.1  *est.*
 ========================================  ==============  =========================================
 
-The top's sign-off run (record 011) gives the mean register arrival of each
-clock at SS, TT and FF: ``clk`` 524.7, 398.4 and 327.5 ps, ``pclk`` 126.6,
-96.2 and 78.8 ps, ``tck`` 183.3, 140.6 and 116.7 ps. The partition's own run
-gives 260.0, 192.7 and 155.5 ps for ``clk``.
+The top's tree drives each partition's ``clk`` pin from its own buffer or from
+one stage up, whichever brings the registers behind the pin nearer the mean
+of the top's registers (``flow/common/cts_post.tcl``), so that the window
+holds them with room: in release 1.1 they arrived 30.0 ps after the mean, at
+the window's edge.
 
-Resets
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Asserts
-     - Releases
-     - In test mode
-   * - ``rst_n``
-     - at once, and ``s_axis_tready`` and ``dci_valid`` fall with no clock
-       edge
-     - through a two-flop synchronizer on ``clk``, then held 32 ``clk``
-       cycles after ``rst_n`` rises (``reset_ctrl``). Partitions
-       ``u_part{k}`` and ``u_part{k+4}`` (k = 0 to 3) see the release
-       k + 1 cycles later through the spine pipeline.
-     - synchronizer kept. The tester holds ``rst_n`` high in shift and sets
-       the internal reset through the stretch flop, which is on a chain.
-   * - ``presetn``
-     - at once
-     - through a two-flop synchronizer on ``pclk``
-     - synchronizer bypassed, ``presetn`` held by the tester during shift
-   * - ``trst_n``
-     - at once, with no ``tck`` edge
-     - directly, the TAP stays in Test-Logic-Reset until TMS moves it
-     - unchanged
-
-No order between the three resets is required. Each may be asserted at any
-time, with or without its clock, and a release takes effect once its clock
-runs. We bring the block up as follows.
-
-1. Hold ``rst_n``, ``presetn`` and ``trst_n`` low while the supplies and
-   clocks come up, then release ``rst_n`` and ``presetn`` in either order.
-2. Poll ``STATUS`` (0x008) until it completes without PSLVERR, which shows
-   that the ``clk`` domain is out of its stretched reset.
-3. Write ``RNTI[0]`` to ``RNTI[7]`` (0x020 to 0x03C), then ``RNTI_EN``
-   (0x010).
-4. For each carrier *c*, write ``CARRIER[c].SIZE`` (0x104 + 16\ *c*), then
-   ``CARRIER[c].CFG`` (0x100 + 16\ *c*), which makes the entry valid and
-   starts hashing. Read ``CARRIER[c].HASH`` until bit 18 (busy) is 0 and
-   bit 17 (valid) is 1, at most 120 ``clk`` cycles.
-5. Set ``CTRL.irq_enable`` and start the stream, with ``s_axis_tuser[5]`` set
-   on the first beat of every carrier.
+The top's sign-off run of release 1.0 (record 011) gives the mean register
+arrival of each clock at SS, TT and FF: ``clk`` 524.7, 398.4 and 327.5 ps,
+``pclk`` 126.6, 96.2 and 78.8 ps, ``tck`` 183.3, 140.6 and 116.7 ps. Its
+partition run gives 260.0, 192.7 and 155.5 ps for ``clk``. These were not
+taken again for release 1.2.
 
 ``trst_n`` is released only when the TAP is to be used. While it is low MBIST
 never starts (``mbist.rst``).
@@ -232,7 +195,79 @@ layouts for cells and shapes inside the clear regions; it fails on release
 ``scripts/keepout_table.py`` gives the regions in the top's coordinates from
 the top's final DEF:
 
-KEEPOUT_TABLE
+.. list-table:: Sensor boxes and corridors in the top's coordinates (record 013)
+   :header-rows: 1
+
+   * - Region
+     - Orientation
+     - x1 (um)
+     - y1 (um)
+     - x2 (um)
+     - y2 (um)
+   * - ``u_part0`` box
+     - R0
+     - 6.120
+     - 187.530
+     - 20.120
+     - 201.530
+   * - ``u_part1`` box
+     - R0
+     - 186.312
+     - 187.530
+     - 200.312
+     - 201.530
+   * - ``u_part2`` box
+     - R0
+     - 366.552
+     - 187.530
+     - 380.552
+     - 201.530
+   * - ``u_part3`` box
+     - R0
+     - 546.792
+     - 187.530
+     - 560.792
+     - 201.530
+   * - ``u_part4`` box
+     - MX
+     - 6.120
+     - 107.370
+     - 20.120
+     - 121.370
+   * - ``u_part5`` box
+     - MX
+     - 186.312
+     - 107.370
+     - 200.312
+     - 121.370
+   * - ``u_part6`` box
+     - MX
+     - 366.552
+     - 107.370
+     - 380.552
+     - 121.370
+   * - ``u_part7`` box
+     - MX
+     - 546.792
+     - 107.370
+     - 560.792
+     - 121.370
+   * - north corridor
+     - 
+     - 0.000
+     - 185.650
+     - 725.922
+     - 186.450
+   * - south corridor
+     - 
+     - 0.000
+     - 122.450
+     - 725.922
+     - 123.250
+
+Each box's clear region adds the 1.08 um apron on its west side and on its
+spine side, which meets the corridor: for ``u_part0``, x = 5.04 to 20.12 um
+and y = 186.45 to 201.53 um, and for ``u_part4``, y = 107.37 to 122.45 um.
 
 Supplies
 --------
@@ -246,9 +281,11 @@ There is one domain, VDD and VSS, with no switched or retained supply.
 - Top (``flow/pdcch_top/pdn.tcl``). The spine has the partition's grid. M7
   straps (0.544 um, a pair every 5.4 um) run north to south and drop onto the
   partitions' M6 pins. An M8 (east to west) and M9 (north to south) mesh of
-  1.6 um straps, a pair every 5 um, carries the supply from the bumps, and
-  its M9 straps are the block's supply pins, 144 for VDD and 145 for VSS
-  (release 1.1: a pair every 12.5 um, 58 for each net). Signals use M1 to M7.
+  1.96 um straps, 1.04 um apart and a pair every 6 um, carries the supply
+  from the bumps, and its M9 straps are the block's supply pins, 120 for VDD
+  and 121 for VSS
+  (release 1.1: 1.6 um straps, a pair every 12.5 um, 58 for each net).
+  Signals use M1 to M7.
   The abstract obstructs M1 to M9 apart from the keep-outs and corridors.
 
 Power
@@ -265,13 +302,13 @@ is left out.
      - Power (mW)
      - Made by
    * - ``pdcch_part``, one copy
-     - 74.46 *est.*: register files 58.15, flops 7.15, other logic 6.24,
-       clock tree 2.92
-     - the partition's sign-off run (record 011)
+     - 74.44 *est.*: register files 58.15, flops 7.19, other logic 6.15,
+       clock tree 2.95 (spare cells draw leakage only)
+     - the partition's sign-off run (record 013)
    * - ``pdcch_top``, whole block
-     - 604.7 *est.*: the eight copies at 74.46 each, 595.7, and the top's own
-       logic 9.0 (flops 4.3, other logic 1.3, clock tree 3.4)
-     - the sign-off power check of the top (record 011), with every
+     - 604.45 *est.*: the eight copies at 74.44 each, 595.5, and the top's own
+       logic 8.9 (flops 4.3, other logic 1.4, clock tree 3.3)
+     - the sign-off power check of the top (record 013), with every
        pin annotated
 
 ``make mbist-power`` finds that MBIST on all 64 macros draws 0.62 of the
@@ -290,24 +327,55 @@ followpins. The drop in the package and above the bumps is not included.
 Percentages are of the 0.70 V typical supply. Every drop below rests on the
 register files' power and is *est.*
 
-=========================  =====  ======  ======  =========================================
-Share                      Limit  VDD     VSS     Made by
-=========================  =====  ======  ======  =========================================
-partition                  0.5%   0.458%  0.488%  the partition's sign-off run (record 011)
-top                        1.9%   3.89%   4.59%   the sign-off drop analysis of the top,
-                                                  record 011 (open)
-top                        1.9%   0.75%   1.30%   ``make ir-top``, record 011
-sum, with ``make ir-top``  2.4%   1.21%   1.79%
-=========================  =====  ======  ======  =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Limit
+     - VDD
+     - VSS
+     - Made by
+   * - partition
+     - 0.5%
+     - 0.458%
+     - 0.488%
+     - the partition's sign-off run (record 013)
+   * - top
+     - 1.9%
+     - 2.02%
+     - 1.82%
+     - the sign-off drop analysis of the top, record 013 (VDD open, tool item)
+   * - top
+     - 1.9%
+     - 0.29%
+     - 0.29%
+     - ``make ir-top``, record 013 (optimistic, below)
+   * - sum of the shares, with sign-off's top
+     - 2.4%
+     - 2.48%
+     - 2.31%
+     -
+   * - whole hierarchy, flat, at 1.25 times the power
+     - 3%
+     - 2.40%
+     - 2.50%
+     - ``make ir-flat``, record 013
 
 The sign-off analysis injects a hardened block's current at the middle of each
 of its supply pin shapes. The partition's straps span the whole block, so each
-copy's 106 mA enters the top's grid along one column, and the drop peaks at the
-partitions' centres. This stands as an open tool item in ``signoff/pending``,
-and the top's share is not judged by sign-off. ``make ir-top`` runs the same
+copy's current enters the top's grid along one column, at the nearest M7
+strap of each net, and the drop peaks at the partitions' centres. This stands
+as an open tool item in ``signoff/pending``. ``make ir-top`` runs the same
 layout, bumps, powers and limit with the partition's straps cut into 5.4 um
-pieces, the M7 strap pitch, so that the current enters along the straps as the
-partition draws it.
+pieces, the M7 strap pitch, so that the current enters along the straps as
+the partition draws it; it ties the pieces of each pin through 1 mOhm, so each
+partition acts as an ideal plane behind its pins, and its figure is
+optimistic. ``make ir-flat`` is the project's figure for the target as a
+whole: the top's grid and bumps with every partition copy's own grid (placed
+and mirrored as in the top), each partition's register files drawing their
+share of its power where they sit and its cells the rest by area, and the
+top's cells by area, at 1.25 times the power case against 3%. It fails with
+one-cut M8 to M9 vias (``make ir-flat-bad``).
 
 Bump map
 --------
@@ -321,9 +389,9 @@ the script writes them into the generated block of
 ``signoff/pdcch_top.common.toml`` from the top's final DEF (``make bump-check``
 compares the two).
 
-The M9 straps of one net repeat every 5 um and VSS lies 2.5 um from VDD, so
-every pad lands on at least two straps of its net: each VDD pad on four and
-each VSS pad on three, which gives 720 VDD points and 540 VSS points. In
+The M9 straps of one net repeat every 6 um and VSS lies 3 um from VDD, so
+every pad lands on at least two straps of its net: 30 pads of each net on
+three and 15 on two, which gives 480 VDD points and 480 VSS points. In
 release 1.1 (a pair every 12.5 um) each VSS pad landed on one strap. The chip
 must put its bumps on these sites, and the drop must be run again once the
 package fixes the pad size and position.
@@ -400,11 +468,11 @@ Hand-off views
        with each port delay tied to its reference register pin
 
 Flat timing therefore needs both levels' netlists and SPEF. ``make
-flat-timing`` met all four modes at SS and FF (setup +14.9 ps, hold +8.3 ps,
-record 011).
+flat-timing`` met all four modes at SS and FF (setup +21.6 ps, hold +9.3 ps,
+record 013).
 
 ``make handoff`` wrote the stand-alone constraints and read each level's views
-back in a plain session for each mode, and both passed (record 011).
+back in a plain session for each mode, and both passed (record 013).
 
 The register files come from the kit without layout, so the GDS cannot hold
 them, and chip DRC and LVS must treat them as black boxes. Nothing in the
