@@ -240,3 +240,47 @@ something are beside this file, and ``signoff.csv`` holds the sign-off command's
      - 0
      - 4,914
      - 012-release-1-1.rst
+   * - 13
+     - a7a64ae
+     - pdcch_part
+     - clean clone, ``make signoff``: SIGNOFF PASS (spares, sensor access); the same layout as the next row
+     - +29.8
+     - 0
+     - +9.4
+     - 24 tracks on 24 gcell edges
+     - 0
+     - 8,055
+     - 013-release-1-2.rst
+   * - 13
+     - a7a64ae
+     - pdcch_top
+     - clean clone, ``make signoff``: stopped in DRC on M8.S.8 and M9.S.8 (mesh straps 0.9 um apart); IR 1.98% VDD, 1.76% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 013-release-1-2.rst
+   * - 13
+     - 993ca4c
+     - pdcch_part
+     - clean clone, ``make signoff``: SIGNOFF PASS (release 1.2)
+     - +29.8
+     - 0
+     - +9.4
+     - 24 tracks on 24 gcell edges
+     - 0
+     - 8,055
+     - 013-release-1-2.rst
+   * - 13
+     - 993ca4c
+     - pdcch_top
+     - clean clone, ``make signoff``: SIGNOFF OPEN (IR VDD, tool item); DRC passes (release 1.2)
+     - +58.1
+     - 0
+     - +9.2
+     - 7 tracks on 7 gcell edges
+     - 0
+     - 5,323
+     - 013-release-1-2.rst
