@@ -37,7 +37,9 @@ Verdicts
 passed (5,511 s into its run), ``levels`` passed on the partition's run, and its one open item is
 the VDD drop, the same tool item as in releases 1.0 and 1.1 (``signoff/pending``). The run still
 held that item's release 1.0 row, ``pdcch_top:ir``, whose figures were 1.1's; the row is now
-narrowed to ``pdcch_top:ir:drop/VDD`` with this run's figures, since VSS passes. Short excerpts of
+narrowed to ``pdcch_top:ir:drop/VDD`` with this run's figures, since VSS passes; a run of the top's
+``levels``, ``power`` and ``ir`` alone on the clone's build with the narrowed row read the same
+2.0164% and took it as open under that row. Short excerpts of
 both runs are in ``runs/excerpts/013_pdcch_part_signoff.txt`` and ``013_pdcch_top_signoff.txt``,
 and the project checks of the layouts in ``013_project_checks.txt``, all PASS: bump check, unknowns
 after reset on both final netlists with ``scan_out`` held low, SLVT share, scan shift of the
