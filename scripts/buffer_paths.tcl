@@ -2,15 +2,8 @@
 # metric registers, which passes the sensor keep-out's corner (doc/spec.rst, Partition floorplan):
 # buffer read to the crossbar's registers, and through the crossbar to the branch metric. Reads the
 # routed database, its final constraints and SPEF in BUFFER_PATHS_RESULTS. A report, not a check.
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_$date.lib.gz
-    }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+source [file join [file dirname [info script]] handoff_libs.tcl]
+foreach lib [platform_liberty $::env(PLATFORM_DIR) SS] { read_liberty $lib }
 set results $::env(BUFFER_PATHS_RESULTS)
 read_db $results/6_final.odb
 set ::clock_tree_built 1
