@@ -71,8 +71,3 @@ load_ff = 4
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) at each chain's exit and where a chain changes clock tree hold scan data for half a cycle"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition's reset arrives synchronous from the top, so nothing in the partition is selected by test_mode; the port stays in the scan interface that the top drives to every partition"

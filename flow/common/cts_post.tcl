@@ -131,6 +131,33 @@ dict for {inst_name pin_names} $macro_pins {
     puts [format "cts: %s (%s) on a buffer fed beside %s" $inst_name $pin_names [[lindex $best 1] getName]]
     incr index
 }
+
+# A port's clock gate takes the buffer's place: it goes beside the macro's clock pin, at the drive of
+# CTS_MACRO_GATE, fed from the net above the nearest register leaf, so that the gated pin is clocked
+# about as the buffered one was and the survivor read launches no later.
+if {[llength $::detached_gates]} { set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)] }
+foreach entry $::detached_gates {
+    lassign $entry gate_name inst_name pin_name
+    set gate [$block findInst $gate_name]
+    set inst [$block findInst $inst_name]
+    set box [[$inst findITerm $pin_name] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+        lassign $leaf feed leaf_buffer leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+    }
+    if {$best eq ""} { error "cts: no register leaf for $gate_name" }
+    $gate swapMaster $gate_master
+    [$gate findITerm CLK] connect [lindex $best 0]
+    set side [expr {[$inst getOrient] eq "MY" ? [[$inst getBBox] xMax] + 500 : [[$inst getBBox] xMin] - 1500}]
+    $gate setLocation $side $y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s (%s/%s) fed beside %s" $gate_name $inst_name $pin_name [[lindex $best 1] getName]]
+}
 global_connect
 
 # CONSTRAINTS

@@ -3,6 +3,7 @@ module surv_ram (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
@@ -61,12 +62,34 @@ module surv_ram (
     .bist_fail_new  (bist_fail_new)
   );
 
+  // PORT CLOCK GATES
+  // Each port of the register file is clocked only in the cycles in which the collar uses it: the
+  // gate's enable is the port's own enable pin, so every edge that the macro acts on still arrives,
+  // and an idle port's clock pin draws no energy. test_mode opens both gates in scan shift and
+  // capture. The enables are decoded from registers (the engines' and the MBIST broadcast's).
+  logic        read_clk;
+  logic        write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (mem_ren),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (mem_wen),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (mem_ren),
     .raddr_in  (mem_raddr),
     .rdata_out (rd_data),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (mem_wen),
     .waddr_in  (mem_waddr),
     .wdata_in  (mem_wdata),

@@ -5,6 +5,7 @@ module viterbi_unit
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             test_mode,
 
   // candidate start
   input  logic             start,
@@ -305,6 +306,7 @@ module viterbi_unit
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
+      .test_mode      (test_mode),
       .wr_en          (step_valid[LATENCY] & tag[LATENCY].store & (tag[LATENCY].memory == 1'(m))),
       .wr_addr        (tag[LATENCY].surv_addr),
       .wr_data        (decision),
