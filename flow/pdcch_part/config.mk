@@ -36,6 +36,8 @@ export CORE_ASPECT_RATIO  = 0.6667
 export CORE_MARGIN        = 1.08
 export PART_UTILIZATION   = 0.48
 export PART_ASPECT        = 1.5
+# Outline of record since the RTL freeze (175.23 x 117.45 um die), kept for the hand-off footprint
+export PART_CORE_SIZE     = 173.07 115.29
 export KEEP_OUT_SIZE      = 14
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6

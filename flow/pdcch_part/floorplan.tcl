@@ -39,6 +39,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: core %.3f x %.3f um from the netlist" $core_width $core_height]
+
+# The integrators' footprint holds the outline of record, which the derivation above only reports.
+if {[info exists ::env(PART_CORE_SIZE)]} {
+    lassign $::env(PART_CORE_SIZE) core_width core_height
+    set core_width [expr {round($core_width / $site_width) * $site_width}]
+    set core_height [expr {round($core_height / $row_height) * $row_height}]
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
