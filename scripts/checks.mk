@@ -204,6 +204,16 @@ mbist-power:
 	  --part-lib $(POWER_PART_LIB) --top-spef "$(POWER_TOP_SPEF)" --part-spef "$(POWER_PART_SPEF)" \
 	  --out $(POWER_OUT) $(POWER_ARGS)
 
+# REGISTER FILE PORT ACTIVITY
+# Accesses and clock edges per clk cycle of each register file port on the RTL, from the bench's
+# workload run (whole and decode window) and its MBIST run (first to last cycle with bist_en, and
+# the first run alone).
+PORT_ACTIVITY_ARGS ?=
+
+.PHONY: port-activity
+port-activity:
+	$(CHECK_ENV) python3 $(CHECKS_DIR)/port_activity.py --out $(CHECK_OUT)/port_activity $(PORT_ACTIVITY_ARGS)
+
 # CLOCK TREE
 # Latency and skew of clk at each level from its latest database with a tree; a database without one
 # fails. The top adds the tree inside each partition from the partition's view.
@@ -400,3 +410,27 @@ ir-flat-bad:
 	grep "^FAIL" $(CHECK_OUT)/ir_flat_bad.log
 	grep -qE "^FAIL ir-flat VDD: [0-9.]+ %" $(CHECK_OUT)/ir_flat_bad.log && grep -qE "^FAIL ir-flat VSS: [0-9.]+ %" $(CHECK_OUT)/ir_flat_bad.log
 	@echo "ir-flat-bad: with one-cut M8 to M9 vias both nets exceed the limit"
+
+# PORT CLOCK GATES
+# Both register file wrappers on their own, watched at the macro's clock pins: idle ports, every
+# access, a March with and without a stuck bit, and scan. port-gates-bad runs the bench on copies of
+# the wrappers with one gate miswired, and each copy must fail the checks that its fault breaks.
+GATES_OUT     = $(CHECK_OUT)/gate_tests
+GATES_MUTANTS = read_open:1 write_shut:2 read_on_write:1,2,3 no_test:4
+
+.PHONY: port-gates port-gates-bad
+port-gates:
+	$(CHECK_ENV) python3 $(CHECKS_DIR)/port_gates.py --out $(GATES_OUT)
+
+port-gates-bad:
+	mkdir -p $(GATES_OUT)
+	for mutant in $(GATES_MUTANTS); do \
+	  name=$${mutant%:*}; log=$(GATES_OUT)/$$name.log; \
+	  $(CHECK_ENV) python3 $(CHECKS_DIR)/port_gates.py --mutant $$name --out $(GATES_OUT) > $$log 2>&1 && \
+	    { cat $$log; echo "FAIL port-gates-bad: $$name passed"; exit 1; }; \
+	  grep -E "^port-gates:|^(PASS|FAIL) check|^FAIL port-gates" $$log; \
+	  for check in $$(echo $${mutant#*:} | tr , ' '); do \
+	    grep -q "^FAIL check $$check " $$log || { echo "FAIL port-gates-bad: $$name did not fail check $$check"; exit 1; }; \
+	  done; \
+	done
+	@echo "port-gates-bad: every mutant failed its checks"
