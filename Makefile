@@ -71,7 +71,7 @@ signoff: layouts handoff
 	exit $$status
 
 signoff-checks: bump-check x-check-netlist slvt-check scan-check scan-check-top mbist-netlist mbist-guide-netlist \
-                mbist-power flat-timing clock-report spare-report
+                mbist-power flat-timing clock-report spare-report port-gates port-activity
 
 # CONTINUOUS INTEGRATION
 # The steps run side by side on about 12 cores, at most CI_JOBS at a time. The top's mutants take
@@ -79,7 +79,8 @@ signoff-checks: bump-check x-check-netlist slvt-check scan-check scan-check-top 
 # with the mutant runs, when little else is left, so they get CI_MUTANTS_JOBS jobs.
 CI_JOBS         ?= 4
 CI_MUTANTS_JOBS ?= 8
-CI_STEPS = mutants-top mutants-part ci-place ci-top ci-placed bench-top bench-part check-model x-check mbist-guide
+CI_STEPS = mutants-top mutants-part ci-place ci-top ci-placed bench-top bench-part check-model x-check mbist-guide \
+           port-gates port-gates-bad
 
 test:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target MUTANTS_TOP_JOBS=$(CI_MUTANTS_JOBS) $(CI_STEPS)
