@@ -99,16 +99,24 @@ foreach net [$block getNets] {
     if {$feed eq "NULL" || [clock_gated $net]} continue
     lappend leaves [list $feed [$driver getInst] {*}[[$driver getInst] getLocation]]
 }
-set macro_pins [dict create]
+# A port's clock gate hangs on its macro's buffer, beside the pin it drives, at the drive of
+# CTS_MACRO_GATE. Fed straight from the net above the leaf, the gates' clock pins (6 fF each, two a
+# macro) slowed the leaves under that net and spread the registers' arrivals to 30 ps.
+set macro_loads [dict create]
 foreach pin $::detached_clock_pins {
     lassign $pin inst_name pin_name
-    dict lappend macro_pins $inst_name $pin_name
+    dict lappend macro_loads $inst_name [list $pin_name ""]
 }
-if {[dict size $macro_pins]} { set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] }
+foreach entry $::detached_gates {
+    lassign $entry gate_name inst_name pin_name
+    dict lappend macro_loads $inst_name [list $pin_name $gate_name]
+}
+if {[dict size $macro_loads]} { set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] }
+if {[llength $::detached_gates]} { set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)] }
 set index 0
-dict for {inst_name pin_names} $macro_pins {
+dict for {inst_name loads} $macro_loads {
     set inst [$block findInst $inst_name]
-    set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+    set box [[$inst findITerm [lindex $loads 0 0]] getBBox]
     set x [$box xMin]
     set y [$box yMin]
     set best ""
@@ -124,39 +132,23 @@ dict for {inst_name pin_names} $macro_pins {
     $net setSigType CLOCK
     [$buffer findITerm A] connect [lindex $best 0]
     [$buffer findITerm Y] connect $net
-    foreach pin_name $pin_names { [$inst findITerm $pin_name] connect $net }
     set side [expr {[$inst getOrient] eq "MY" ? [[$inst getBBox] xMax] + 500 : [[$inst getBBox] xMin] - 1500}]
+    foreach load $loads {
+        lassign $load pin_name gate_name
+        if {$gate_name eq ""} {
+            [$inst findITerm $pin_name] connect $net
+            continue
+        }
+        set gate [$block findInst $gate_name]
+        $gate swapMaster $gate_master
+        [$gate findITerm CLK] connect $net
+        $gate setLocation $side [[[$inst findITerm $pin_name] getBBox] yMin]
+        $gate setPlacementStatus PLACED
+    }
     $buffer setLocation $side $y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s (%s) on a buffer fed beside %s" $inst_name $pin_names [[lindex $best 1] getName]]
+    puts [format "cts: %s (%s) on a buffer fed beside %s" $inst_name [join $loads] [[lindex $best 1] getName]]
     incr index
-}
-
-# A port's clock gate takes the buffer's place: it goes beside the macro's clock pin, at the drive of
-# CTS_MACRO_GATE, fed from the net above the nearest register leaf, so that the gated pin is clocked
-# about as the buffered one was and the survivor read launches no later.
-if {[llength $::detached_gates]} { set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)] }
-foreach entry $::detached_gates {
-    lassign $entry gate_name inst_name pin_name
-    set gate [$block findInst $gate_name]
-    set inst [$block findInst $inst_name]
-    set box [[$inst findITerm $pin_name] getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
-    set best ""
-    set best_distance 1e30
-    foreach leaf $leaves {
-        lassign $leaf feed leaf_buffer leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
-    }
-    if {$best eq ""} { error "cts: no register leaf for $gate_name" }
-    $gate swapMaster $gate_master
-    [$gate findITerm CLK] connect [lindex $best 0]
-    set side [expr {[$inst getOrient] eq "MY" ? [[$inst getBBox] xMax] + 500 : [[$inst getBBox] xMin] - 1500}]
-    $gate setLocation $side $y
-    $gate setPlacementStatus PLACED
-    puts [format "cts: %s (%s/%s) fed beside %s" $gate_name $inst_name $pin_name [[lindex $best 1] getName]]
 }
 global_connect
 

@@ -75,12 +75,14 @@ export SPARE_TIE_FANOUT   = 8
 # CLOCK TREE
 # A tree of LVT BUFx12 cells priced on M5 wires (cts_pre.tcl), which keeps short the latency that the
 # top must allow for. The register files come off the clock net for the build and hang on the register
-# tree after it; a port's clock gate goes beside its pin in the buffer's place. Timing is repaired after the tree with the constraints read again (cts_post.tcl), at
-# both corners, with a hold margin that the macro inputs' hold buffers have room for along the pin
-# edges. The hold margin leaves room for the 4 to 6 ps that hold inside a block reads worse at the top.
+# tree after it, each on a buffer of its own. A port's clock gate sits on that buffer beside its pin, at
+# a drive whose delay into the pin (36 ps at SS) is the buffer's (35 ps), where ICGx2 took 84 ps.
+# Timing is repaired after the tree with the constraints read again (cts_post.tcl), at both corners,
+# with a hold margin that the macro inputs' hold buffers have room for along the pin edges. The hold
+# margin leaves room for the 4 to 6 ps that hold inside a block reads worse at the top.
 export CTS_DETACHED_MACROS = fakeregfile_64x64 fakeregfile_128x64
 export CTS_MACRO_BUFFER   = BUFx12f_ASAP7_75t_L
-export CTS_MACRO_GATE     = ICGx2_ASAP7_75t_L
+export CTS_MACRO_GATE     = ICGx8DC_ASAP7_75t_L
 export CTS_ARGS           = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx12f_ASAP7_75t_L $(PNR_CTS_ARGS)
 export PRE_CTS_TCL        = $(PROJECT_DIR)/flow/common/cts_pre.tcl
 export POST_CTS_TCL       = $(PROJECT_DIR)/flow/common/cts_post.tcl
