@@ -4,6 +4,7 @@ import os
 import re
 import shlex
 import sys
+import tomllib
 from pathlib import Path
 
 import bench_run
@@ -73,6 +74,19 @@ def window(log, pattern, cycles):
         fail(f"no activity window in {log}")
     begin = round(float(found.group(1)) * 1000.0)
     return begin, begin + cycles * 1000
+
+
+# The power workload that a sign-off configuration names, itself or through its includes.
+def power_workload(config):
+    try:
+        data = tomllib.loads(config.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {config}: {error}")
+    workload = data.get("power", {}).get("workload", "")
+    includes = data.get("include", [])
+    for include in [includes] if isinstance(includes, str) else includes:
+        workload = workload or power_workload(PROJECT / include)
+    return workload
 
 
 # POWER
@@ -157,15 +171,16 @@ def main():
         part = power(args, out, "pdcch_part", run_name, vcds[run_name], scopes[run_name] + "/u_part0",
                      spans[run_name])
         top = power(args, out, "pdcch_top", run_name, vcds[run_name], scopes[run_name], spans[run_name])
-        # Macros count with their fixed figures, in place of their Liberty power, and the top's own
-        # Macro group is the partitions' timing views, which carry no power.
+        # Macros count as sign-off counts them, their Liberty power from their simulated pins plus the
+        # fixed figure. The top's own Macro group is the partitions' timing views, which carry no power.
         part_logic = part["Total"][3] - part.get("Macro", [0, 0, 0, 0])[3]
-        part_macros = sum(MACRO_MW[name] * count for name, count in PART_MACROS.items())
+        part_liberty = part.get("Macro", [0, 0, 0, 0])[3]
+        part_fixed = sum(MACRO_MW[name] * count for name, count in PART_MACROS.items())
+        partition = part["Total"][3] + part_fixed
         top_logic = top["Total"][3] - top.get("Macro", [0, 0, 0, 0])[3]
-        results[run_name] = {"partition logic": part_logic, "partition": part_logic + part_macros,
-                             "top logic": top_logic, "die": top_logic + PARTS * (part_logic + part_macros),
-                             "partition, Liberty macros": part["Total"][3],
-                             "die, Liberty macros": top_logic + PARTS * part["Total"][3]}
+        results[run_name] = {"partition logic": part_logic, "partition macros, Liberty": part_liberty,
+                             "partition macros, fixed": part_fixed, "partition": partition,
+                             "top logic": top_logic, "die": top_logic + PARTS * partition}
 
     # REPORT
     report = ["| Figure (mW, typical corner) | MBIST | Decode workload |", "|---|---|---|"]
@@ -174,17 +189,27 @@ def main():
     (out / "power.md").write_text("\n".join(report) + "\n")
     print("\n".join(report))
 
+    # The sign-off configurations' power workload must be the higher case at both levels.
+    higher = "mbist" if results["mbist"]["partition"] > results["workload"]["partition"] else "workload"
+    higher_die = "mbist" if results["mbist"]["die"] > results["workload"]["die"] else "workload"
+    configured = {}
+    for level in ("pdcch_part", "pdcch_top"):
+        workload = power_workload(PROJECT / f"signoff/{level}.toml")
+        configured[level] = "mbist" if "test=mbist" in workload else "workload"
     ratio_part = results["mbist"]["partition"] / results["workload"]["partition"]
     ratio_die = results["mbist"]["die"] / results["workload"]["die"]
     summary = (f"MBIST {results['mbist']['die']:.1f} mW against workload {results['workload']['die']:.1f} mW "
                f"for the die ({ratio_die:.2f}), {results['mbist']['partition']:.1f} against "
                f"{results['workload']['partition']:.1f} mW a partition ({ratio_part:.2f}); "
-               f"{args.cycles}-cycle windows, macros at fixed figures")
-    if ratio_part < 1.0 and ratio_die < 1.0:
-        print(f"PASS mbist-power: {summary}")
-    else:
-        print(f"FAIL mbist-power: the MBIST run gives the IR power: {summary}")
+               f"{args.cycles}-cycle windows, macros at Liberty power plus fixed figures; "
+               f"sign-off's power case: {configured['pdcch_part']} (partition), {configured['pdcch_top']} (top)")
+    if higher != higher_die:
+        print(f"FAIL mbist-power: the higher case differs between the partition and the die: {summary}")
         sys.exit(1)
+    if configured["pdcch_part"] != higher or configured["pdcch_top"] != higher:
+        print(f"FAIL mbist-power: sign-off's power workload is not the higher case ({higher}): {summary}")
+        sys.exit(1)
+    print(f"PASS mbist-power: the {higher} run is the higher case and sign-off's power workload: {summary}")
 
 
 if __name__ == "__main__":
