@@ -36,8 +36,10 @@ export CORE_MARGIN        = 1.08
 # over what detailed routing can fill; at 64 none, and routing is clean).
 export SPINE_HEIGHT       = 64
 export PART_CHANNEL       = 5
-# Each spine edge carries a corridor for the sensors' wires (macro_place.tcl).
+# Each spine edge carries a corridor for the sensors' wires (macro_place.tcl), and each partition's
+# opening for the sensor is its CORE_MARGIN plus KEEP_OUT_SIZE square at its corner.
 export SENSOR_CORRIDOR    = 0.8
+export PART_CLEAR_SIZE    = 15.08
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/common/dont_use.tcl

@@ -59,3 +59,22 @@ foreach {y1 y2} [list [expr {$north - $corridor}] $north $south [expr {$south + 
 }
 puts [format "macro placement: sensor corridors of %.2f um below %.3f and above %.3f um" \
     $::env(SENSOR_CORRIDOR) [ord::dbu_to_microns $north] [ord::dbu_to_microns $south]]
+
+# PARTITION OPENINGS
+# Each partition's abstract leaves its box and apron open on M1 to M4, from its corner to
+# PART_CLEAR_SIZE, and the top's router took one such opening for a signal. They get routing
+# obstructions on M2 to M4, the top's lowest routing layers. M1 stays free of them, since the views
+# read the top's own M1 obstructions as its corridors.
+set clear [ord::microns_to_dbu $::env(PART_CLEAR_SIZE)]
+foreach inst $partitions {
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    if {[$inst getOrient] eq "R0"} {
+        set y1 [$box yMin]
+    } else {
+        set y1 [expr {[$box yMax] - $clear}]
+    }
+    foreach layer {M2 M3 M4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 [expr {$x1 + $clear}] [expr {$y1 + $clear}]
+    }
+}
