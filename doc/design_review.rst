@@ -9,7 +9,9 @@ R24 to R26 were found in release 1.0 and are closed in release 1.1. R27 to
 R34 come from the review of release 1.2's plan for spare cells and sensor
 access (``spec.rst``, Spare cells and Sensor access), read against the
 requirements alone. R35 was found by the first sign-off run of release 1.2's
-top. No requirement was relaxed for any of them.
+top. R36 to R43 come from the review of release 1.3's plan for the register
+files' port clock gates (``spec.rst``, Register file clocks), read against
+the requirements alone. No requirement was relaxed for any of them.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +345,88 @@ top. No requirement was relaxed for any of them.
        net gets under the 2 um width limit and the 1 um spacing, and every
        16 um pad still lands on two or three straps of its net.
      - Sign-off ``drc`` and ``ir`` of the top, ``make ir-flat``, run 013.
+   * - R36
+     - The survivor read launches at the gated ``rclk``. If the tree builder
+       balanced the gate's clock pin with the flops, the macro pin would be
+       clocked a gate delay after the traceback's state register, and the
+       one-cycle loop from the read through the 64:1 bit select to the state
+       would lose that delay.
+     - high
+     - The gate's clock pin comes off the net before the tree is built and
+       goes where the macro's clock buffer stood, on the net above the
+       nearest register leaf, at the drive of ICGx2 (LVT), so the gate takes
+       the buffer's delay and not a stage more.
+     - ``make buffer-paths`` (survivor read to the traceback state) on both
+       releases' routed partitions, run 014.
+   * - R37
+     - With the gate stages the clock report's window may grow past 30 ps,
+       and the report may count the gates' latches as registers.
+     - medium
+     - The window counts the flops' clock pins (and at the top each
+       partition's registers through its view), as before. The macro pins
+       behind the gates are reported beside it, since their paths are timed
+       on their own, and the gates' clock pins are clock-gating checks that
+       sign-off times in every mode.
+     - ``make clock-report`` at both levels, run 014.
+   * - R38
+     - If ``test_mode`` were 1 during MBIST, every gate would be open, the
+       macros would draw 43 mW a partition, and MBIST would not exercise the
+       gates' enables.
+     - medium
+     - The mode table holds ``test_mode`` at 0 in ``mbist`` (its SDC sets it
+       by case analysis), and the bench runs MBIST with it at 0.
+     - ``make port-activity`` counts the edges at every macro clock pin in
+       the MBIST run against its accesses.
+   * - R39
+     - Decode and MBIST come within a few milliwatts of each other per
+       partition, and MBIST loads the survivor macros harder. Sign-off judges
+       the drop on one run only, so the other case could be the higher one
+       somewhere.
+     - medium
+     - Both cases are counted by sign-off's own power check at the partition
+       over their active windows. Decode is the higher (47.55 against
+       39.28 mW), so its window is the ``[power] workload`` of both levels,
+       and MBIST's power and drop are recorded beside it
+       (``signoff/pdcch_part_mbist.toml``). ``make mbist-power`` counts both
+       cases on the final netlists the same way and fails unless the
+       configurations name the higher one.
+     - Sign-off ``power`` and ``ir`` of the partition on both runs,
+       ``make mbist-power``, run 014.
+   * - R40
+     - With a gate on each port, ``rclk`` and ``wclk`` of one macro are no
+       longer one net, so a read and a write of one word in one cycle would
+       depend on the skew between the two gates.
+     - low
+     - No function does that. The collar's assertion forbids it in every
+       mode, and both gates of a macro are fed from one net and placed side
+       by side.
+     - Collar assertion in every bench run, ``make port-gates``.
+   * - R41
+     - At power-up a gate's enable is unknown until reset has acted, and a
+       four-state simulation takes an edge from 0 to X on the gated clock as
+       a rising edge.
+     - low
+     - Every register behind ``mem_ren`` and ``mem_wen`` is reset by
+       ``rst_n`` (engines, traceback, arrays and the MBIST broadcast), so the
+       enables are known from the first edge after reset. The macro contents
+       are undefined before a write in any case.
+     - ``make x-check`` and ``make x-check-netlist``.
+   * - R42
+     - A gate stuck open changes no function, so neither the bench, the
+       mutants nor scan can see it, and scan cannot reach a gate's enable
+       since ``test_mode`` opens it.
+     - medium
+     - A bench of its own watches each port's clock pin against its accesses.
+       A gate stuck closed fails MBIST at every address of its macro. A gate
+       stuck open costs only power, and scan does not test the gates.
+     - ``make port-gates`` and ``make port-gates-bad`` (four miswired copies,
+       each failing).
+   * - R43
+     - In a simulation without delays the gated clock reaches the macro a
+       few evaluation steps after ``clk``, so the macro could sample an
+       address or enable that the same edge has already changed.
+     - medium
+     - None needed in the design. Every run of the bench passes on the RTL
+       and on both netlists with the kit's gate models, and the MBIST run on
+       the final netlists finds its injected faults at their addresses.
+     - Sign-off ``gatesim``, ``make mbist-netlist``, run 014.

@@ -12,8 +12,9 @@ Common wrappers (``rtl/common``)
 
 ``clock_gate``
   ``clk``, ``enable``, ``test_enable``, ``gated_clk``. Latch-based integrated
-  clock gate; ``test_enable`` is tied to ``scan_en`` so that shift clocks every
-  register.
+  clock gate. In the logic ``test_enable`` is tied to ``scan_en`` so that shift
+  clocks every register, and the register files' port gates take
+  ``test_mode``.
 
 ``sync_2ff``
   Parameter ``WIDTH``. ``clk``, ``d``, ``q``. Two-flop synchronizer for
@@ -39,7 +40,10 @@ Common wrappers (``rtl/common``)
   ``clk``; write port ``wr_en``, ``wr_addr[5:0]``, ``wr_data[63:0]``; read
   port ``rd_en``, ``rd_addr[5:0]``, ``rd_data[63:0]``. ``rd_data`` is valid in
   the cycle after ``rd_en`` (straight from the macro). Address bit 5 is the
-  half. The ``bist_*`` inputs and outputs of the collar.
+  half. The ``bist_*`` inputs and outputs of the collar, and ``test_mode``.
+  The macro's ``rclk`` and ``wclk`` each come through a ``clock_gate``
+  enabled by the collar's read or write enable of that cycle and opened by
+  ``test_mode`` (``spec.rst``, Register file clocks).
 
 ``surv_ram`` (fakeregfile_128x64 + collar)
   As ``cand_buf_ram`` with 7-bit addresses.

@@ -474,6 +474,87 @@ the chains keep their lengths. A fix that uses spares keeps to these rules:
   the fix's paths must have the slack for it. At the top the MBIST state
   paths had +57 ps in release 1.1.
 
+Register file clocks
+--------------------
+
+The register files' Liberty charges 1.345 pJ for each edge at ``rclk`` and
+at ``wclk``, whether the port is enabled or not, so a pin on the free-running
+clock draws 2.69 mW at 1 GHz. Up to release 1.2 both pins of every macro were
+on ``clk``: the eight macros of a partition drew 43 mW through their clock
+pins, and the register files 58.15 of the partition's 74.44 mW (record 013),
+of which only 14 mW is the fixed figures. From release 1.3 each port has its
+own clock gate, and an idle port's pin sees no edge.
+
+=================  ==========  ==========  ================  ================
+Port (4 of each)   Decode      MBIST       Predicted decode  Gate
+                   per cycle   per cycle   saving (mW)
+=================  ==========  ==========  ================  ================
+buffer read        0.491       0.248       4 x 1.37 = 5.5    ``u_read_gate``
+buffer write       0.077       0.248       4 x 2.48 = 9.9    ``u_write_gate``
+survivor read      0.308       0.496       4 x 1.86 = 7.5    ``u_read_gate``
+survivor write     0.308       0.496       4 x 1.86 = 7.5    ``u_write_gate``
+=================  ==========  ==========  ================  ================
+
+The columns are the share of cycles in which the macro's enable pin is high,
+counted on every macro by ``make port-activity`` over the bench's own runs:
+decode is the workload run from the edge that takes the first soft bit to the
+edge that takes the last record (18,296 cycles), and MBIST is the first March
+C- of the MBIST run (9,037 cycles). March C- gives every macro one operation a
+cycle, five reads and five writes for each address, and a 64-word buffer idles
+while the index is at 64 or above. The saving is each pin's 2.69 mW times its
+idle share, 30.3 mW a partition in all. Every port is worth its gate, and
+none lies in a loop whose margin the gate would take (see below).
+
+The gates are placed as follows:
+
+- Each wrapper (``cand_buf_ram``, ``surv_ram``) has a kit clock gate (ICG)
+  on ``rclk`` and one on ``wclk``. The enable is the collar's ``mem_ren`` or
+  ``mem_wen``, the same net as the macro's enable pin, so the gate passes
+  exactly the edges on which the macro acts and no access loses its edge.
+  Both nets are decoded from registers (the engines' and the traceback's
+  registered enables, and the MBIST broadcast registers) through the collar's
+  mux.
+- The ICG latches its enable while ``clk`` is low, so the enable path is a
+  full cycle to the gate's clock pin, less the gate's setup. As before, each
+  macro has a clock buffer of its own, fed from the net above the nearest
+  register leaf, and both its gates hang on that buffer beside the pins they
+  drive. The gates are ICGx8DC, whose 36 ps into a macro pin at SS equals the
+  buffer's own, so the macro pins are clocked about one buffer delay later
+  than in release 1.2. The survivor read, which the traceback's state loop
+  takes in the same cycle, launches that much later, against about 200 ps of
+  margin.
+- The test pin is ``test_mode``, which is 1 in shift and capture, so both
+  gates are open on every edge of a scan pattern. No scan flop is behind
+  these gates.
+- In MBIST the collar drives the enables from the broadcast, so a port's clock
+  runs in every cycle in which the collar uses that port, and both ports of
+  every macro are exercised as before. A read's data is captured by the
+  collar's own capture gate, which is unchanged.
+- The first access after reset or after a long idle needs nothing of its
+  own: the enable of the cycle before the edge opens the gate for that edge.
+
+The IR case is the higher of sustained decode and all-macro MBIST, each
+counted as sign-off's power check counts it: every register file's Liberty
+energy from its simulated pins, plus the specification's fixed figure, over
+the two windows above at the typical corner. Until release 1.2,
+``make mbist-power`` took the macros at their fixed figures alone, which left
+out the 43 mW of clock pins that both cases then shared.
+
+===================  ===========  ===========
+Partition (mW)       Decode       MBIST
+===================  ===========  ===========
+release 1.2 layout   77.72        66.16
+release 1.3 layout   47.55        39.28
+===================  ===========  ===========
+
+After the change MBIST clocks 16.1 mW of macro pins in a partition against
+12.8 mW in decode, but decode adds the engines' logic, so decode stays the
+higher case, with MBIST at 0.83 of it. Sign-off's ``[power] workload`` is the
+decode window at both levels, so that ``power`` and ``ir`` judge it, and
+``signoff/pdcch_part_mbist.toml`` gives the MBIST case's power and drop beside
+it. A further saving in decode lowers the drop only down to MBIST's 39.3 mW.
+The figures are from record 014.
+
 Power grid and IR drop
 ----------------------
 
@@ -509,7 +590,7 @@ strap. At 6 um, 30 pads of each net land on three straps and 15 on two.
 
 The denser mesh is set by the whole hierarchy's drop, with each partition's
 current where its cells and register files draw it (``make ir-flat``). The
-register files draw 58 of each partition's 74 mW and sit in its centre
+register files drew 58 of each partition's 74 mW in release 1.2 and sit in its centre
 column and along its north edge, and a pair of 1.6 um M8 and M9 straps every
 12.5 um read 4.4% VDD and 5.4% VSS at 1.25 times the power. A pair every
 6.25 um read 2.7% and 3.2%, and every 5 um 2.4% and 2.4%, against 3%; that
@@ -525,7 +606,8 @@ chain). The partition has 12 chains and the top 8, each within 2% of its
 level's mean length and ordered by placement. A lockup latch (DLLx1) sits
 where a chain moves from one clock tree to another and at every chain's exit
 from a partition. In test mode the APB reset synchronizer passes ``presetn``
-through, and the clock gates are enabled by ``scan_en``. The decode reset
+through, the logic's clock gates are enabled by ``scan_en``, and the register
+files' port gates by ``test_mode``. The decode reset
 feeds only synchronous resets, so its synchronizer is not bypassed: the tester
 holds ``rst_n`` high and sets the internal reset through the stretch flop,
 which is on the chains. The TAP's state and
@@ -553,8 +635,8 @@ Verification plan
 
 The reference model in ``model/`` follows ``algorithm.rst`` bit for bit and
 writes the test cases in ``tests/cases``. The top-level testbench is
-self-checking, written from ``interface.rst`` by someone other than the RTL's
-author, and runs under Verilator on the RTL and on the netlists. Its runs:
+self-checking, written from ``interface.rst`` and the test cases, not from
+the RTL, and runs under Verilator on the RTL and on the netlists. Its runs:
 
 =======================  ========================================================
 Run                      What it checks
