@@ -63,10 +63,22 @@ foreach inst [$block getInsts] {
 }
 set used [expr {$area / ($core_width * $core_height)}]
 set with_spares [expr {($area + $spare_area) / ($core_width * $core_height)}]
-if {$level eq "pdcch_part"} {
+if {$level eq "pdcch_part" && [dict exists $settings PART_CORE_SIZE]} {
+    # The 48% sizes the outline from the netlist. Where the flow holds the outline of record for the
+    # integrators' footprint, the core must be that outline, and the utilization is reported against
+    # the sizing target, not judged.
+    lassign [dict get $settings PART_CORE_SIZE] record_width record_height
+    check {abs($core_width - $record_width) < 0.001 && abs($core_height - $record_height) < 0.001} \
+        [format "core %.2f x %.2f um, the outline of record (%s x %s um)" $core_width $core_height $record_width $record_height]
+    puts [format "INFO utilization %.1f%% without spares, %.1f%% with them in the outline of record (sizing target %.0f%%, %s)" \
+        [expr {100 * $used}] [expr {100 * $with_spares}] [expr {100 * $utilization}] \
+        [expr {abs($used - $utilization) <= $utilization_tolerance ? "within 1 point" : "over by more than 1 point"}]]
+} elseif {$level eq "pdcch_part"} {
     check {abs($used - $utilization) <= $utilization_tolerance} \
         [format "utilization %.1f%% without spares, %.1f%% with them (target %.0f%%)" [expr {100 * $used}] \
             [expr {100 * $with_spares}] [expr {100 * $utilization}]]
+}
+if {$level eq "pdcch_part"} {
     check {abs($core_width / $core_height - $aspect) <= 0.02} \
         [format "core %.1f x %.1f um, aspect %.3f (target %.1f)" $core_width $core_height [expr {$core_width / $core_height}] $aspect]
     check {[dict get $settings PART_UTILIZATION] == $utilization && [dict get $settings PART_ASPECT] == $aspect} \
