@@ -308,7 +308,11 @@ Flops are counted as SDFHx1 (1.35 x 0.27 um, 0.3645 um2). At 48% the core
 needs 6,200 / 0.48 = 12,900 um2, and at 1.5:1 that is
 sqrt(1.5 x 12,900) = 139 by 93 um. We start from 140 x 93 um and set the
 outline from the first placed run (175.23 x 117.45 um at RTL freeze, Size of
-record). The keep-out takes 1.0% of that core.
+record). The keep-out takes 1.0% of that core. From release 1.3 the flow holds
+that outline for the integrators' footprint (``PART_CORE_SIZE``), and the
+netlist with the port clock gates fills it to 49.1% at global placement, 1.1
+points over the sizing target; ``make check-floorplan`` then judges the core
+against the outline and reports the utilization.
 
 Placement, with the port edge drawn at the bottom:
 
@@ -670,7 +674,10 @@ buffer macro and that no descriptor goes to a busy engine or half. Short
 project scripts cover the targets that the sign-off command does not measure:
 a scan shift simulation through every chain, a four-state simulation in which
 no control output is unknown after reset, flat timing across the hierarchy,
-the SLVT share, chain balance, and the MBIST run on the final netlist. Every
+the SLVT share, chain balance, the MBIST run on the final netlist, and the
+register files' port clock gates (a bench of their own with four miswired
+copies that must fail, and an edge count at every macro's clock pins over the
+bench's workload and MBIST runs). Every
 design review case has a covering run in ``design_review.rst``.
 
 RTL freeze

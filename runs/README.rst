@@ -284,3 +284,47 @@ something are beside this file, and ``signoff.csv`` holds the sign-off command's
      - 0
      - 5,323
      - 013-release-1-2.rst
+   * - 14
+     - c58e5b1
+     - pdcch_part
+     - working build: port clock gates on each macro's clock buffer; sign-off power and drop on decode (47.55 mW, 0.223%) and MBIST (39.28 mW, 0.207%)
+     - +28.3
+     - 0
+     - +7.5
+     - 17 tracks on 17 gcell edges
+     - 0
+     - 8,112
+     - 014-release-1-3.rst
+   * - 14
+     - c58e5b1
+     - pdcch_top
+     - clean clone, ``make signoff``: stopped in ``make check-keepout`` (a top signal through ``u_part0``'s sensor opening)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 014-release-1-3.rst
+   * - 14
+     - 384b882
+     - pdcch_part
+     - clean clone, ``make signoff``: SIGNOFF PASS (release 1.3)
+     - +28.3
+     - 0
+     - +7.5
+     - 17 tracks on 17 gcell edges
+     - 0
+     - 8,112
+     - 014-release-1-3.rst
+   * - 14
+     - 384b882
+     - pdcch_top
+     - clean clone, top sign-off run again alone after two out-of-memory kills: SIGNOFF PASS (release 1.3)
+     - +102.8
+     - 0
+     - +7.5
+     - 7 tracks on 7 gcell edges
+     - 0
+     - 5,375
+     - 014-release-1-3.rst
