@@ -13,11 +13,11 @@ own. Its ports, registers and reset behaviour are specified in
 ``interface.rst``. The partition is handed off as well, because the top's
 views are built on its views and timing across the hierarchy needs both.
 
-The figures below name their run. Record 013 (``runs/013-release-1-2.rst``)
-is one ``make signoff`` on a clean clone of commit 993ca4c, which built
-release 1.2's layouts of both levels, signed them off and ran the project
-checks; record 011 (``runs/011-clean-signoff.rst``) did the same for release
-1.0.
+The figures below name their run. Record 014 (``runs/014-release-1-3.rst``)
+is one ``make signoff`` on a clean clone of commit 384b882, which built
+release 1.3's layouts of both levels, signed them off and ran the project
+checks (the top's sign-off run again in the same clone); records 013 and 011
+did the same for releases 1.2 and 1.0.
 
 The kit gives the register files a typical Liberty view only, which stands in
 at SS and FF with a 10% derate. Figures marked *est.* rest on that view.
@@ -120,19 +120,19 @@ between the clocks in mission mode. The partition has ``clk`` only.
 
 Each level's views start at its clock pins with no source latency, so the
 chip's own insertion delay to ``clk`` adds to the figures below. They come from
-``make clock-report`` (record 013), at the typical corner with the 5%
+``make clock-report`` (record 014), at the typical corner with the 5%
 derates.
 
 ========================================  ==============  =========================================
 Clock pins                                Latency (ps)    Note
 ========================================  ==============  =========================================
-the top's own registers (7,525)           348.4 to 423.7  late mean of all 415.5, all within 14.0 ps
-``clk`` of ``u_part0`` to ``u_part7``     198.8 to 237.5  slew 17.5 to 20.9 ps
-registers inside the partitions,          352.2 to 429.4  153.4 to 192.3 ps inside the
+the top's own registers (7,525)           380.8 to 464.4  late mean of all 454.3, all within 17.3 ps
+``clk`` of ``u_part0`` to ``u_part7``     210.1 to 250.0  slew 6.9 to 7.4 ps
+registers inside the partitions,          376.1 to 465.3  166.1 to 215.3 ps inside the
 through those pins                                        partition's view
-the partition's flops, from its own       149.5 to 197.5  the partition alone, late mean
-``clk`` pin                                               183.9
-the partition's register files, likewise  173.8 to 207.1  *est.*
+the partition's flops, from its own       165.1 to 213.1  the partition alone, late mean
+``clk`` pin                                               200.0
+the partition's register files, likewise  192.0 to 235.7  *est.*, behind their port clock gates
 ========================================  ==============  =========================================
 
 The top's tree drives each partition's ``clk`` pin from its own buffer or from
@@ -145,7 +145,7 @@ The top's sign-off run of release 1.0 (record 011) gives the mean register
 arrival of each clock at SS, TT and FF: ``clk`` 524.7, 398.4 and 327.5 ps,
 ``pclk`` 126.6, 96.2 and 78.8 ps, ``tck`` 183.3, 140.6 and 116.7 ps. Its
 partition run gives 260.0, 192.7 and 155.5 ps for ``clk``. These were not
-taken again for release 1.2.
+taken again for releases 1.2 and 1.3.
 
 ``trst_n`` is released only when the TAP is to be used. While it is low MBIST
 never starts (``mbist.rst``).
@@ -187,7 +187,8 @@ the chip must do:
 - bring the sensor's supply itself. The box has no supply shapes, and a
   supply through the corridor drops too much over its length (open item).
 
-The top's ports stop 1 um short of each corridor on the west and east edges.
+The top's ports stop 1 um short of each corridor on the west and east edges,
+and the top's own wires are kept off M2 to M4 over each partition's opening.
 ``make check-keepout`` checks
 both abstracts, the open path from a die edge to every box, and both final
 layouts for cells and shapes inside the clear regions; it fails on release
@@ -195,7 +196,7 @@ layouts for cells and shapes inside the clear regions; it fails on release
 ``scripts/keepout_table.py`` gives the regions in the top's coordinates from
 the top's final DEF:
 
-.. list-table:: Sensor boxes and corridors in the top's coordinates (record 013)
+.. list-table:: Sensor boxes and corridors in the top's coordinates (records 013 and 014)
    :header-rows: 1
 
    * - Region
@@ -291,9 +292,12 @@ There is one domain, VDD and VSS, with no switched or retained supply.
 Power
 -----
 
-Both figures are for the decode workload (``+test=workload``) at the typical
-corner, 0.70 V, with activity from a run without cell delays, so glitch power
-is left out.
+Both figures are for sustained decode, the workload run from the edge that
+takes the first soft bit to the edge that takes the last record (18,296
+cycles of ``+test=workload``), at the typical corner, 0.70 V, with activity
+from a run without cell delays, so glitch power is left out. Each register
+file port is clocked only in the cycles in which it is used (``spec.rst``,
+Register file clocks).
 
 .. list-table::
    :header-rows: 1
@@ -302,18 +306,23 @@ is left out.
      - Power (mW)
      - Made by
    * - ``pdcch_part``, one copy
-     - 74.44 *est.*: register files 58.15, flops 7.19, other logic 6.15,
-       clock tree 2.95 (spare cells draw leakage only)
-     - the partition's sign-off run (record 013)
+     - 47.55 *est.*: register files 27.87 (14.0 of it the fixed figures),
+       flops 8.34, other logic 7.99, clock tree 3.35 (spare cells draw
+       leakage only)
+     - the partition's sign-off run (record 014)
    * - ``pdcch_top``, whole block
-     - 604.45 *est.*: the eight copies at 74.44 each, 595.5, and the top's own
-       logic 8.9 (flops 4.3, other logic 1.4, clock tree 3.3)
-     - the sign-off power check of the top (record 013), with every
-       pin annotated
+     - 390.29 *est.*: the eight copies at 47.55 each, 380.39, and the top's
+       own logic 9.90 (flops 4.44, other logic 1.70, clock tree 3.77)
+     - the sign-off power check of the top (record 014), with every pin
+       annotated
 
-``make mbist-power`` finds that MBIST on all 64 macros draws 0.62 of the
-workload's power (*est.*, macros at fixed figures), so the workload is the
-power case for the IR limit.
+Release 1.2 gave 74.44 and 604.45 mW over the whole workload run, with every
+register file port clocked in every cycle. All-macro MBIST, counted the same
+way over its first March C-, draws 39.28 mW a partition, 0.83 of decode
+(``signoff/pdcch_part_mbist.toml``, record 014), and ``make mbist-power``
+finds 0.79 for the die, so decode is the power case for the IR limit. With
+``test_mode`` at 1 every port gate is open, so a scan pattern clocks every
+macro on every edge.
 
 Static IR drop
 --------------
@@ -337,35 +346,38 @@ register files' power and is *est.*
      - Made by
    * - partition
      - 0.5%
-     - 0.458%
-     - 0.488%
-     - the partition's sign-off run (record 013)
+     - 0.209%
+     - 0.223%
+     - the partition's sign-off run (record 014)
    * - top
      - 1.9%
-     - 2.02%
-     - 1.82%
-     - the sign-off drop analysis of the top, record 013 (VDD open, tool item)
+     - 1.29%
+     - 1.17%
+     - the sign-off drop analysis of the top (record 014)
    * - top
      - 1.9%
-     - 0.29%
-     - 0.29%
-     - ``make ir-top``, record 013 (optimistic, below)
+     - 0.19%
+     - 0.19%
+     - ``make ir-top``, record 014 (optimistic, below)
    * - sum of the shares, with sign-off's top
      - 2.4%
-     - 2.48%
-     - 2.31%
+     - 1.50%
+     - 1.39%
      -
    * - whole hierarchy, flat, at 1.25 times the power
      - 3%
-     - 2.40%
-     - 2.50%
-     - ``make ir-flat``, record 013
+     - 1.24%
+     - 1.28%
+     - ``make ir-flat``, record 014
 
 The sign-off analysis injects a hardened block's current at the middle of each
 of its supply pin shapes. The partition's straps span the whole block, so each
 copy's current enters the top's grid along one column, at the nearest M7
-strap of each net, and the drop peaks at the partitions' centres. This stands
-as an open tool item in ``signoff/pending``. ``make ir-top`` runs the same
+strap of each net, and the drop peaks at the partitions' centres. Until
+release 1.2 this left the top's VDD drop over 1.9% (2.02% at 604 mW) as an
+open tool item. At release 1.3's power sign-off's own figure passes, so the
+item is closed, though the model still concentrates each partition's current
+as before. ``make ir-top`` runs the same
 layout, bumps, powers and limit with the partition's straps cut into 5.4 um
 pieces, the M7 strap pitch, so that the current enters along the straps as
 the partition draws it; it ties the pieces of each pin through 1 mOhm, so each
@@ -411,9 +423,11 @@ mbist      0                0              as func
 =========  ===============  =============  ==============================
 
 These are the ``set_case_analysis`` settings of ``constraints/*/*.sdc``,
-equal at both levels. In the partition ``test_mode`` reaches no logic, and it
-is kept in the scan interface that the top drives to every copy. ``scan_en``
-enables the clock gates and selects the scan inputs.
+equal at both levels. ``scan_en`` enables the logic's clock gates and selects
+the scan inputs. In the partition ``test_mode`` opens the register files' port
+clock gates, so every macro is clocked on every shift and capture edge; it must
+be 0 in MBIST, or every port's clock runs and MBIST no longer exercises the
+gates' enables.
 
 The chains are mux-D with SDFHx1 flops, whose QN output inverts along the
 chain, so patterns must follow the netlist's chain order. A DLLx1 lockup latch
@@ -468,11 +482,11 @@ Hand-off views
        with each port delay tied to its reference register pin
 
 Flat timing therefore needs both levels' netlists and SPEF. ``make
-flat-timing`` met all four modes at SS and FF (setup +21.6 ps, hold +9.3 ps,
-record 013).
+flat-timing`` met all four modes at SS and FF (setup +20.8 ps, hold +5.4 ps,
+record 014).
 
 ``make handoff`` wrote the stand-alone constraints and read each level's views
-back in a plain session for each mode, and both passed (record 013).
+back in a plain session for each mode, and both passed (record 014).
 
 The register files come from the kit without layout, so the GDS cannot hold
 them, and chip DRC and LVS must treat them as black boxes. Nothing in the

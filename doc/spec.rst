@@ -599,7 +599,7 @@ column and along its north edge, and a pair of 1.6 um M8 and M9 straps every
 12.5 um read 4.4% VDD and 5.4% VSS at 1.25 times the power. A pair every
 6.25 um read 2.7% and 3.2%, and every 5 um 2.4% and 2.4%, against 3%; that
 mesh had its straps 0.9 um apart, which the deck forbids. The mesh of
-record, 1.96 um every 6 um, reads 2.40% VDD and 2.50% VSS at 1.25 times the power (record 013). The M9 straps are
+record, 1.96 um every 6 um, reads 2.40% VDD and 2.50% VSS at 1.25 times the power (record 013), and at release 1.3's lower power 1.24% and 1.28% (record 014). The M9 straps are
 the top's supply pins, so their shapes change with the mesh.
 
 Test
