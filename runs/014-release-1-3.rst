@@ -58,11 +58,15 @@ Verdicts
     SIGNOFF PASS pdcch_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS pdcch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``signoff run signoff/pdcch_part.toml --release`` did not complete. It was started twice in the
-clone beside other runs and stopped both times when the machine ran short of memory (the second time
-by a watchdog of ours, while CI's mutant proofs and ``make ir-flat`` ran): every check that finished,
-23 of them through ``ir``, passed, and ``drc``, ``gatesim``, ``mutants`` and ``record`` did not run
-under it. The top's ``--release`` was not started.
+``signoff run signoff/pdcch_part.toml --release`` was started twice in the clone beside other runs
+and stopped both times when the machine ran short of memory (the second time by a watchdog of ours,
+while CI's mutant proofs and ``make ir-flat`` ran). Its third start ran alone after everything
+else, in 1,742 s (``runs/excerpts/014_pdcch_part_release.txt``)::
+
+    SIGNOFF PASS pdcch_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing against this run's ``runs/signoff.csv``. The top's ``--release`` was not run
+(below).
 
 The IR case
 -----------
@@ -354,7 +358,7 @@ Tests
 Not run or left open
 --------------------
 
-- ``signoff run --release``: the partition's did not complete (see Verdicts); the top's was not run: a whole top run takes about
+- ``signoff run --release``: the partition's passed (see Verdicts); the top's was not run: a whole top run takes about
   an hour and a half, and did not fit in this session after the top's third start.
 - ``make signoff`` itself exited with status 2 because the top's first run was killed for memory;
   the top's sign-off, ``make ir-top`` and ``make ir-flat`` were then run by hand in the same clone.

@@ -111,9 +111,8 @@ Known weaknesses:
   `make ir-flat` models the partitions' own grids.
 - MBIST's drop is run at the partition only (0.207%); the top's and the flat
   drop are run on decode, the higher case.
-- `signoff run --release` was not completed: the partition's was stopped
-  twice for memory beside other runs (every check it finished passed), and
-  the top's did not fit in the session (record 014).
+- `signoff run --release` passed on the partition (record 014); the top's
+  was not run, since a whole top run did not fit in the session.
 - The partition's placed utilization is 49.1% in the outline of record, over
   the 48% sizing target's 1-point band; `make check-floorplan` reports it and
   judges the held outline instead.
