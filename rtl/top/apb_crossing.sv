@@ -27,6 +27,7 @@ module apb_crossing (
 );
 
   logic        req_c;
+  logic        req_low_seen;       // since the reset
   logic        busy;
   logic        ack;
   logic        active;
@@ -40,18 +41,24 @@ module apb_crossing (
     .q  (req_c)
   );
 
-  // Four-phase handshake: a request dropped by presetn before it was seen is never performed.
+  // Four-phase handshake: a request dropped by presetn before it was seen is never performed. After
+  // a reset, a request is taken only once req has been seen low, because one that stands from before
+  // or during the reset ends on the pclk side with PSLVERR and must have no effect.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy      <= 1'b0;
-      ack       <= 1'b0;
-      active    <= 1'b0;
-      cmd_valid <= 1'b0;
-      clk_ready <= 1'b0;
+      req_low_seen <= 1'b0;
+      busy         <= 1'b0;
+      ack          <= 1'b0;
+      active       <= 1'b0;
+      cmd_valid    <= 1'b0;
+      clk_ready    <= 1'b0;
     end else begin
       clk_ready <= 1'b1;
       cmd_valid <= 1'b0;
-      if (!busy & !ack & req_c) begin
+      if (!req_c) begin
+        req_low_seen <= 1'b1;
+      end
+      if (!busy & !ack & req_c & req_low_seen) begin
         busy      <= 1'b1;
         cmd_valid <= 1'b1;
         active    <= 1'b1;
@@ -69,7 +76,7 @@ module apb_crossing (
 
   // Fields are stable while req is high and are copied once it has been synchronized.
   always_ff @(posedge clk) begin
-    if (!busy & !ack & req_c) begin
+    if (!busy & !ack & req_c & req_low_seen) begin
       cmd_addr   <= req_addr;
       cmd_wdata  <= req_wdata;
       cmd_write  <= req_write;

@@ -34,7 +34,7 @@ module carrier_table (
   logic [3:0]  subframe  [ENTRIES];
   logic [15:0] hash_rnti [ENTRIES];
   logic [27:0] sizes     [ENTRIES];
-  logic [15:0] y_k       [ENTRIES];
+  logic [16:0] y_k       [ENTRIES];
   logic [6:0]  ymod1     [ENTRIES];
   logic [5:0]  ymod2     [ENTRIES];
   logic [4:0]  ymod4     [ENTRIES];
@@ -99,7 +99,7 @@ module carrier_table (
   logic [3:0]  read_subframe;
   logic [15:0] read_rnti;
   logic [27:0] read_sizes;
-  logic [15:0] read_y;
+  logic [16:0] read_y;
   logic        read_cfg_valid;
   logic        read_size_valid;
 
@@ -154,7 +154,7 @@ module carrier_table (
           2'd0:    acc_rdata <= read_cfg_valid ? {read_rnti, 4'd0, read_subframe, 1'b0, read_ncce} : 32'd0;
           2'd1:    acc_rdata <= read_size_valid ? {1'b0, read_sizes[27:21], 1'b0, read_sizes[20:14],
                                                    1'b0, read_sizes[13:7], 1'b0, read_sizes[6:0]} : 32'd0;
-          default: acc_rdata <= {14'd0, rd_busy, read_cfg_valid, read_cfg_valid ? read_y : 16'd0};
+          default: acc_rdata <= {13'd0, rd_busy, read_cfg_valid, read_cfg_valid ? read_y : 17'd0};
         endcase
       end
     end
@@ -211,7 +211,7 @@ module carrier_table (
     logic [3:0]  entry_subframe;
     logic [15:0] entry_rnti;
     logic [27:0] entry_sizes;
-    logic [15:0] entry_y;
+    logic [16:0] entry_y;
     logic [6:0]  entry_ymod1;
     logic [5:0]  entry_ymod2;
     logic [4:0]  entry_ymod4;
@@ -228,7 +228,7 @@ module carrier_table (
     end
 
     always_ff @(posedge hash_clk) begin
-      entry_y     <= product[15:0];
+      entry_y     <= product;
       entry_ymod1 <= rem1;
       entry_ymod2 <= rem2;
       entry_ymod4 <= rem4;

@@ -46,6 +46,7 @@ module dispatcher (
   output logic [4:0]   err_carrier,
 
   // MBIST
+  input  logic         mbist_start,
   input  logic         mbist_hold,
   output logic         idle
 );
@@ -88,14 +89,16 @@ module dispatcher (
   assign entry_keep[0] = entry_valid[0] & !(pop & !read_ptr);
   assign entry_keep[1] = entry_valid[1] & !(pop & read_ptr);
 
-  // tready falls after a tlast and while a first beat is held. An MBIST hold closes the port at
-  // once between carriers, and after the tlast of a carrier that has already started there.
+  // tready falls after a tlast and while a first beat is held. An MBIST start closes the port in
+  // the cycle it is accepted between carriers, and after the tlast of a carrier that has already
+  // started there. tready is a register, so it takes the start before the hold is up: no first beat
+  // is accepted once the start is.
   logic ready_held;
   logic ready_push;
 
   assign ready_held = !(entry_keep[0] & entry_keep[1])
                     & !((entry_keep[0] & entry_user[0][5]) | (entry_keep[1] & entry_user[1][5]))
-                    & !(mbist_hold & !carrier_open);
+                    & !((mbist_start | mbist_hold) & !carrier_open);
   assign ready_push = s_axis_tlast | s_axis_tuser[5] | entry_keep[0] | entry_keep[1];
 
   always_ff @(posedge clk) begin
@@ -142,6 +145,67 @@ module dispatcher (
     assign entry_user[e] = user;
   end
 
+  // ENTRY COPY
+  // A carrier takes its entry when its first beat is accepted, not when the beat leaves the input
+  // register, so a later write changes only later carriers. Only one first beat is held at a time.
+  // The sizes are taken by the first read. An entry that is being hashed is read again every cycle,
+  // and its CFG part is taken from the first read after the hashing, before a CFG write that waits
+  // for the engine can land.
+  logic        first_push;
+  logic [4:0]  copy_entry;
+  logic        copy_read;          // table outputs hold the copy's read
+  logic        copy_sizes_taken;
+  logic        copy_ready;
+  logic        copy_valid;
+  logic [6:0]  copy_ncce;
+  logic [27:0] copy_sizes;
+  logic [6:0]  copy_ymod1;
+  logic [5:0]  copy_ymod2;
+  logic [4:0]  copy_ymod4;
+  logic [3:0]  copy_ymod8;
+
+  assign first_push = push & s_axis_tuser[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_rd_req     <= 1'b0;
+      copy_read        <= 1'b0;
+      copy_sizes_taken <= 1'b0;
+      copy_ready       <= 1'b0;
+    end else begin
+      copy_read <= table_rd_req;
+      if (first_push) begin
+        table_rd_req     <= 1'b1;
+        copy_sizes_taken <= 1'b0;
+        copy_ready       <= 1'b0;
+      end else if (copy_read) begin
+        copy_sizes_taken <= 1'b1;
+        if (!table_busy) begin
+          table_rd_req <= 1'b0;
+          copy_ready   <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_push) begin
+      copy_entry <= s_axis_tuser[4:0];
+    end else if (copy_read) begin
+      if (!copy_sizes_taken) begin
+        copy_sizes <= table_sizes;
+      end
+      if (!table_busy & !copy_ready) begin
+        copy_valid <= table_entry_valid;
+        copy_ncce  <= table_ncce;
+        copy_ymod1 <= table_ymod1;
+        copy_ymod2 <= table_ymod2;
+        copy_ymod4 <= table_ymod4;
+        copy_ymod8 <= table_ymod8;
+      end
+    end
+  end
+
   // CARRIER STATE
   logic [4:0] carrier;
   logic [2:0] slot;
@@ -173,12 +237,12 @@ module dispatcher (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (expand_start),
-    .ncce      (table_ncce),
-    .sizes     (table_sizes),
-    .ymod1     (table_ymod1),
-    .ymod2     (table_ymod2),
-    .ymod4     (table_ymod4),
-    .ymod8     (table_ymod8),
+    .ncce      (copy_ncce),
+    .sizes     (copy_sizes),
+    .ymod1     (copy_ymod1),
+    .ymod2     (copy_ymod2),
+    .ymod4     (copy_ymod4),
+    .ymod8     (copy_ymod8),
     .flush     (expand_flush),
     .ready     (expand_ready),
     .total     (expand_total),
@@ -227,7 +291,7 @@ module dispatcher (
                           | ((state == STREAM) & head_valid & start_bit_inside);
   assign ends_late        = beat_go & !head_last & at_last;
 
-  assign expand_start = (state == CHECK) & !table_busy & table_entry_valid;
+  assign expand_start = (state == CHECK) & copy_ready & copy_valid;
 
   // The flush of the expansion is registered to keep the framing compares off its wide reset.
   // In the cycle between, the dispatcher has left STREAM, so no decode is taken.
@@ -242,8 +306,8 @@ module dispatcher (
   always_comb begin
     pop = 1'b0;
     case (state)
-      HUNT:    pop = head_valid & !head_user[5] & !mbist_hold;
-      CHECK:   pop = !table_busy & !table_entry_valid;
+      HUNT:    pop = head_valid & !head_user[5];
+      CHECK:   pop = copy_ready & !copy_valid;
       STREAM:  pop = beat_go;
       default: pop = 1'b0;
     endcase
@@ -252,7 +316,6 @@ module dispatcher (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= HUNT;
-      table_rd_req  <= 1'b0;
       carrier       <= '0;
       slot          <= '0;
       alloc_slot    <= '0;
@@ -267,7 +330,6 @@ module dispatcher (
       sb_abort      <= 1'b0;
       err_valid     <= 1'b0;
     end else begin
-      table_rd_req  <= 1'b0;
       close_pending <= 1'b0;
       err_valid     <= 1'b0;
       abort_pending <= 1'b0;
@@ -281,28 +343,26 @@ module dispatcher (
       end
 
       case (state)
+        // A first beat in the input register has been accepted, so its carrier starts even under an
+        // MBIST hold, and the March waits for its end.
         HUNT: begin
-          if (head_valid & head_user[5] & !mbist_hold & !slot_busy[alloc_slot]) begin
-            carrier        <= head_user[4:0];
-            table_rd_req   <= 1'b1;
-            state          <= READ;
+          if (head_valid & head_user[5] & !slot_busy[alloc_slot]) begin
+            carrier <= head_user[4:0];
+            state   <= READ;
           end
         end
         READ: begin
           state <= CHECK;
         end
         CHECK: begin
-          if (table_busy) begin
-            table_rd_req <= 1'b1;
-            state        <= READ;
-          end else begin
+          if (copy_ready) begin
             slot                  <= alloc_slot;
             slot_busy[alloc_slot] <= 1'b1;
             alloc_slot            <= alloc_slot + 3'd1;
             issued                <= '0;
             beat_index            <= '0;
-            last_beat             <= 9'(((10'(table_ncce) * 10'd9 + 10'd1) >> 1) - 10'd1);
-            if (table_entry_valid) begin
+            last_beat             <= 9'(((10'(copy_ncce) * 10'd9 + 10'd1) >> 1) - 10'd1);
+            if (copy_valid) begin
               state <= EXPAND;
             end else begin
               // An unwritten entry closes at once with no decodes.
@@ -336,7 +396,7 @@ module dispatcher (
     end
   end
 
-  assign table_rd_entry = carrier;
+  assign table_rd_entry = copy_entry;
   assign err_carrier    = carrier;
 
   // The close goes out one cycle after the end, so it counts an issue made in the last cycle.
@@ -371,6 +431,8 @@ module dispatcher (
     sb_data <= head_data;
   end
 
-  assign idle = (state == HUNT) & (slot_busy == '0) & issue_idle;
+  // Idle only with the port closed and no carrier open at it, so that the March never begins
+  // between a carrier's first beat and its last.
+  assign idle = (state == HUNT) & !head_valid & !carrier_open & !tready & (slot_busy == '0) & issue_idle;
 
 endmodule

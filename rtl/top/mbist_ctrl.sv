@@ -14,6 +14,7 @@ module mbist_ctrl (
 
   // decoder
   input  logic            decoder_idle,
+  output logic            hold_start,
   output logic            hold,
 
   // broadcast
@@ -174,6 +175,9 @@ module mbist_ctrl (
 
   assign start_cmd = (state == M_IDLE) & cmd_valid & cmd_start & !cmd_abort & ctrl_selected;
   assign refuse    = cmd_use_program & !prog_loaded;
+
+  // The hold rises at the next edge; the dispatcher closes its port from the same edge.
+  assign hold_start = start_cmd & !refuse;
 
   assign step_element = (state == M_RUN) & !(any_op & more_ops) & !(any_op & (index != 7'd127));
 

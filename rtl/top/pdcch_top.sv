@@ -224,6 +224,7 @@ module pdcch_top (
   logic [5:0]   close_issued;
   logic         slot_free_valid;
   logic [2:0]   slot_free_index;
+  logic         mbist_hold_start;
   logic         mbist_hold;
   logic         decoder_idle;
 
@@ -264,6 +265,7 @@ module pdcch_top (
     .slot_free_index  (slot_free_index),
     .err_valid        (err_valid),
     .err_carrier      (err_carrier),
+    .mbist_start      (mbist_hold_start),
     .mbist_hold       (mbist_hold),
     .idle             (decoder_idle)
   );
@@ -356,6 +358,7 @@ module pdcch_top (
     .prog_valid     (prog_valid),
     .prog_word      (prog_word),
     .decoder_idle   (decoder_idle),
+    .hold_start     (mbist_hold_start),
     .hold           (mbist_hold),
     .bist_en        (bist_en),
     .bist_valid     (bist_valid),
