@@ -92,9 +92,8 @@ ci-place:
 	$(MAKE) --no-print-directory -j1 ci-flow
 
 ci-top: ci-place
-	$(MAKE) --no-print-directory -j1 synth-top synth-patch
+	$(MAKE) --no-print-directory -j1 synth-top
 	$(MAKE) --no-print-directory early-top
-	$(MAKE) --no-print-directory patch-plan PATCH_PART_LEF=$(PART_EARLY_VIEWS)/pdcch_part.lef
 
 ci-placed: ci-place
 	$(MAKE) --no-print-directory equiv-part slvt-check scan-check early-part
