@@ -46,7 +46,8 @@ Top-level ports
    * - ``s_axis_tuser[5:0]``
      - in
      - clk
-     - [4:0] carrier index, [5] start of carrier; both read on the first beat only
+     - [4:0] carrier index, read on the first beat only; [5] start of carrier,
+       read on every beat
    * - ``dci_data[127:0]``
      - out
      - clk
@@ -89,8 +90,8 @@ CCE *n* starts at LLR 72\ *n*, which is beat floor(4.5\ *n*), lane 0 for an even
 Lanes past the last CCE of the last beat are ignored.
 
 The first beat has ``s_axis_tuser[5]`` set and the carrier index in
-``s_axis_tuser[4:0]``. ``s_axis_tuser`` is ignored on other beats. The last beat
-has ``s_axis_tlast`` set.
+``s_axis_tuser[4:0]``. ``s_axis_tuser[4:0]`` is ignored on other beats. The
+last beat has ``s_axis_tlast`` set.
 
 ``s_axis_tready`` behaves as follows.
 
@@ -100,7 +101,8 @@ has ``s_axis_tlast`` set.
   next first beat is held in the input register, its carrier entry is not
   being hashed, a carrier slot is free, and every decode that starts at CCE 0
   has an engine and a buffer half. A first beat whose entry was never written
-  is not held back: its carrier is discarded as an error (below).
+  waits only for a carrier slot, and its carrier is discarded as an error
+  (below).
 - Within a carrier it is low while the next beat is needed by a decode that has
   not been given an engine and a buffer half.
 - It is low while MBIST runs, and from an accepted MBIST start until the
@@ -120,9 +122,10 @@ unwritten entry cancels all decodes of the carrier and discards its beats up to
 its ``tlast``.
 
 After a reset of ``clk`` and after an error, beats are discarded until one
-arrives with ``s_axis_tuser[5]`` set. That beat starts a carrier normally. A
-beat with ``s_axis_tuser[5]`` set that arrives within a carrier ends that
-carrier in error, as an early ``tlast`` would, and then starts the new one.
+arrives with ``s_axis_tuser[5]`` set. A beat with ``s_axis_tuser[5]`` set ends
+every discard, including those above, and starts a carrier normally. One that
+arrives within a carrier ends that carrier in error, as an early ``tlast``
+would, and then starts the new one.
 
 The lanes of the beat that carries an early ``tlast`` count as received, so a
 decode whose last LLR is in that beat completes normally. A start bit inside a
@@ -130,8 +133,9 @@ carrier ends the old carrier before that beat.
 
 A carrier in error still gets its completion record, with the error flag set,
 after the last retirement of its decodes. For an unwritten entry the record
-shows 0 decodes and 0 hits. The error also sets
-``STATUS.carrier_error`` and ``ERR_CARRIER``.
+shows 0 decodes and 0 hits. The error also sets ``STATUS.carrier_error`` and
+``ERR_CARRIER`` when it is seen on the stream, before the carrier's completion
+record leaves.
 
 DCI output
 ----------
@@ -235,13 +239,15 @@ to read-only registers complete with PSLVERR.
      - RW1C
      - clk
      - [0] ``carrier_error`` (sticky), [1] ``apb_error`` (sticky, set by a
-       refused write), [8] ``mbist_running`` (RO), [9] ``mbist_done`` (RO),
-       [10] ``mbist_fail`` (RO)
+       refused ``CFG`` or ``SIZE`` write, not by a write to a read-only or
+       undefined address), [8] ``mbist_running`` (RO), [9] ``mbist_done``
+       (RO), [10] ``mbist_fail`` (RO)
    * - 0x00C
      - ``ERR_CARRIER``
      - RO
      - clk
-     - [4:0] carrier index of the last carrier in error, [8] valid
+     - [4:0] carrier index of the last carrier in error, [8] valid. Kept when
+       ``STATUS.carrier_error`` is cleared, cleared by ``rst_n``
    * - 0x010
      - ``RNTI_EN``
      - RW
@@ -269,6 +275,10 @@ to read-only registers complete with PSLVERR.
      - clk
      - [16:0] Y\ :sub:`k` (0 to 65536), [17] entry valid, [18] hashing busy
 
+Bits not listed read as 0 and are ignored on write. Every register except
+``ID`` resets to 0, ``CTRL`` with ``presetn`` and the others with ``rst_n``.
+An address whose bits [1:0] are not 0 is undefined.
+
 ``irq`` is ``CTRL.irq_enable`` and (``STATUS.carrier_error`` or
 ``STATUS.apb_error``).
 
@@ -278,14 +288,16 @@ effect. A write to ``CARRIER[c].SIZE`` with a size outside 8 to 64 is refused
 the same way. A written ``CFG`` makes the entry valid and starts hashing, which
 takes at most 120 ``clk`` cycles. ``HASH`` is then Y\ :sub:`k`.
 
-A carrier takes a copy of its entry when its first beat is accepted. A write to
-the entry while that carrier streams changes only carriers whose first beat is
-accepted after the write's PREADY. A first beat whose entry is being hashed
-waits with ``s_axis_tready`` low.
+A carrier takes a copy of its entry when its first beat is accepted. A carrier
+whose first beat is accepted before a write's PSEL keeps the old entry, one
+accepted after its PREADY gets the new one, and one accepted in between gets
+either, whole. A first beat whose entry is being hashed waits with
+``s_axis_tready`` low.
 
 RNTI writes are copied to every partition. A decode uses the RNTI values that
 its partition holds when its CRC is checked, so software changes RNTIs only
-between carriers.
+between carriers. A decode of an earlier carrier that is still in flight then
+uses the old or the new values.
 
 TAP
 ---
@@ -339,10 +351,11 @@ the run is aborted.
 
 ``trst_n`` also clears the status held on the ``tck`` side. After it,
 ``MBIST_STATUS`` captures 0 until the ``clk`` side hands over a status again,
-which it does each time the status changes (a run starts, finds a fail, ends
-or is aborted, or a start is refused). Where the handshake stood with a
-request outstanding against the cleared acknowledge, the current status is
-handed over at once, so the first read after ``trst_n`` may already show it.
+which it does each time the status value changes. A start refused after an
+earlier refusal leaves the value as it was, so it is not handed over. Where
+the handshake stood with a request outstanding against the cleared
+acknowledge, the current status is handed over at once, so the first read
+after ``trst_n`` may already show it.
 
 ``rst_n`` clears the status on the ``clk`` side, which holds 0x000008
 (aborted) in reset, so the first cycle after the decode reset hands over the
@@ -365,8 +378,8 @@ The default algorithm is March C- over seven data backgrounds: all zeros,
 background and 1 its inverse; ⇕ runs up. A run is 10 operations x 128 indices
 x 7 backgrounds, 8,960 cycles, plus fewer than 100 cycles of start and drain.
 
-A loaded program runs over the same seven backgrounds. Its cycle count is
-the number of valid operations x 128 x 7 plus the same overhead.
+A loaded program runs over the same seven backgrounds. Its run time is given
+in ``mbist.rst`` (Run time).
 
 The first ``MBIST_PROG`` word taken after ``rst_n`` (element index 0 to 11,
 controller idle) marks a program as loaded. Only ``rst_n`` clears the mark,
@@ -385,12 +398,19 @@ array *a*.
 
 While MBIST runs, the decoder takes no soft bits. A start that arrives during
 traffic waits until the decoder is idle (no carrier streaming and no decode
-outstanding). The carrier that is streaming when the start arrives is taken
-to its ``tlast``, and from then on no first beat is taken until MBIST has
-ended, so ``s_axis_tready`` stays low after that ``tlast`` (or from the start
-command, between carriers). An abort stops
-the March at the next operation and reports ``aborted``. Candidate buffer and
-survivor contents are lost.
+outstanding). Records that wait at the DCI port do not delay the start. The
+carrier that is streaming when the start arrives is taken to its ``tlast``,
+and from then on no first beat is taken until MBIST has ended, so
+``s_axis_tready`` stays low after that ``tlast`` (or from the start command,
+between carriers). The March never begins inside a carrier, that is, after its
+first beat has been accepted and before its last beat.
+``STATUS.mbist_running`` and ``MBIST_STATUS`` [2] are set from the accepted
+start, the wait for an idle decoder included.
+
+An abort stops the March at the next operation and reports ``aborted``.
+Candidate buffer and survivor contents are lost. An abort during the wait for
+an idle decoder cancels the start, releases the input and reports ``aborted``
+as well.
 
 Resets
 ------

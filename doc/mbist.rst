@@ -133,7 +133,9 @@ Data registers
      - Start a run, taken only while the controller is idle and the abort bit is 0
    * - [1]
      - abort
-     - Stop a run at the next operation, no effect while idle
+     - Stop a run at the next operation. During the wait for an idle decoder,
+       cancel the start and release the input. Both report aborted. No effect
+       while idle
    * - [2]
      - program
      - 1 runs the loaded program, 0 the built-in default algorithm
@@ -202,7 +204,8 @@ and read as a pass (``design_review.rst``, R24).
      - A compare of the last run failed, or a start was refused
    * - [2]
      - running
-     - A run is in progress
+     - A run is in progress, from the accepted start, the wait for an idle
+       decoder included
    * - [3]
      - aborted
      - The last run was aborted
@@ -222,11 +225,11 @@ and read as a pass (``design_review.rst``, R24).
      - reserved
      - Read as 0
 
-The status is taken across to ``tck`` each time it changes, and Capture-DR
-loads the last value taken. After ``trst_n`` it reads 0 until the status next
-changes, or the current status at once where the handshake stood in the other
-phase. So a ``trst_n`` must come before a start and never between a run and
-its read.
+The status is taken across to ``tck`` each time its value changes, and
+Capture-DR loads the last value taken. After ``trst_n`` it reads 0 until the
+status next changes, or the current status at once where the handshake stood
+in the other phase. So a ``trst_n`` must come before a start and never
+between a run and its read.
 
 ``rst_n`` ends a run and clears the status, and the idle status then crosses
 to ``tck`` once the decode reset is released. This takes at most 10 ``tck``
