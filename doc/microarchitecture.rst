@@ -129,16 +129,23 @@ Top (``rtl/top``)
 ``apb_slave`` (pclk) and ``apb_crossing``
   APB3 slave with wait states; request and acknowledge toggles across to
   ``clk``, with address and data held stable while the request is
-  outstanding.
+  outstanding. After a ``clk`` reset the ``clk`` side takes a request only
+  once it has seen the request low, because a request that stood across the
+  reset is ended by the ``pclk`` side with PSLVERR.
 
 ``carrier_table``
   32 entries and the hashing engine (Y\ :sub:`k` by repeated multiply and
   modulo, then Y\ :sub:`k` mod Q for each level, computed at write time).
+  Y\ :sub:`k` is kept in 17 bits for ``HASH``, since it reaches 65536.
 
 ``dispatcher``
-  Input register and framing, candidate expansion with the unmonitored and
+  Input register and framing, the copy of a carrier's entry taken when its
+  first beat is accepted, candidate expansion with the unmonitored and
   repeat rules, busy masks for the 16 engines and 64 halves, the one-writer
-  rule per buffer, descriptor issue and ``s_axis_tready``.
+  rule per buffer, descriptor issue and ``s_axis_tready``. The port closes in
+  the cycle an MBIST start is accepted, unless a carrier is open at it, and
+  the decoder reads as idle to MBIST only with the port closed, no beat held
+  and no carrier open, so the March never begins inside a carrier.
 
 ``spine_pipe``
   Register stages for the broadcast and descriptor buses and for the release

@@ -100,9 +100,10 @@ Decode flow
 1. A carrier arrives on the AXI4-Stream input as one packet in CCE order,
    16 LLRs a beat, with ``s_axis_tuser[5]`` on its first beat. The beat map is
    in ``interface.rst`` (Soft-bit stream).
-2. At the first beat the dispatcher reads the carrier's table entry, whose
-   hashing was done when software wrote it, and expands the 22 locations at
-   two sizes each into at most 44 decodes. Unmonitored levels and repeated
+2. When the port accepts the first beat, the dispatcher copies the carrier's
+   table entry, whose hashing was done when software wrote it (an entry still
+   being hashed is copied once the hashing ends). It then expands the 22
+   locations at two sizes each into at most 44 decodes. Unmonitored levels and repeated
    locations are dropped as ``algorithm.rst`` (Search spaces) states.
 3. Before the first soft bit of a decode passes, the dispatcher issues its
    descriptor to a partition with a free engine and a free candidate-buffer
