@@ -609,7 +609,7 @@ def case_apb():
     for addr in (0x014, 0x040, 0x0FC, 0x10C, 0x300, 0xFFC):
         case.op(OP_READ_REFUSED, addr, 0)
     y = model.hash_y(entry["rnti"], entry["subframe"])
-    case.op(OP_READ, hash_addr(carrier), y | (1 << 16))
+    case.op(OP_READ, hash_addr(carrier), y | (1 << 17))
     case.op(OP_READ, ADDR_STATUS, 0x2)
     case.op(OP_WRITE, ADDR_STATUS, 0x2)
     case.op(OP_READ, ADDR_STATUS, 0)

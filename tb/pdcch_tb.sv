@@ -595,7 +595,7 @@ module pdcch_tb;
       end else if (op == 2) begin
         apb_read(addr, got);
         // a HASH read may meet the entry still hashing
-        for (int tries = 0; tries < 20 && is_hash(addr) && got !== data && got[17]; tries++)
+        for (int tries = 0; tries < 20 && is_hash(addr) && got !== data && got[18]; tries++)
           apb_read(addr, got);
         if (got !== data)
           fail($sformatf("apb.hex line %0d: read %03h gave %08h, expected %08h", i, addr, got, data));
@@ -627,8 +627,8 @@ module pdcch_tb;
         do begin
           apb_read(A_CARRIER + 16 * c + 8, data);
           tries++;
-        end while (data[17] && tries < 20);
-        if (!data[16] || data[17])
+        end while (data[18] && tries < 20);
+        if (!data[17] || data[18])
           fail($sformatf("CARRIER[%0d].HASH reads %08h after its CFG write", c, data));
       end
     end
@@ -993,7 +993,7 @@ module pdcch_tb;
         while (!rst_n || since_rise < 34)
           @(posedge clk);
         apb_read(A_CARRIER + 8, data);
-        check(!data[16], "entry_invalid_after_reset", $sformatf("CARRIER[0].HASH %08h", data));
+        check(!data[17], "entry_invalid_after_reset", $sformatf("CARRIER[0].HASH %08h", data));
         apb_read(A_RNTI0, data);
         check(data[15:0] != 16'hBEEF, "write_in_reset_ignored", $sformatf("RNTI[0] %08h", data));
         apply_apb(1);
@@ -1232,10 +1232,12 @@ module pdcch_tb;
     int y;
     int g;
     int b;
+    int prior;
     load_case();
     bring_up();
     apply_apb(0);
 
+    prior = errors;
     apb_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "id");
     apb_write(A_ID, 32'h1, 1);
     apb_write(A_ERR_CARRIER, 32'h1, 1);
@@ -1243,7 +1245,7 @@ module pdcch_tb;
     apb_write(12'h0FC, 32'h1, 1);
     apb_write(A_CARRIER + 16 * 3 + 8, 32'h1, 1);
     apb_read(12'h30C, data, 1);
-    check(errors == 0, "refused_accesses", "writes to read-only and undefined addresses, reads of undefined ones");
+    check(errors == prior, "refused_accesses", "writes to read-only and undefined addresses, reads of undefined ones");
 
     // irq follows irq_enable and the sticky flags
     apb_write(A_CTRL, 0);
@@ -1289,8 +1291,15 @@ module pdcch_tb;
     y = hash_y(32'h1234, 0);
     do
       apb_read(A_CARRIER + 16 * 3 + 8, data);
-    while (data[17]);
-    check(data[16:0] == (17'h10000 | y[15:0]), "hash_value", $sformatf("HASH %08h, Y0 %04h", data, y));
+    while (data[18]);
+    check(data[18:0] == (19'h20000 | y[16:0]), "hash_value", $sformatf("HASH %08h, Y0 %05h", data, y));
+
+    // Y0 of 65536 needs all 17 bits of the field
+    y = hash_y(32'h0EB5, 0);
+    apb_write(A_CARRIER, 32'h0EB5_0058);
+    repeat (150) @(posedge clk);
+    apb_expect(A_CARRIER + 8, 32'h2_0000 | y, 32'hFFFF_FFFF, "hash_value_65536");
+
     count = decode_count(8, 0, 32'h1234, 27, 31, 27, 45);
     g = add_group({REC_COMPLETE, 3'd0, 5'd3, 1'b1, 6'(count), 6'd0, 105'd0});
     b = add_beat({1'b1, 1'b1, 5'd3, 1'b0, {8{16'h7f01}}}, g);
