@@ -368,10 +368,16 @@ module pdcch_tb;
   int  bus_index = 0;
   bit  send_on = 0;
   longint beat_taken_cycle = 0;
+  int  start_beat = -1;          // beat index of the last first beat taken
+  longint start_beat_cycle = 0;
 
   function automatic void note_beat(int i);
     beats_taken++;
     beat_taken_cycle = cycle;
+    if (beats[i][134]) begin
+      start_beat = i;
+      start_beat_cycle = cycle;
+    end
     if (first_beat_cycle < 0)
       first_beat_cycle = cycle;
     if (beat_group[i] >= 0)
@@ -1105,13 +1111,14 @@ module pdcch_tb;
     return custom_beats - 5;
   endfunction
 
-  // A carrier of ncce CCEs with sizes of 8 and 9 in both spaces and all LLRs 0: every decode gives
-  // the all-zero word. Hashing RNTI 1234, subframe 0.
-  function automatic int zero_carrier(int entry, int ncce, int rnti_index);
+  // A carrier of ncce CCEs with all LLRs 0: every decode gives the all-zero word, in a record that
+  // shows its size. Sizes 8 and 9 in both spaces, hashing RNTI 1234 and subframe 0 unless given.
+  function automatic int zero_carrier(int entry, int ncce, int rnti_index, int subframe = 0,
+                                      int hashing_rnti = 32'h1234, logic [31:0] sizes = 32'h0908_0908);
     bit seen [int];
     int common_m [4] = '{0, 0, 4, 2};
     int ue_m [4] = '{6, 6, 2, 2};
-    int y = hash_y(32'h1234, 0);
+    int y = hash_y(hashing_rnti, subframe);
     int count = 0;
     int first_record = custom_records;
     int beats_needed = (9 * ncce + 1) / 2;
@@ -1125,7 +1132,8 @@ module pdcch_tb;
           continue;
         for (int m = 0; m < (space == 0 ? common_m[code] : ue_m[code]); m++) begin
           int cce = level * (((space == 0 ? 0 : y) + m) % q);
-          for (int size = 8; size <= 9; size++) begin
+          for (int field = 0; field < 2; field++) begin
+            int size = sizes[16 * space + 8 * field +: 7];
             if (seen.exists(cce * 1024 + code * 128 + size))
               continue;
             seen[cce * 1024 + code * 128 + size] = 1;
@@ -1222,6 +1230,92 @@ module pdcch_tb;
     apb_write(A_RNTI_EN, rnti_en);
     check(errors == prior, "records_kept_in_crc_units",
           "four carriers of 14 all-zero words each, RNTI 7 disabled while the last one waits");
+  endtask
+
+  // ENTRY COPY AT THE FIRST BEAT
+  // Eight small carriers of entry 1 behind a low dci_ready take every carrier slot, so the first
+  // beat of the next carrier, of entry 0, waits in the input register. A SIZE write made while it
+  // waits must reach only the carrier after it.
+  task automatic entry_copy_held_beat();
+    int prior = errors;
+    int first;
+    int held;
+    bit still_held;
+    longint start;
+    longint held_cycles;
+    apb_write(A_CARRIER + 16, 32'h1234_0001);
+    apb_write(A_CARRIER + 16 + 4, 32'h0908_0908);
+    apb_write(A_CARRIER, 32'h3141_0328);
+    apb_write(A_CARRIER + 4, 32'h1E28_3240);
+    repeat (150) @(posedge clk);
+
+    ready_level = 0;
+    first = zero_carrier(1, 1, 0);
+    repeat (7)
+      void'(zero_carrier(1, 1, 0));
+    held = zero_carrier(0, 40, 0, 3, 32'h3141, 32'h1E28_3240);
+    void'(zero_carrier(0, 40, 0, 3, 32'h3141, 32'h0B0A_0908));
+    stream(first, custom_beats - 1);
+    start = cycle;
+    while (!(start_beat == held && beat_taken_cycle == start_beat_cycle && cycle - start_beat_cycle >= 100)
+           && cycle - start < 5000)
+      @(posedge clk);
+
+    apb_write(A_CARRIER + 4, 32'h0B0A_0908);
+    still_held = start_beat == held && beat_taken_cycle == start_beat_cycle;
+    held_cycles = cycle - start_beat_cycle;
+    ready_level = 1;
+    wait_stream();
+    wait_drained(20000, "entry_copied_at_first_beat");
+    check(errors == prior && still_held, "entry_copied_at_first_beat",
+          $sformatf("first beat of entry 0 held %0s up to the end of a SIZE write, then one more carrier, %0d errors",
+                    still_held ? $sformatf("%0d clk cycles", held_cycles) : "never", errors - prior));
+  endtask
+
+  // A first beat taken while a CFG write to its entry is in flight waits for the hashing that the
+  // write starts. A SIZE write issued after that beat was taken must not reach its carrier. The two
+  // CFG words give the same Y_k mod 8, so the records are the same whichever of them is copied.
+  task automatic entry_copy_during_hashing();
+    int prior = errors;
+    int held = 0;
+    int hashing_rnti = 1;
+    logic [31:0] cfg [2];
+    logic [31:0] unused;
+    bit err;
+    while (hash_y(hashing_rnti, 9) % 8 != hash_y(32'h2718, 2) % 8)
+      hashing_rnti++;
+    cfg[0] = 32'h2718_0208;
+    cfg[1] = {16'(hashing_rnti), 16'h0908};
+    apb_write(A_CARRIER + 16 * 6, cfg[0]);
+    apb_write(A_CARRIER + 16 * 6 + 4, 32'h1716_1514);
+    repeat (150) @(posedge clk);
+
+    for (int trial = 0; trial < 7; trial++) begin
+      int first = zero_carrier(6, 8, 0, 2, 32'h2718, 32'h1716_1514);
+      fork
+        apb_write(A_CARRIER + 16 * 6, cfg[(trial + 1) % 2]);
+        begin
+          @(posedge apb_psel);
+          repeat (8 * trial) @(posedge clk);
+          stream(first, first + 35);
+        end
+      join
+
+      // The SIZE write follows back to back, so that it lands while the hashing still runs.
+      #1;
+      while (start_beat != first)
+        @(posedge clk);
+      held += (beat_taken_cycle == start_beat_cycle) ? 1 : 0;
+      apb_xfer(1, A_CARRIER + 16 * 6 + 4, 32'h2B2A_2928, unused, err, 1);
+      if (err)
+        fail("SIZE write of entry 6 ended with PSLVERR");
+      wait_stream();
+      wait_drained(5000, "entry_copied_during_hashing");
+      apb_write(A_CARRIER + 16 * 6 + 4, 32'h1716_1514);
+    end
+    check(errors == prior && held > 0, "entry_copied_during_hashing",
+          $sformatf("first beats offered 0 to 48 clk cycles after a CFG write's PSEL, %0d of 7 still held when a SIZE write began, %0d errors",
+                    held, errors - prior));
   endtask
 
   task automatic test_apb();
@@ -1344,6 +1438,12 @@ module pdcch_tb;
       check(wrong == 0 && okay > 0 && refused > 0, "apb_read_across_rst_n",
             $sformatf("%0d reads gave the value, %0d PSLVERR and 0, %0d anything else", okay, refused, wrong));
     end
+
+    // bench-made carriers with RNTI 0 matching every all-zero word
+    apb_write(A_RNTI0, 0);
+    apb_write(A_RNTI_EN, 32'h01);
+    entry_copy_held_beat();
+    entry_copy_during_hashing();
     check_records("apb_records");
   endtask
 
