@@ -1318,6 +1318,57 @@ module pdcch_tb;
                     held, errors - prior));
   endtask
 
+  // APB WRITES ACROSS A SHORT RST_N
+  // A write of RNTI_EN meets an rst_n pulse of 100 to 700 ps from 12 ns before to 4 ns after the
+  // pclk edge that takes the access. After the reset RNTI_EN must read 0, unless the write ended
+  // without PSLVERR after the reset, when it must read the value written.
+  task automatic write_across_short_reset();
+    int prior = errors;
+    int refused = 0;
+    int taken_before = 0;
+    int taken_after = 0;
+    int wrong = 0;
+    for (int step = 0; step < 80; step++) begin
+      real offset = -12.0 + 0.2 * step;
+      real width = 0.1 + 0.2 * (step % 4);
+      real rise;
+      real ready_time;
+      logic [31:0] unused;
+      logic [31:0] data;
+      logic [31:0] expected;
+      bit err;
+      fork
+        apb_xfer(1, A_RNTI_EN, 32'hA5, unused, err);
+        begin
+          @(posedge pclk);
+          #(20.0 + offset) rst_n = 0;
+          #(width) rst_n = 1;
+          rise = $realtime;
+        end
+      join
+      ready_time = $realtime;
+      wait_clk_reset_end();
+      apb_read(A_RNTI_EN, data);
+      expected = (!err && ready_time > rise + 32.0 * period_ns) ? 32'hA5 : 32'h0;
+      if (data != expected) begin
+        wrong++;
+        if (wrong <= 4)
+          $display("NOTE write %0s, rst_n low for %.1f ns from %.1f ns %0s the access edge, RNTI_EN then %02h",
+                   err ? "refused" : "taken", width, offset < 0.0 ? -offset : offset,
+                   offset < 0.0 ? "before" : "after", data);
+      end else if (err) begin
+        refused++;
+      end else if (expected != 0) begin
+        taken_after++;
+      end else begin
+        taken_before++;
+      end
+    end
+    check(wrong == 0 && errors == prior, "apb_write_across_short_rst_n",
+          $sformatf("80 writes: %0d refused, %0d taken before the reset, %0d after it, %0d with RNTI_EN wrong afterwards",
+                    refused, taken_before, taken_after, wrong));
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     int cfg;
@@ -1444,6 +1495,7 @@ module pdcch_tb;
     apb_write(A_RNTI_EN, 32'h01);
     entry_copy_held_beat();
     entry_copy_during_hashing();
+    write_across_short_reset();
     check_records("apb_records");
   endtask
 
