@@ -31,6 +31,7 @@ module pdcch_tb;
 
   localparam int MARCH_CYCLES   = 10 * 128 * 7;
   localparam int PROGRAM_CYCLES = 4 * 128 * 7;
+  localparam int WRITE_PROGRAM_CYCLES = 128 * 7;
   localparam int MBIST_LIMIT    = 15000;
 
   // DUT PORTS
@@ -1524,6 +1525,119 @@ module pdcch_tb;
       $display("NOTE mbist_running never seen while polling");
   endtask
 
+  // MBIST START AND CARRIERS
+  // MBIST_PROG element: up (w0) alone
+  task automatic load_write_program();
+    logic [31:0] unused;
+    longint ignored;
+    tap_ir(IR_MBIST_PROG);
+    tap_dr(18, {14'd0, 4'd0, 1'b1, 1'b0, 9'd0, 3'b110}, unused, ignored);
+    tap_ir(IR_MBIST_CTRL);
+  endtask
+
+  // A carrier of entry 7 (16 CCEs, 72 beats) is offered 2 to 8 clk cycles after the Update-DR of a
+  // program start {up (w0)}. It must be taken whole before the March begins, or its first beat must
+  // wait until MBIST has ended. The run takes at least WRITE_PROGRAM_CYCLES, so in the first case
+  // done is seen that long after the tlast, and in the second the first beat is taken that long after
+  // the Update-DR. A SIZE write during the run reaches the carrier only in the second case.
+  task automatic mbist_start_near_first_beat();
+    logic [31:0] sizes [2] = '{32'h0908_0908, 32'h0B0A_0A0B};
+    logic [31:0] apb_status;
+    string outcomes = "";
+    int prior = errors;
+    int cut = 0;
+    int bad_runs = 0;
+    int record_errors;
+    apb_write(A_CARRIER + 16 * 7, 32'h1234_0010);
+    apb_write(A_CARRIER + 16 * 7 + 4, sizes[0]);
+    repeat (150) @(posedge clk);
+    load_write_program();
+
+    for (int delay = 2; delay <= 8; delay++) begin
+      int first = zero_carrier(7, 16, 0, 0, 32'h1234, sizes[delay % 2]);
+      int later = beat_group[zero_carrier(7, 16, 0, 0, 32'h1234, sizes[(delay + 1) % 2])];
+      longint update;
+      longint updated;
+      longint offered;
+      longint cycles;
+      bit whole;
+      bit waited;
+      fork
+        mbist_update(3'b101, update);
+        begin
+          repeat (8) @(negedge tck);
+          updated = cycle;
+          repeat (delay - 1) @(posedge clk);
+          stream(first, first + 71);
+          @(posedge clk iff s_axis_tvalid);
+          offered = cycle;
+        end
+      join
+      if (updated != update)
+        fail($sformatf("Update-DR at clk cycle %0d, offer counted from %0d", update, updated));
+
+      apb_write(A_CARRIER + 16 * 7 + 4, sizes[(delay + 1) % 2]);
+      if (start_beat != first)
+        beat_group[first] = later;
+      mbist_wait(update, WRITE_PROGRAM_CYCLES, cycles, apb_status);
+      wait_stream();
+      wait_drained(5000, "mbist_start_near_first_beat");
+      bad_runs += (apb_status[10:8] == 3'b010) ? 0 : 1;
+
+      whole = update + cycles - beat_taken_cycle >= WRITE_PROGRAM_CYCLES;
+      waited = start_beat_cycle - update >= WRITE_PROGRAM_CYCLES;
+      cut += (whole || waited) ? 0 : 1;
+      outcomes = {outcomes, $sformatf(" %0d:%0d-%0d/%0d", offered - update, start_beat_cycle - update,
+                                      beat_taken_cycle - update, cycles)};
+    end
+    record_errors = errors - prior;
+    check(cut == 0 && bad_runs == 0, "mbist_start_near_first_beat",
+          $sformatf("%0d of 7 carriers with the March inside, %0d runs not passed; offer:first-tlast/done from Update-DR%0s",
+                    cut, bad_runs, outcomes));
+    check(record_errors == 0, "entry_copied_before_mbist",
+          $sformatf("SIZE of entry 7 written during each run, %0d errors", record_errors));
+  endtask
+
+  // Small carriers of entry 1 behind a low dci_ready take every carrier slot, so the first beat
+  // of a carrier of entry 0 (40 CCEs) waits. A program start with dci_ready then high must take
+  // that carrier to its tlast before the March begins.
+  task automatic mbist_start_with_held_beat();
+    logic [31:0] apb_status;
+    longint update;
+    longint cycles;
+    longint start;
+    int first;
+    int held;
+    bit still_held;
+    apb_write(A_CARRIER + 16, 32'h1234_0001);
+    apb_write(A_CARRIER + 16 + 4, 32'h0908_0908);
+    apb_write(A_CARRIER, 32'h3141_0328);
+    apb_write(A_CARRIER + 4, 32'h1E28_3240);
+    repeat (150) @(posedge clk);
+
+    ready_level = 0;
+    first = zero_carrier(1, 1, 0);
+    repeat (7)
+      void'(zero_carrier(1, 1, 0));
+    held = zero_carrier(0, 40, 0, 3, 32'h3141, 32'h1E28_3240);
+    stream(first, custom_beats - 1);
+    start = cycle;
+    while (!(start_beat == held && beat_taken_cycle == start_beat_cycle && cycle - start_beat_cycle >= 100)
+           && cycle - start < 5000)
+      @(posedge clk);
+    still_held = start_beat == held && beat_taken_cycle == start_beat_cycle;
+
+    mbist_update(3'b101, update);
+    ready_level = 1;
+    mbist_wait(update, WRITE_PROGRAM_CYCLES, cycles, apb_status);
+    wait_stream();
+    wait_drained(5000, "mbist_after_held_carrier");
+    check(still_held && apb_status[10:8] == 3'b010 && update + cycles - beat_taken_cycle >= WRITE_PROGRAM_CYCLES,
+          "mbist_after_held_carrier",
+          $sformatf("first beat held %0s, tlast taken %0d clk cycles after the Update-DR, MBIST done within %0d, STATUS %08h",
+                    still_held ? "at the start" : "never", beat_taken_cycle - update, cycles, apb_status));
+  endtask
+
   task automatic test_mbist();
     logic [31:0] data;
     logic [23:0] status;
@@ -1627,6 +1741,12 @@ module pdcch_tb;
     apb_expect(A_STATUS, 0, 32'h700, "mbist_lost_by_rst_n");
     mbist_status(status);
     check(!status[2] && !status[0], "mbist_status_idle_after_rst_n", $sformatf("MBIST_STATUS %06h", status));
+
+    // carriers met by a start, with RNTI 0 matching every all-zero word
+    apb_write(A_RNTI0, 0);
+    apb_write(A_RNTI_EN, 32'h01);
+    mbist_start_near_first_beat();
+    mbist_start_with_held_beat();
     check_records("mbist_records");
   endtask
 
