@@ -398,7 +398,9 @@ array *a*.
 
 While MBIST runs, the decoder takes no soft bits. A start that arrives during
 traffic waits until the decoder is idle (no carrier streaming and no decode
-outstanding). Records that wait at the DCI port do not delay the start. The
+outstanding). The decoder is idle once every carrier's completion record has
+entered the DCI port's two-record output stage, so the last two records waiting
+for ``dci_ready`` do not delay the start, while records behind them do. The
 carrier that is streaming when the start arrives is taken to its ``tlast``,
 and from then on no first beat is taken until MBIST has ended, so
 ``s_axis_tready`` stays low after that ``tlast`` (or from the start command,
