@@ -58,20 +58,19 @@ below replace that estimate as the plan of record.
 ==============  ==============  =========  ===============
 Level           First estimate  Synthesis  After routing
 ==============  ==============  =========  ===============
-Partition       27,000          45,571     51,551
-Top, own cells  16,000          18,911     30,824
-All levels      232,000         383,479    443,232
+Partition       27,000          46,142     54,395
+Top, own cells  16,000          19,120     36,135
+All levels      232,000         388,256    471,295
 ==============  ==============  =========  ===============
 
 A synthesis count is the standard cells of the level's netlist, and a routed
 count is the components of its final DEF less fillers, decaps and tap cells.
 Neither includes the macros or the partitions. Both are sign-off figures
-(``synth_cells``, ``placed_cells``) from the whole runs of both levels in
-``runs/012-release-1-1.rst``, the top's from release 1.1's synthesis and
-patched layout (release 1.0: 18,905 and 30,663). The total counts every
-partition copy, 8 x 45,571 + 18,911 at synthesis. The sign-off's own figure
-for all levels, 383,053, leaves out buffers and tie cells. ``runs/001-first-synthesis.rst``
-gives 45,579 for the partition because it counts the eight macros as well.
+(``synth_cells``, ``placed_cells``) from the runs of both levels in
+``runs/015-release-1-4.rst``. The routed counts include the spare cells
+(2,162 a partition, 4,416 at the top). The total counts every partition copy,
+8 x 46,142 + 19,120 at synthesis. The sign-off's own figure for all levels,
+387,726, leaves out buffers and tie cells.
 
 Two things set the size.
 

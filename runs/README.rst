@@ -328,3 +328,36 @@ something are beside this file, and ``signoff.csv`` holds the sign-off command's
      - 0
      - 5,375
      - 014-release-1-3.rst
+   * - 15
+     - 6518e3e
+     - pdcch_top
+     - working build: first layout of release 1.4's RTL; sign-off timing only (slack, clocks, electrical) PASS; flat timing failed at FF, hold -0.2 ps from ``scan_in[2]``
+     - +56.1
+     - 0
+     - +9.4
+     - 
+     - 
+     - 
+     - 015-release-1-4.rst
+   * - 15
+     - 1447ecd
+     - pdcch_part
+     - working build, release 1.3's layout (same final DEF): SIGNOFF PASS, then ``--release`` on the same build
+     - +28.3
+     - 0
+     - +7.5
+     - 17 tracks on 17 gcell edges
+     - 0
+     - 8,112
+     - 015-release-1-4.rst
+   * - 15
+     - 688fd93
+     - pdcch_top
+     - working build, scan inputs with 20 ps more hold in the flow: SIGNOFF PASS (release 1.4)
+     - +58.0
+     - 0
+     - +9.6
+     - 7 tracks on 7 gcell edges
+     - 0
+     - 5,428
+     - 015-release-1-4.rst

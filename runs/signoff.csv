@@ -15,16 +15,16 @@ pdcch_part,timed_endpoints,79984
 pdcch_part,wire_length_um,338111
 pdcch_top,bench_decode_cycles,18296
 pdcch_top,bench_mbist_cycles,9101
-pdcch_top,cell_area_um2,5374.86
+pdcch_top,cell_area_um2,5428.21
 pdcch_top,core_area_um2,222188
 pdcch_top,die_area_um2,224419
 pdcch_top,excepted_endpoints,1416
 pdcch_top,exceptions,49
-pdcch_top,hold_slack_ns,0.007519
+pdcch_top,hold_slack_ns,0.009566
 pdcch_top,max_delays_ns,1
 pdcch_top,period_ns,1
-pdcch_top,power_mw,390.294
-pdcch_top,setup_slack_ns,0.102802
-pdcch_top,synth_cells,18731
-pdcch_top,timed_endpoints,72892
-pdcch_top,wire_length_um,634398
+pdcch_top,power_mw,389.966
+pdcch_top,setup_slack_ns,0.058041
+pdcch_top,synth_cells,19120
+pdcch_top,timed_endpoints,73688
+pdcch_top,wire_length_um,631803
