@@ -12,66 +12,64 @@ candidate buffers, two ACS arrays and eight register-file macros (64 in all).
 ![The routed top with its eight partitions](runs/pictures/pdcch_top_routed.png)
 
 The top, 725.92 x 309.15 um, routed: four partitions above the 64 um spine
-(R0) and four below it (MX). This is release 1.3's layout, from the
-clean-clone run of record 014.
+(R0) and four below it (MX). This is release 1.4's layout, from the runs of
+record 015.
 
 ## Status
 
-The current release is 1.3 (see Release 1.3 below). It gates the clock of
-every register file port while the port is idle, and lays out both levels
-again with release 1.2's footprint. A `make signoff` on a clean clone of
-commit 384b882 built both levels from the RTL to GDS and ran the sign-off
-command on both (`runs/014-release-1-3.rst`):
+The current release is 1.4 (see Release 1.4 below). It mends four faults at
+the top's ports in the top's RTL, lays the top out again with release 1.3's
+footprint, and keeps release 1.3's partition layout. Both levels were signed
+off again on the working build of commit 688fd93, the partition's run at
+1447ecd with the same layout (`runs/015-release-1-4.rst`):
 
 - `pdcch_part` gives **SIGNOFF PASS**.
 - `pdcch_top` gives **SIGNOFF PASS**, its static drop included (1.29% VDD,
   1.17% VSS against 1.9%), so the design is signed off, with nothing in
   `signoff/pending`.
 
-The top's sign-off in that clone was killed twice by the machine's
-out-of-memory killer while other runs went beside it, so `make signoff` itself
-exited with status 2; the top's run was started a third time alone in the same
-clone, on the same build, and passed (record 014). Every project check of the
-layouts passed in the clean run, and `make ir-top` and `make ir-flat` passed in
-the same clone after the top's run.
+Every project check of the layouts passed on the same build, the flat timing
+and `make ir-top` and `make ir-flat` included. No clean-clone `make signoff`
+was run for this release, and `signoff run --release` was run on the
+partition only (record 015).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Decode throughput (`bench_decode_cycles`) | at most 23,000 | 18,296 | 014, 384b882 (sign-off bench, both levels) |
-| MBIST cycles, default algorithm | at most 15,000 | 9,101 at the bench's first status poll | 014 (bench, `make mbist-netlist`) |
-| MBIST on the final netlists | all 64 macros, fault found | 64 pass; injected faults read back at the right partition, macro and address; a program start with no program is refused | 014 (`make mbist-netlist`, `make mbist-guide-netlist`) |
-| MBIST status after `rst_n` | never running | idle or aborted in every case of the bench and the guide | 014 (bench, `make mbist-netlist`, `make mbist-guide-netlist`) |
-| Setup and hold, four modes, partition | met at SS and FF | setup +28.3 ps, hold +7.5 ps (release 1.2: +29.8, +9.4) | 014 |
-| Setup and hold, four modes, top | met at SS and FF | setup +102.8 ps, hold +7.5 ps (release 1.2: +58.1, +9.2) | 014 |
-| Flat timing of the hierarchy | met | setup +20.8 ps, hold +5.4 ps, four modes at SS and FF (release 1.2: +21.6, +9.3) | 014 (`make flat-timing`) |
-| Power, sustained decode at TT | for the IR case | partition 47.55 mW, top 390.29 mW (release 1.2: 77.72 mW a partition over the same window) | 014 (estimate: typical-only register-file views) |
-| IR case | higher of decode and MBIST | decode; MBIST 39.28 mW a partition (0.83), counted alike | 014 (sign-off power on both runs, `make mbist-power`) |
-| Static IR, partition share | at most 0.5% | 0.209% VDD, 0.223% VSS (estimate) | 014 |
-| Static IR, top share | at most 1.9% | sign-off: 1.29% VDD, 1.17% VSS; `make ir-top`: 0.19% and 0.19% | 014 |
-| Static IR, whole hierarchy, flat | at most 3% at 1.25 times the power | 1.24% VDD, 1.28% VSS (release 1.2: 2.40%, 2.50%) | 014 (`make ir-flat`) |
-| SLVT share | at most 25% | 9.0% (placed partition), 6.2% (partition synthesis) | 014 (`make slvt-check`) |
-| Scan chains | within 2% of the mean | partition 12 of 797 to 798 flops, top 8 of 957 to 958; all 104 shift on the final netlists; spare flops off the chains | 014 (`make scan-check`, `make scan-check-top`) |
-| Scan outputs in functional mode | held | every `scan_out` bit low with `scan_en` low, no unknown output | 014 (`make x-check-netlist`) |
-| Clock window | registers within 30 ps of the mean | top 17.3 ps, partition clock pins included (release 1.2: 14.0); partition 13.1 ps (13.7) | 014 (`make clock-report`) |
-| Register file port clocks | no edge while idle, every access clocked | edges equal enables in every cycle of the workload and MBIST runs; four miswired gates each fail the gate bench | 014 (`make port-activity`, `make port-gates`, `make port-gates-bad`) |
-| Spare cells | a fix of release 1.1's size in metal | every kind within 25 um of the touched modules at both levels | 014 (`make spare-report`) |
-| Sensor access | a path to every keep-out | open on M1 to M4 in both layouts and abstracts | 014 (`make check-keepout`) |
-| Outline and pins | release 1.2's | equal at both levels, supply pins included | 014 (`make footprint` against a build of 993ca4c) |
-| Outline | at most 20,600 and 224,500 um2 | partition 175.23 x 117.45 um (20,581 um2), top 725.92 x 309.15 um (224,419 um2) | 014 (goals) |
-| Partition cells | about 27,000 first estimated | 46,142 synthesized, 54,395 routed (2,162 spares) | 014; size of record in `doc/spec.rst` |
-| Top cells | about 16,000 first estimated | 18,731 synthesized, 35,367 routed (4,416 spares) | 014 |
+| Decode throughput (`bench_decode_cycles`) | at most 23,000 | 18,296 | 015, 688fd93 (sign-off bench, both levels) |
+| MBIST cycles, default algorithm | at most 15,000 | 9,101 at the bench's first status poll (done 9,041 after the Update-DR) | 015 (bench, `make mbist-netlist`) |
+| MBIST on the final netlists | all 64 macros, fault found | 64 pass; injected faults read back at the right partition, macro and address; a program start with no program is refused | 015 (`make mbist-netlist`, `make mbist-guide-netlist`) |
+| MBIST status after `rst_n` | never running | idle or aborted in every case of the bench and the guide | 015 (bench, `make mbist-netlist`, `make mbist-guide-netlist`) |
+| Interface rules of release 1.4's faults | as `doc/interface.rst` states | every check passes; each failed on release 1.3's RTL | 015 (bench runs `apb` and `mbist`) |
+| Setup and hold, four modes, partition | met at SS and FF | setup +28.3 ps, hold +7.5 ps (release 1.3: the same layout) | 015 |
+| Setup and hold, four modes, top | met at SS and FF | setup +58.0 ps, hold +9.6 ps (release 1.3: +102.8, +7.5) | 015 |
+| Flat timing of the hierarchy | met | setup +20.8 ps, hold +8.0 ps, four modes at SS and FF (release 1.3: +20.8, +5.4) | 015 (`make flat-timing`) |
+| Power, sustained decode at TT | for the IR case | partition 47.55 mW, top 389.97 mW (release 1.3: 47.55, 390.29) | 015 (estimate: typical-only register-file views) |
+| IR case | higher of decode and MBIST | decode; MBIST 317.4 mW against decode 400.3 mW for the die (0.79), counted alike | 015 (`make mbist-power`; release 1.3: 0.79) |
+| Static IR, partition share | at most 0.5% | 0.209% VDD, 0.223% VSS (estimate) | 015 |
+| Static IR, top share | at most 1.9% | sign-off: 1.29% VDD, 1.17% VSS; `make ir-top`: 0.19% and 0.19% | 015 |
+| Static IR, whole hierarchy, flat | at most 3% at 1.25 times the power | 1.24% VDD, 1.28% VSS (release 1.3: 1.24%, 1.28%) | 015 (`make ir-flat`) |
+| SLVT share | at most 25% | 9.0% (placed partition), 6.2% (partition synthesis) | 015 (`make slvt-check`) |
+| Scan chains | within 2% of the mean | partition 12 of 797 to 798 flops, top 8 of 970 to 971; all 104 shift on the final netlists; spare flops off the chains | 015 (`make scan-check`, `make scan-check-top`) |
+| Scan outputs in functional mode | held | every `scan_out` bit low with `scan_en` low, no unknown output | 015 (`make x-check-netlist`) |
+| Clock window | registers within 30 ps of the mean | top 13.4 ps, partition clock pins included (release 1.3: 17.3); partition 13.1 ps (13.1) | 015 (`make clock-report`) |
+| Register file port clocks | no edge while idle, every access clocked | edges equal enables in every cycle of the workload and MBIST runs; four miswired gates each fail the gate bench | 015 (`make port-activity`, `make port-gates`); `make port-gates-bad` in CI |
+| Spare cells | a fix of release 1.1's size in metal | every kind within 25 um of the touched modules at both levels | 015 (`make spare-report`) |
+| Sensor access | a path to every keep-out | open on M1 to M4 in both layouts and abstracts | 015 (`make check-keepout`) |
+| Outline and pins | release 1.3's | equal at both levels, supply pins included | 015 (`make footprint` against a build of 384b882) |
+| Outline | at most 20,600 and 224,500 um2 | partition 175.23 x 117.45 um (20,581 um2), top 725.92 x 309.15 um (224,419 um2) | 015 (goals) |
+| Partition cells | about 27,000 first estimated | 46,142 synthesized, 54,395 routed (2,162 spares) | 015; size of record in `doc/spec.rst` |
+| Top cells | about 16,000 first estimated | 19,120 synthesized, 36,135 routed (4,416 spares) | 015 |
 
 Figures that rest on the register files' typical-only views (paths through
 them, power, IR drop) are estimates. `runs/signoff.csv` holds both levels'
-recorded figures from run 014.
+recorded figures from run 015.
 
 **Size of record.** The partition is 46,142 cells at synthesis and 54,395
-after routing, 2,162 of them spares (release 1.2: 45,571 and 53,557),
-against about 27,000 in the first estimate; the top's own logic is
-18,731 cells at synthesis and 35,367 after routing, 4,416 of them
-spares (release 1.2: 18,914 and 35,773), against about 16,000. The whole design
-is 387,867 cells at synthesis and 470,527 after routing (21,712
-spares), against about 232,000. `ARRAYS` stays at 2,
+after routing, 2,162 of them spares, against about 27,000 in the first
+estimate; the top's own logic is 19,120 cells at synthesis and 36,135 after
+routing, 4,416 of them spares (release 1.3: 18,731 and 35,367), against about
+16,000. The whole design is 388,256 cells at synthesis and 471,295 after
+routing (21,712 spares), against about 232,000. `ARRAYS` stays at 2,
 because one array would need about 37,000 cycles against the 23,000 goal
 (`runs/001-first-synthesis.rst`), and most of the excess is the de-matching
 engine, 8,436 cells against about 3,500 planned (`runs/002-engine-area.rst`).
@@ -80,22 +78,21 @@ record).
 
 ## Closed and open
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- Register file port clocks: every port of the 64 register files is clocked
-  only in the cycles in which it is used. A partition draws 47.55 mW in
-  sustained decode (77.72 mW with release 1.2's layout over the same window),
-  and the top 390.29 mW.
-- The top's static drop passes sign-off on both rails (1.29% VDD and 1.17% VSS
-  against 1.9%),
-  so the tool row that releases 1.0 to 1.2 carried for it is removed and
-  `signoff/pending` is empty.
-- The IR case is derived with decode and all-macro MBIST counted alike, each
-  register file at its Liberty energy plus its fixed figure (`doc/spec.rst`,
-  Register file clocks); `make mbist-power` counts them that way and fails
-  unless sign-off's power workload is the higher case.
-- The top's router is kept out of the partitions' sensor openings on M2 to M4
-  (the first clean run of this release found a signal there).
+- `CARRIER[c].HASH` reads Y_k in [16:0], 65536 included, valid in [17] and
+  busy in [18].
+- A carrier takes its entry when its first beat is accepted; a write while
+  the beat waits in the input register reaches only later carriers.
+- The March never begins inside a carrier: the port closes in the cycle the
+  MBIST start is accepted, and a carrier whose first beat was taken is taken
+  to its last beat first.
+- An APB write that ends with PSLVERR across a short `rst_n` has no effect.
+- `doc/interface.rst` and `doc/mbist.rst` close thirteen cases they left
+  open or stated wrongly (start bit on later beats, discards, error flags,
+  unlisted bits and reset values, the write against a first beat, the status
+  after `trst_n`, the wait for an idle decoder, the loaded program's run
+  time).
 
 Open: nothing in `signoff/pending`.
 
@@ -111,8 +108,16 @@ Known weaknesses:
   `make ir-flat` models the partitions' own grids.
 - MBIST's drop is run at the partition only (0.207%); the top's and the flat
   drop are run on decode, the higher case.
-- `signoff run --release` passed on the partition (record 014); the top's
-  was not run, since a whole top run did not fit in the session.
+- `signoff run --release` passed on the partition (record 015); the top's
+  was not run for release 1.4, since a second whole top run after the
+  recorded one did not fit in the session. Release 1.4 was signed off on the
+  working build, not on a clean clone.
+- The checks of release 1.4's faults have weak points, listed in record 015
+  (Tests): one race is hit about 6 cycles before the hashing ends, the MBIST
+  checks judge each trial by timing, the write that completes after a short
+  reset is never exercised, and the busy bit is not read while hashing.
+- The top's worst setup path (+58.0 ps) is now a soft-bit input into the
+  dispatcher's input register through ten hold buffers (record 015).
 - The partition's placed utilization is 49.1% in the outline of record, over
   the 48% sizing target's 1-point band; `make check-floorplan` reports it and
   judges the held outline instead.
@@ -130,7 +135,7 @@ Known weaknesses:
   running; after `trst_n` it reads 0 or the current status, depending on the
   handshake's phase (`doc/mbist.rst`).
 - Mutant survivors remain at both levels; each is listed with its reason in
-  `runs/013-release-1-2.rst`, and none lies in the new logic (record 014).
+  `runs/013-release-1-2.rst`, and none lies in the logic changed since (records 014 and 015).
   The partition's `context_scheduler.sv:185` (`older`) is observable only as
   decode order and still survives.
 - The de-matching engine is 8,436 cells against about 3,500 planned.
@@ -149,6 +154,52 @@ plain OpenROAD session (`make check-handoff`), and both abstracts and layouts
 are checked for the keep-outs and their open paths (`make check-keepout`).
 The MBIST and TAP guide is `doc/mbist.rst`, and the integration notes are
 `doc/integration.rst`.
+
+## Release 1.4
+
+Release 1.4 is commit 688fd93, whose sign-off runs are record 015
+(`runs/015-release-1-4.rst`). The commits after it add that run's records,
+excerpts and pictures, the size of record in `doc/spec.rst`, and one sentence
+of `doc/interface.rst` on the records that delay an MBIST start (3850c86);
+none is an input of a layout or of the sign-off runs. It mends four faults of
+the top's RTL against `doc/interface.rst`:
+
+- `carrier_table`: Y_k is kept in 17 bits, and `HASH` reads it in [16:0]
+  with valid in [17] and busy in [18]; the model's register case and the
+  bench follow.
+- `dispatcher`: the carrier's entry is copied when the port accepts its first
+  beat (the sizes at once, the CFG part after any hashing), and the expansion
+  and framing use the copy.
+- `dispatcher` and `mbist_ctrl`: the port closes in the cycle an MBIST start
+  is accepted, a first beat already taken starts its carrier under the hold,
+  and the decoder counts as idle to MBIST only with no beat held, no carrier
+  open at the port and the port closed.
+- `apb_crossing`: after a `clk` reset, a request is taken only once it has
+  been seen low, so one that stood across the reset, and that the `pclk` side
+  ends with PSLVERR, is never performed.
+
+The top was laid out again from the RTL, once, and then again after one
+constraint of its flow (20 ps more hold on the scan inputs, for the flat
+timing's earlier mean arrival; record 015). The partition's layout is
+release 1.3's, byte for byte in its final DEF.
+
+What changes for an integrator:
+
+- Software: `HASH` has the layout the register table always gave. A write to
+  an entry while a first beat waits no longer changes that carrier, and a
+  carrier accepted between a write's PSEL and PREADY gets either entry,
+  whole. An MBIST start closes the soft-bit port at once between carriers.
+- New GDS, netlist, SPEF and Liberty views of the top; the partition's are
+  written again from release 1.3's layout.
+- Footprint: outlines, ports, signal pins, pin order and supply pins of both
+  levels are release 1.3's (`make footprint` against a build of 384b882,
+  record 015).
+- Timing: the top's worst setup margin is +58.0 ps, hold +9.6 ps (release 1.3:
+  +102.8 ps, +7.5 ps); the partition's +28.3 ps and +7.5 ps.
+- Release 1.1's functional patch of the routed top (`flow/patch/`) is no
+  longer part of the build or of CI; it runs at commit 53a38f6.
+
+Release 1.3 builds from commit 384b882.
 
 ## Release 1.3
 
@@ -301,7 +352,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off command
 `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts as
 signed off. Where the command cannot judge an item, the item stays open in
 `signoff/pending` with a reason that starts with `tool:`, and the project
-check named there stands in for it; release 1.3 has no such item.
+check named there stands in for it; release 1.4 has no such item.
 
     make test        # CI, about 16 minutes: model checks, bench and mutants at both levels, unknowns after reset, the
                      # MBIST guide on the RTL, the port gate bench and its miswired copies, the partition
