@@ -69,9 +69,9 @@ With the HASH checks mended, ``wait_hashing`` also fails every run that calls it
     CHECK entry_copied_at_first_beat: pass (first beat of entry 0 held 169 clk cycles up to the end of a SIZE write, then one more carrier, 0 errors)
     CHECK entry_copied_during_hashing: pass (first beats offered 0 to 48 clk cycles after a CFG write's PSEL, 4 of 7 still held when a SIZE write began, 0 errors)
     CHECK apb_write_across_short_rst_n: pass (80 writes: 80 refused, 0 taken before the reset, 0 after it, 0 with RNTI_EN wrong afterwards)
-    CHECK mbist_start_near_first_beat: pass (0 of 7 carriers with the March inside, 0 runs not passed; offer:first-tlast/done from Update-DR 2:2-171/2661 3:3-173/2661 4:4-173/2661 5:5-175/2661 6:1874-2044/1961 7:1874-2043/1961 8:1874-2044/1961)
+    CHECK mbist_start_near_first_beat: pass (0 of 7 carriers with the March inside, 0 runs not passed; offer:first-tlast/done from Update-DR 2:2-171/1751 3:3-173/1751 4:4-173/1751 5:5-175/1751 6:978-1148/1051 7:978-1147/1051 8:978-1148/1051)
     CHECK entry_copied_before_mbist: pass (SIZE of entry 7 written during each run, 0 errors)
-    CHECK mbist_after_held_carrier: pass (first beat held at the start, tlast taken 250 clk cycles after the Update-DR, MBIST done within 2801, STATUS 00000200)
+    CHECK mbist_after_held_carrier: pass (first beat held at the start, tlast taken 250 clk cycles after the Update-DR, MBIST done within 1891, STATUS 00000200)
 
 A first beat offered 5 cycles after the Update-DR is now taken with its carrier before the March; from
 6 cycles on it waits for the end of the run. Weak points of these checks:
@@ -116,6 +116,11 @@ this release.
 #. ``make ir-top``, ``make ir-flat``, ``make mbist-power``, the hand-off and the project checks of
    both layouts, on the same build.
 #. ``.ci/run`` on a clean clone of 3850c86 with an empty ``HOME``: ``make test`` passed in 1,139 s.
+#. After the release commit, the two bench tasks that hold a first beat behind eight small carriers
+   share one setup task (``hold_first_beat``), with the same checks. All twelve runs passed again
+   on the simulator with the same check lines and figures, and sign-off's bench check (``make
+   bench-top``, 17 items) passed in Verilator. The sign-off runs above used the bench before this
+   change.
 
 Verdicts
 --------

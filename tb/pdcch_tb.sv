@@ -1235,15 +1235,12 @@ module pdcch_tb;
 
   // ENTRY COPY AT THE FIRST BEAT
   // Eight small carriers of entry 1 behind a low dci_ready take every carrier slot, so the first
-  // beat of the next carrier, of entry 0, waits in the input register. A SIZE write made while it
-  // waits must reach only the carrier after it.
-  task automatic entry_copy_held_beat();
-    int prior = errors;
+  // beat of the carrier of entry 0 (40 CCEs) after them waits in the input register. With next set,
+  // a second carrier of entry 0 with sizes 8 to 11 follows it. Returns once the beat has waited
+  // 100 clk cycles, or after 5,000.
+  task automatic hold_first_beat(input bit next, output int held, output bit still_held);
     int first;
-    int held;
-    bit still_held;
     longint start;
-    longint held_cycles;
     apb_write(A_CARRIER + 16, 32'h1234_0001);
     apb_write(A_CARRIER + 16 + 4, 32'h0908_0908);
     apb_write(A_CARRIER, 32'h3141_0328);
@@ -1255,13 +1252,23 @@ module pdcch_tb;
     repeat (7)
       void'(zero_carrier(1, 1, 0));
     held = zero_carrier(0, 40, 0, 3, 32'h3141, 32'h1E28_3240);
-    void'(zero_carrier(0, 40, 0, 3, 32'h3141, 32'h0B0A_0908));
+    if (next)
+      void'(zero_carrier(0, 40, 0, 3, 32'h3141, 32'h0B0A_0908));
     stream(first, custom_beats - 1);
     start = cycle;
     while (!(start_beat == held && beat_taken_cycle == start_beat_cycle && cycle - start_beat_cycle >= 100)
            && cycle - start < 5000)
       @(posedge clk);
+    still_held = start_beat == held && beat_taken_cycle == start_beat_cycle;
+  endtask
 
+  // A SIZE write made while the first beat waits must reach only the carrier after it.
+  task automatic entry_copy_held_beat();
+    int prior = errors;
+    int held;
+    bit still_held;
+    longint held_cycles;
+    hold_first_beat(1, held, still_held);
     apb_write(A_CARRIER + 4, 32'h0B0A_0908);
     still_held = start_beat == held && beat_taken_cycle == start_beat_cycle;
     held_cycles = cycle - start_beat_cycle;
@@ -1598,34 +1605,15 @@ module pdcch_tb;
           $sformatf("SIZE of entry 7 written during each run, %0d errors", record_errors));
   endtask
 
-  // Small carriers of entry 1 behind a low dci_ready take every carrier slot, so the first beat
-  // of a carrier of entry 0 (40 CCEs) waits. A program start with dci_ready then high must take
-  // that carrier to its tlast before the March begins.
+  // A program start while the first beat of entry 0 waits for a carrier slot, with dci_ready then
+  // high, must take that carrier to its tlast before the March begins.
   task automatic mbist_start_with_held_beat();
     logic [31:0] apb_status;
     longint update;
     longint cycles;
-    longint start;
-    int first;
     int held;
     bit still_held;
-    apb_write(A_CARRIER + 16, 32'h1234_0001);
-    apb_write(A_CARRIER + 16 + 4, 32'h0908_0908);
-    apb_write(A_CARRIER, 32'h3141_0328);
-    apb_write(A_CARRIER + 4, 32'h1E28_3240);
-    repeat (150) @(posedge clk);
-
-    ready_level = 0;
-    first = zero_carrier(1, 1, 0);
-    repeat (7)
-      void'(zero_carrier(1, 1, 0));
-    held = zero_carrier(0, 40, 0, 3, 32'h3141, 32'h1E28_3240);
-    stream(first, custom_beats - 1);
-    start = cycle;
-    while (!(start_beat == held && beat_taken_cycle == start_beat_cycle && cycle - start_beat_cycle >= 100)
-           && cycle - start < 5000)
-      @(posedge clk);
-    still_held = start_beat == held && beat_taken_cycle == start_beat_cycle;
+    hold_first_beat(0, held, still_held);
 
     mbist_update(3'b101, update);
     ready_level = 1;

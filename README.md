@@ -160,8 +160,9 @@ The MBIST and TAP guide is `doc/mbist.rst`, and the integration notes are
 Release 1.4 is commit 688fd93, whose sign-off runs are record 015
 (`runs/015-release-1-4.rst`). The commits after it add that run's records,
 excerpts and pictures, the size of record in `doc/spec.rst`, and one sentence
-of `doc/interface.rst` on the records that delay an MBIST start (3850c86);
-none is an input of a layout or of the sign-off runs. It mends four faults of
+of `doc/interface.rst` on the records that delay an MBIST start (3850c86),
+and fold a setup that two bench tasks repeated into one task, with the same
+checks (bench rerun, record 015); none is an input of a layout. It mends four faults of
 the top's RTL against `doc/interface.rst`:
 
 - `carrier_table`: Y_k is kept in 17 bits, and `HASH` reads it in [16:0]
