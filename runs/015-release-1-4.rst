@@ -246,6 +246,7 @@ Not run or left open
   signoff/pdcch_part.toml -j 6 --release``, its own output folder, 3,510 s beside the top's DRC):
   SIGNOFF PASS, 29 passed, record compared (``runs/excerpts/015_pdcch_part_release.txt``).
 - No clean-clone ``make signoff`` was run for this release; the runs above are on the working build.
+  Both this and the top's ``--release`` run were made afterwards, in record 016.
 - The MBIST case's drop was not run again at either level; the partition's layout is unchanged and
   decode stays the higher case (``make mbist-power``).
 - Weak points of the new checks are listed under Tests.

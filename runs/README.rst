@@ -361,3 +361,25 @@ something are beside this file, and ``signoff.csv`` holds the sign-off command's
      - 0
      - 5,428
      - 015-release-1-4.rst
+   * - 16
+     - d7f452d
+     - pdcch_part
+     - clean clone, ``make signoff`` with ``--release``: SIGNOFF PASS (release 1.4), figures equal to the record; same final DEF as run 15
+     - +28.3
+     - 0
+     - +7.5
+     - 17 tracks on 17 gcell edges
+     - 0
+     - 8,112
+     - 016-release-1-4-clean.rst
+   * - 16
+     - d7f452d
+     - pdcch_top
+     - clean clone, ``make signoff`` with ``--release``: SIGNOFF PASS (release 1.4), figures equal to the record; same final DEF as run 15
+     - +58.0
+     - 0
+     - +9.6
+     - 7 tracks on 7 gcell edges
+     - 0
+     - 5,428
+     - 016-release-1-4-clean.rst
