@@ -492,6 +492,4 @@ The register files come from the kit without layout, so the GDS cannot hold
 them, and chip DRC and LVS must treat them as black boxes. Nothing in the
 design relies on a read and a write of one address in the same cycle.
 
-The top is not signed off. Its whole sign-off run gives SIGNOFF OPEN, with
-its static drop open as a tool item and every other check passing (record
-011). The README gives the current state of both levels.
+The README gives the current sign-off state of both levels.

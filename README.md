@@ -19,50 +19,48 @@ record 015.
 
 The current release is 1.4 (see Release 1.4 below). It mends four faults at
 the top's ports in the top's RTL, lays the top out again with release 1.3's
-footprint, and keeps release 1.3's partition layout. Both levels were signed
-off again on the working build of commit 688fd93, the partition's run at
-1447ecd with the same layout (`runs/015-release-1-4.rst`):
+footprint, and keeps release 1.3's partition layout. It is signed off:
+`make signoff` on a clean checkout of commit d7f452d, which holds release
+1.4's design (commit 688fd93) and its recorded figures, rebuilt both levels
+to GDS and ran the sign-off command with `--release` and the project's
+checks at both levels (`runs/016-release-1-4-clean.rst`):
 
-- `pdcch_part` gives **SIGNOFF PASS**.
-- `pdcch_top` gives **SIGNOFF PASS**, its static drop included (1.29% VDD,
-  1.17% VSS against 1.9%), so the design is signed off, with nothing in
-  `signoff/pending`.
-
-Every project check of the layouts passed on the same build, the flat timing
-and `make ir-top` and `make ir-flat` included. No clean-clone `make signoff`
-was run for this release, and `signoff run --release` was run on the
-partition only (record 015).
+- `pdcch_part` gives **SIGNOFF PASS**, its figures equal to the recorded ones.
+- `pdcch_top` gives **SIGNOFF PASS**, its figures equal to the recorded ones
+  and its static drop included (1.29% VDD, 1.17% VSS against 1.9%).
+- Every project check passes, the flat timing, `make ir-top` and
+  `make ir-flat` included, and nothing is in `signoff/pending`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Decode throughput (`bench_decode_cycles`) | at most 23,000 | 18,296 | 015, 688fd93 (sign-off bench, both levels) |
-| MBIST cycles, default algorithm | at most 15,000 | 9,101 at the bench's first status poll (done 9,041 after the Update-DR) | 015 (bench, `make mbist-netlist`) |
-| MBIST on the final netlists | all 64 macros, fault found | 64 pass; injected faults read back at the right partition, macro and address; a program start with no program is refused | 015 (`make mbist-netlist`, `make mbist-guide-netlist`) |
-| MBIST status after `rst_n` | never running | idle or aborted in every case of the bench and the guide | 015 (bench, `make mbist-netlist`, `make mbist-guide-netlist`) |
-| Interface rules of release 1.4's faults | as `doc/interface.rst` states | every check passes; each failed on release 1.3's RTL | 015 (bench runs `apb` and `mbist`) |
-| Setup and hold, four modes, partition | met at SS and FF | setup +28.3 ps, hold +7.5 ps (release 1.3: the same layout) | 015 |
-| Setup and hold, four modes, top | met at SS and FF | setup +58.0 ps, hold +9.6 ps (release 1.3: +102.8, +7.5) | 015 |
-| Flat timing of the hierarchy | met | setup +20.8 ps, hold +8.0 ps, four modes at SS and FF (release 1.3: +20.8, +5.4) | 015 (`make flat-timing`) |
-| Power, sustained decode at TT | for the IR case | partition 47.55 mW, top 389.97 mW (release 1.3: 47.55, 390.29) | 015 (estimate: typical-only register-file views) |
-| IR case | higher of decode and MBIST | decode; MBIST 317.4 mW against decode 400.3 mW for the die (0.79), counted alike | 015 (`make mbist-power`; release 1.3: 0.79) |
-| Static IR, partition share | at most 0.5% | 0.209% VDD, 0.223% VSS (estimate) | 015 |
-| Static IR, top share | at most 1.9% | sign-off: 1.29% VDD, 1.17% VSS; `make ir-top`: 0.19% and 0.19% | 015 |
-| Static IR, whole hierarchy, flat | at most 3% at 1.25 times the power | 1.24% VDD, 1.28% VSS (release 1.3: 1.24%, 1.28%) | 015 (`make ir-flat`) |
-| SLVT share | at most 25% | 9.0% (placed partition), 6.2% (partition synthesis) | 015 (`make slvt-check`) |
-| Scan chains | within 2% of the mean | partition 12 of 797 to 798 flops, top 8 of 970 to 971; all 104 shift on the final netlists; spare flops off the chains | 015 (`make scan-check`, `make scan-check-top`) |
-| Scan outputs in functional mode | held | every `scan_out` bit low with `scan_en` low, no unknown output | 015 (`make x-check-netlist`) |
-| Clock window | registers within 30 ps of the mean | top 13.4 ps, partition clock pins included (release 1.3: 17.3); partition 13.1 ps (13.1) | 015 (`make clock-report`) |
-| Register file port clocks | no edge while idle, every access clocked | edges equal enables in every cycle of the workload and MBIST runs; four miswired gates each fail the gate bench | 015 (`make port-activity`, `make port-gates`); `make port-gates-bad` in CI |
-| Spare cells | a fix of release 1.1's size in metal | every kind within 25 um of the touched modules at both levels | 015 (`make spare-report`) |
-| Sensor access | a path to every keep-out | open on M1 to M4 in both layouts and abstracts | 015 (`make check-keepout`) |
-| Outline and pins | release 1.3's | equal at both levels, supply pins included | 015 (`make footprint` against a build of 384b882) |
-| Outline | at most 20,600 and 224,500 um2 | partition 175.23 x 117.45 um (20,581 um2), top 725.92 x 309.15 um (224,419 um2) | 015 (goals) |
-| Partition cells | about 27,000 first estimated | 46,142 synthesized, 54,395 routed (2,162 spares) | 015; size of record in `doc/spec.rst` |
-| Top cells | about 16,000 first estimated | 19,120 synthesized, 36,135 routed (4,416 spares) | 015 |
+| Decode throughput (`bench_decode_cycles`) | at most 23,000 | 18,296 | 016, d7f452d (sign-off bench, both levels) |
+| MBIST cycles, default algorithm | at most 15,000 | 9,101 at the bench's first status poll (done 9,041 after the Update-DR) | 016 (bench, `make mbist-netlist`); 9,041 from a bench probe, 015 |
+| MBIST on the final netlists | all 64 macros, fault found | 64 pass; injected faults read back at the right partition, macro and address; a program start with no program is refused | 016 (`make mbist-netlist`, `make mbist-guide-netlist`) |
+| MBIST status after `rst_n` | never running | idle or aborted in every case of the bench and the guide | 016 (bench, `make mbist-netlist`, `make mbist-guide-netlist`) |
+| Interface rules of release 1.4's faults | as `doc/interface.rst` states | every check passes; each failed on release 1.3's RTL | 016 (bench runs `apb` and `mbist`); the failures on release 1.3's RTL: 015 |
+| Setup and hold, four modes, partition | met at SS and FF | setup +28.3 ps, hold +7.5 ps (release 1.3: the same layout) | 016 |
+| Setup and hold, four modes, top | met at SS and FF | setup +58.0 ps, hold +9.6 ps (release 1.3: +102.8, +7.5) | 016 |
+| Flat timing of the hierarchy | met | setup +20.8 ps, hold +8.0 ps, four modes at SS and FF (release 1.3: +20.8, +5.4) | 016 (`make flat-timing`) |
+| Power, sustained decode at TT | for the IR case | partition 47.55 mW, top 389.97 mW (release 1.3: 47.55, 390.29) | 016 (estimate: typical-only register-file views) |
+| IR case | higher of decode and MBIST | decode; MBIST 317.4 mW against decode 400.3 mW for the die (0.79), counted alike | 016 (`make mbist-power`; release 1.3: 0.79) |
+| Static IR, partition share | at most 0.5% | 0.209% VDD, 0.223% VSS (estimate) | 016 |
+| Static IR, top share | at most 1.9% | sign-off: 1.29% VDD, 1.17% VSS; `make ir-top`: 0.19% and 0.19% | 016 |
+| Static IR, whole hierarchy, flat | at most 3% at 1.25 times the power | 1.24% VDD, 1.28% VSS (release 1.3: 1.24%, 1.28%) | 016 (`make ir-flat`) |
+| SLVT share | at most 25% | 9.0% (placed partition), 6.2% (partition synthesis) | 016 (`make slvt-check`) |
+| Scan chains | within 2% of the mean | partition 12 of 797 to 798 flops, top 8 of 970 to 971; all 104 shift on the final netlists; spare flops off the chains | 016 (`make scan-check`, `make scan-check-top`) |
+| Scan outputs in functional mode | held | every `scan_out` bit low with `scan_en` low, no unknown output | 016 (`make x-check-netlist`) |
+| Clock window | registers within 30 ps of the mean | top 13.4 ps, partition clock pins included (release 1.3: 17.3); partition 13.1 ps (13.1) | 016 (`make clock-report`) |
+| Register file port clocks | no edge while idle, every access clocked | edges equal enables in every cycle of the workload and MBIST runs; four miswired gates each fail the gate bench | 016 (`make port-activity`, `make port-gates`); `make port-gates-bad` in CI |
+| Spare cells | a fix of release 1.1's size in metal | every kind within 25 um of the touched modules at both levels | 016 (`make spare-report`) |
+| Sensor access | a path to every keep-out | open on M1 to M4 in both layouts and abstracts | 016 (`make check-keepout`) |
+| Outline and pins | release 1.3's | equal at both levels, supply pins included | 015 (`make footprint` against a build of 384b882); 016 built the same final DEFs |
+| Outline | at most 20,600 and 224,500 um2 | partition 175.23 x 117.45 um (20,581 um2), top 725.92 x 309.15 um (224,419 um2) | 016 (goals) |
+| Partition cells | about 27,000 first estimated | 46,142 synthesized, 54,395 routed (2,162 spares) | 016; size of record in `doc/spec.rst` |
+| Top cells | about 16,000 first estimated | 19,120 synthesized, 36,135 routed (4,416 spares) | 016 |
 
 Figures that rest on the register files' typical-only views (paths through
 them, power, IR drop) are estimates. `runs/signoff.csv` holds both levels'
-recorded figures from run 015.
+recorded figures from run 015, and run 016 gave the same figures.
 
 **Size of record.** The partition is 46,142 cells at synthesis and 54,395
 after routing, 2,162 of them spares, against about 27,000 in the first
@@ -108,10 +106,6 @@ Known weaknesses:
   `make ir-flat` models the partitions' own grids.
 - MBIST's drop is run at the partition only (0.207%); the top's and the flat
   drop are run on decode, the higher case.
-- `signoff run --release` passed on the partition (record 015); the top's
-  was not run for release 1.4, since a second whole top run after the
-  recorded one did not fit in the session. Release 1.4 was signed off on the
-  working build, not on a clean clone.
 - The checks of release 1.4's faults have weak points, listed in record 015
   (Tests): one race is hit about 6 cycles before the hashing ends, the MBIST
   checks judge each trial by timing, the write that completes after a short
@@ -157,8 +151,10 @@ The MBIST and TAP guide is `doc/mbist.rst`, and the integration notes are
 
 ## Release 1.4
 
-Release 1.4 is commit 688fd93, whose sign-off runs are record 015
-(`runs/015-release-1-4.rst`). The commits after it add that run's records,
+Release 1.4 is commit 688fd93. Its development runs are record 015
+(`runs/015-release-1-4.rst`), and its sign-off run of record is 016
+(`runs/016-release-1-4-clean.rst`), on a clean checkout of d7f452d. The
+commits after 688fd93 up to d7f452d add record 015's records,
 excerpts and pictures, the size of record in `doc/spec.rst`, and one sentence
 of `doc/interface.rst` on the records that delay an MBIST start (3850c86),
 and fold a setup that two bench tasks repeated into one task, with the same
