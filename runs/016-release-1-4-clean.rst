@@ -116,6 +116,7 @@ die (0.79); ``make ir-top`` 0.19% and 0.19% against 1.9%, ``make ir-flat`` 1.24%
 Not run
 -------
 
-- ``.ci/run`` was not part of this run; it ran on the commit that adds this record.
+- ``.ci/run`` is not part of ``make signoff``. It passed on a clean clone of 3ace629, the README
+  commit that follows this record (``make test`` 1,340 s).
 - The MBIST case's drop was not run again at either level (decode is the higher case, ``make
   mbist-power``).

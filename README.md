@@ -152,8 +152,7 @@ The MBIST and TAP guide is `doc/mbist.rst`, and the integration notes are
 ## Release 1.4
 
 Release 1.4 is commit 688fd93. Its development runs are record 015
-(`runs/015-release-1-4.rst`), and its sign-off run of record is 016
-(`runs/016-release-1-4-clean.rst`), on a clean checkout of d7f452d. The
+(`runs/015-release-1-4.rst`), and its sign-off is record 016 (Status). The
 commits after 688fd93 up to d7f452d add record 015's records,
 excerpts and pictures, the size of record in `doc/spec.rst`, and one sentence
 of `doc/interface.rst` on the records that delay an MBIST start (3850c86),
